@@ -125,7 +125,8 @@ At that write the register block checks the settings, and the frame is refused, 
 A ``CTRL.START`` while the core is busy is also refused with ``CFG_ERR``.
 An accepted start copies every frame setting into registers of the core clock domain, which only ``rst_n`` clears.
 The frame runs from those copies, so software may write the next frame's settings at any time.
-The reference step ``REFSTEP`` is the one setting that is not copied at frame start: the core takes its latest value at each row start.
+The reference step ``REFSTEP`` is copied at frame start and again after each write, so it can change during a frame.
+The rate controller samples it when it computes a row's targets, in the turnaround after the previous row's last choice.
 
 Outside a frame the sample port accepts and discards blocks and sets ``IRQ_STATUS.DISCARD``.
 This holds after a core reset too, so a loop filter that is still sending the rest of an interrupted frame never stalls.
@@ -244,3 +245,294 @@ packer to AXI        a descriptor per row: plane, row, word count, map buffer, l
 FIFOs and maps to AXI fill counts and read ports
 registers and core   frame settings and start, the reference step, status events and counters, through ``u_regs``'s crossings
 ==================== ======================================================================================================
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+========= ======= ======== ====================================================================
+clock     pin     period   registers
+========= ======= ======== ====================================================================
+``clk``   west    1.0 ns   the pass-through stations, the SRAMs and every unit other than ``u_regs``
+``fclk``  east    2.5 ns   ``u_regs``: AHB-Lite slave, register file, interrupt, fabric side of the crossings
+========= ======= ======== ====================================================================
+
+Both clocks have a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
+They are asynchronous to each other.
+Every path between them starts or ends in a crossing of ``u_regs``, and these paths are bounded by a maximum delay of 1 ns and have no hold check.
+
+Modes
+~~~~~
+
+======== ============== ============= ================ ================
+mode     ``test_mode``  ``scan_en``   ``clk``          ``fclk``
+======== ============== ============= ================ ================
+func     0              0             1.0 ns           2.5 ns
+shift    1              1             10 ns            10 ns
+======== ============== ============= ================ ================
+
+In shift the tester drives both clocks at 10 ns, and they stay asynchronous.
+The crossings keep the exceptions they have in func, because timing the two clocks as one would check fclk-to-clk paths against two unbalanced trees.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``frst_n`` each pass through a ``mrfc_reset_sync`` in their own domain (``u_core_reset`` on ``clk``, ``u_fabric_reset`` on ``fclk``).
+Its two flops clear as soon as the pin falls and release two edges after the pin rises.
+Each unit registers the synchronized reset once more in its unit reset register and uses that copy as a synchronous reset, so no reset net has to cross the die in one cycle.
+In ``test_mode`` the synchronizer is bypassed and the pin drives the unit reset registers, which gives the tester direct control of both resets.
+
+The interface description (Clocks and resets) states what each reset clears, alone and together, and how the ports behave meanwhile.
+The following rules complete it:
+
+- A clock gate is enabled whenever its unit reset register is high.
+  A register that has a reset value must see a clock edge during the reset, even when its gate would otherwise open only on an accepted block or while ``hold`` is low.
+- The fclk side of each crossing (the ``BUSY`` and ``CORE_RESET`` synchronizers, and the request and acknowledge registers of the start and ``REFSTEP`` copies) is cleared only by the core reset, as seen in the fclk domain.
+  ``STATUS`` is then correct in the first access after ``frst_n``, and no start can be accepted while a frame runs.
+- A start or ``REFSTEP`` copy that the register block launched before ``frst_n`` fell completes with the values that were checked.
+  The register file is cleared only after such a copy has been acknowledged.
+  This takes one round trip (about 11 ns), which ends well inside the minimum reset length.
+- A ``CTRL.START`` written while ``STATUS.CORE_RESET`` is high is refused with ``IRQ_STATUS.CFG_ERR``, in the same way as one written while the core is busy.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The interface description gives 40 ns for each reset, with both clocks running.
+Every register with a reset value clears at the second edge after the pin falls: the synchronizer output falls at once, the unit reset register rises at the first edge and the register clears at the second.
+The reset reaches all stages of a pipeline in the same cycle and is not passed down from stage to stage, so the depth of the deepest pipeline (the quantizers' tile store) adds nothing.
+Registers without a reset value hold only data that is qualified by a register that has one.
+
+The longest chain is a core reset alone while the register block has a request in flight.
+The table gives its steps, with one extra fclk cycle for the unknown phase between the clocks.
+
+========== ===================================================================================
+time (ns)  step
+========== ===================================================================================
+2.0        core registers cleared (two ``clk`` edges)
+10.0       ``CORE_RESET`` seen in the fclk domain (phase, two synchronizer flops, one register)
+3.0        idle request level reaches the core's synchronizers (two flops, one register)
+15.0       total
+========== ===================================================================================
+
+A fabric reset alone is shorter, since its copy handshake takes one round trip of three ``clk`` and three ``fclk`` cycles (10.5 ns).
+The 40 ns minimum covers the longest chain more than twice.
+After the pin rises, the core leaves reset at the third ``clk`` edge and the register block at the third ``fclk`` edge.
+
+Scan
+~~~~
+
+Full scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement.
+
+========= ====================== =======================================
+chains    clock                  contents
+========= ====================== =======================================
+0 to 6    ``clk``                all ``clk`` flops, balanced in length
+7         ``fclk``               all ``fclk`` flops
+========= ====================== =======================================
+
+No chain passes between the two trees, and no chain ends on the first stage of a synchronizer.
+The clock gates take ``scan_en`` as their test enable, so every gated clock runs during shift.
+The four reset synchronizer flops are the only flops outside the chains.
+They keep their asynchronous clear, which no ASAP7 scan flop offers, and ``test_mode`` bypasses them.
+
+
+Sizes and budgets
+-----------------
+
+Packing FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+A tile costs at most 99 bytes and takes four cycles, so the packer writes at most 24.75 bytes a cycle, or 0.77 of a 256-bit word.
+The AXI master reads up to one word a cycle, and a burst is issued once its words are in the FIFO.
+In steady state the FIFO therefore holds at most about one burst (16 words), and a write stall is absorbed by filling it.
+The 256 words of a plane's FIFO would last 256 / 0.77 = 331 cycles at the highest rate.
+
+The packer cannot stop in the cycle the FIFO fills.
+``hold`` is registered and stops only the chooser and the units before it, so the words still on their way must fit above the high-water mark.
+These are up to two tiles past the chooser (198 bytes, 7 words), the packer's partial word and the four words of the skid buffer, 12 words in all.
+The mark must therefore lie at least 12 words below full.
+With a mark 16 words below full and one burst already waiting, 224 words are left for a stall, which is absorbed for these times before ``smp_ready`` falls:
+
+=================== ================ ====================
+tile cost (bytes)   words a cycle    stall absorbed
+=================== ================ ====================
+99                  0.77             290 cycles
+50                  0.39             573 cycles
+25                  0.20             1,147 cycles
+=================== ================ ====================
+
+Write bandwidth
+~~~~~~~~~~~~~~~
+
+At most 8 bursts are outstanding, so the sustained write rate depends on the time from a burst's address to its response.
+A 480-tile row at 99 bytes a tile is 47,520 bytes, which are written in about 105 bursts (93 of 16 beats, plus the splits at 4 KB boundaries) and followed by 30 one-beat map bursts.
+That is 135 bursts in the 1,920 cycles of the row, so each burst may hold its slot for at most 8 x 1,920 / 135 = 114 cycles on average.
+At 25 bytes a tile the row takes 57 bursts and the limit is about 270 cycles.
+A longer average response time at the highest cost fills the FIFO and lowers the input rate below one tile per 4 cycles.
+
+Cells and die
+~~~~~~~~~~~~~
+
+The cell area is an estimate of about 50,000 cells at ``N_STEPS`` = 6, with scan flops (0.36 um2 each) and the pass-through's 554 station flops included.
+It may be up to 30% low until the first synthesis.
+The macro areas are taken from their abstracts.
+
+======================================= ========== ============
+item                                    count      area (um2)
+======================================= ========== ============
+cells with scan (estimate)              50,000     7,600
+``fakeram7_64x256``, 33.25 x 46.80 um   8          12,449
+``fakeram_256x64``, 16.72 x 42.00 um    4          2,809
+``fakeram7_256x32``, 8.36 x 42.00 um    2          702
+total                                              23,560
+======================================= ========== ============
+
+Utilization counts all cell and macro area over the core.
+At 52% the core is 23,560 / 0.52 = 45,310 um2, and with the north-south side 1.4 times the east-west side this gives 179.9 x 251.9 um, rounded to 180 x 252 um.
+The outline is fixed at RTL freeze by the same calculation on the synthesized scan netlist.
+Cells 30% above the estimate would give 188 x 264 um.
+The FIFO field needs 4 x 33.25 + 2 x 18 = 169 um east-west, which fits either outline.
+
+North-south tracks
+~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, so over them the buses run on M5 and M7 only.
+The channels add M3.
+The track counts below are for the four FIFO columns (133 um) and the two channels (36 um), before power straps.
+
+========= ========= ===================== ======================
+layer     pitch     over the macros       in the channels
+========= ========= ===================== ======================
+M3        36 nm     blocked               1,000
+M5        48 nm     2,771                 750
+M7        64 nm     2,078                 563
+total               4,849                 2,313
+========= ========= ===================== ======================
+
+============================================== ======== ==============================
+bus                                            wires    route
+============================================== ======== ==============================
+pass-through                                   277      over column c3
+FIFO write buses, two planes                   512      channels A and B
+FIFO read buses, two planes                    512      over each plane's columns
+control and configuration (estimate)           200      spread
+total                                          1,501
+============================================== ======== ==============================
+
+The buses take 21% of the 7,162 tracks before straps, and about a quarter once the M5 and M7 straps are placed.
+The densest column is c3, which carries the pass-through and about half of plane 1's read bus: 405 wires over its 1,212 tracks (33%).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+What is left inside the block is the period less the port delay and the 30 ps setup uncertainty, and the skew at port registers (at most 30 ps) is taken from it.
+
+=================== ======== ============ ============= ======================
+interface           clock    in / out     left inside   flop distance to pin
+=================== ======== ============ ============= ======================
+sample input        clk      350 / 400 ps 620 / 570 ps  30 um
+AXI4 write          clk      550 / 550 ps 420 / 420 ps  30 um
+pass-through entry  clk      500 ps in    470 ps        20 um
+pass-through exit   clk      450 ps out   520 ps        20 um
+AHB-Lite, ``irq``   fclk     1.25 ns      1.22 ns       30 um
+scan (shift)        10 ns    4.0 / 4.0 ns 5.97 ns       no limit
+=================== ======== ============ ============= ======================
+
+Every output is driven straight from a flop.
+The pass-through stations are held to 20 um so that the span between them, about 210 um of the 252 um side, has the whole cycle.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of 0.63 V, 18.9 mV on each rail, judged at SS.
+At TT the same power draws less current against a larger limit, so a grid judged there would read about 0.35 points low.
+The macro figures are estimates given by the targets.
+
+======================================== ======= ========== ==============
+macro                                    count   power      current
+======================================== ======= ========== ==============
+``fakeram7_64x256``                      8       4 mW each  50.8 mA
+``fakeram_256x64``                       4       4 mW each  25.4 mA
+``fakeram7_256x32``                      2       2 mW each  6.3 mA
+total                                    14      52 mW      82.5 mA
+======================================== ======= ========== ==============
+
+Cell power comes from the activity of the workload run.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Cells are LVT, and SLVT cells are used only where timing needs them.
+SLVT cells (names ending in ``_SL``) must be at most 32% of all cells in the final netlist.
+
+
+Floorplan
+---------
+
+Regions
+~~~~~~~
+
+The core is 180 um east-west by 252 um north-south (estimate until RTL freeze).
+The data flow runs from the sample port in the southwest, through the datapath in the south region and the FIFO field, to the AXI master in the north band.
+
+============== ============ ===============================================================================================
+region         y (um)       contents
+============== ============ ===============================================================================================
+north band     207 to 252   AXI master and its port registers under the AXI pins (x 10 to 125), the two size-map SRAMs at the west end (MY), pass-through station 1 under the entry pins (x 135 to 175)
+FIFO field     102 to 204   two rows of four ``fakeram7_64x256``, columns c0 (MY), c1 (R0), c2 (MY), c3 (R0) from the west; channel A between c0 and c1 and channel B between c2 and c3, each 18 um wide and holding its plane's write skid, read multiplexers and read registers
+south region   0 to 100     from the west: gatherer and Haar stage beside the sample pins, quantizer bank, the rate-loop cluster (chooser and rate controller between the four cost SRAMs in two facing pairs), packer below the mouths of channels A and B, pass-through station 2 over the exit pins (x 135 to 175), register block at the east edge
+============== ============ ===============================================================================================
+
+Plane 0's FIFO is in columns c0 and c1 around channel A, and plane 1's in c2 and c3 around channel B.
+In R0 the macros have their pins on the west edge, on M4. They are placed R0 or MY only so that the pins face a channel or the logic they serve.
+The rate loop (chooser, rate controller and cost SRAMs) is placed as one cluster, and no path of the loop leaves it.
+
+Pass-through
+~~~~~~~~~~~~
+
+The pass-through runs straight from its north pins to its south pins over column c3 on M5 and M7, so no span passes a macro halo sideways.
+Station 1 is placed within 20 um of the entry pins and station 2 within 20 um of the exit pins.
+The FIFO write buses rise from the packer into channels A and B, and the read buses continue north over each plane's macros to the AXI master.
+
+Pins
+~~~~
+
+======= =====================================================================
+edge    pins
+======= =====================================================================
+north   AXI4 write master (x 10 to 125), pass-through entry (x 135 to 175)
+south   pass-through exit (x 135 to 175)
+west    sample input, ``clk`` (y 100), ``rst_n``
+east    AHB-Lite, ``irq``, scan and test controls, ``fclk``, ``frst_n``
+======= =====================================================================
+
+Power grid
+~~~~~~~~~~
+
+Rails are on M1 and M2.
+Straps run on M5 (vertical), M6 (horizontal) and M7 (vertical).
+The M5 straps also cross the macros to reach their M4 supply pins.
+M6 keeps its full pitch over the FIFO field, because it carries no north-south bus and it feeds the M5 straps that reach the macros.
+Only M5 and M7 are thinned where the buses run.
+A mesh on M8 and M9 carries the current, and these two layers carry no signals.
+Bumps are on a 50 um pitch, and each is modelled as the points of the M9 straps under a 16 um pad.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built from the pin on the west edge at y 100 by the tree builder, with clock wires estimated on M5.
+A hand-built trunk is not used, because it leaves the gated branches unbalanced.
+The SRAM clock pins are left off the tree while it is built and are then joined to it, so macros and flops share one balanced tree.
+
+====================================== ==========
+aim (at SS and FF)                     value
+====================================== ==========
+insertion delay                        under 300 ps
+skew at port registers                 at most 30 ps
+====================================== ==========
+
+The ``fclk`` tree serves the register block alone, from its pin on the east edge.
