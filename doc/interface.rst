@@ -76,7 +76,7 @@ Pass-through
 ``mc_out_*`` repeats ``mc_in_*`` exactly two ``clk`` cycles later: 256 data bits, a 17-bit ID, a 2-bit response, last and valid.
 Data, ID, response and last are loaded only when valid is high, and hold otherwise.
 The bus has no ready and no reset.
-Its pin order is the bit order of each field, ``mc_in_data[0]`` at the west end, in the order valid, last, response, ID, data, and it is the same at both edges.
+Its pins run from west to east in the order valid, last, response, ID and data, each field from bit 0 upwards, and the order is the same at both edges.
 
 
 AHB-Lite slave
@@ -97,34 +97,34 @@ An access captured while its own reset is still releasing is held in wait states
 Registers
 ~~~~~~~~~
 
-======= ================ ====== ================================================================================
-address name             access fields
-======= ================ ====== ================================================================================
-0x000   ``ID``           RO     0x4D524643
-0x004   ``CTRL``         WO     bit 0 ``START``: write 1 to start a frame; reads 0
-0x008   ``STATUS``       RO     bit 0 ``BUSY``, bit 1 ``CORE_RESET``, bits 7 to 4 ``N_STEPS``
-0x00C   ``IRQ_STATUS``   W1C    bit 0 ``FRAME_DONE``, 1 ``SIDEBAND``, 2 ``AXI_ERR``, 3 ``CFG_ERR``, 4 ``DISCARD``
-0x010   ``IRQ_ENABLE``   RW     bits 4 to 0, as ``IRQ_STATUS``
-0x014   ``GEOM0``        RW     bits 8 to 0 ``W_0``, bits 26 to 16 ``H_0``
-0x018   ``GEOM1``        RW     bits 8 to 0 ``W_1``, bits 26 to 16 ``H_1``
-0x01C   ``RATIO``        RW     bits 1 to 0
-0x020   ``BUDGET``       RW     bits 31 to 0, bytes
-0x024   ``REFSTEP``      RW     bits 2 to 0
-0x028   ``BASE0_LO``     RW     bits 31 to 5 of ``BASE_0``; bits 4 to 0 read 0
-0x02C   ``BASE0_HI``     RW     bits 7 to 0: address bits 39 to 32
-0x030   ``BASE1_LO``     RW     as ``BASE0_LO``
-0x034   ``BASE1_HI``     RW     as ``BASE0_HI``
-0x038   ``STRIDE0``      RW     bits 23 to 5; bits 4 to 0 read 0
-0x03C   ``STRIDE1``      RW     as ``STRIDE0``
-0x040   ``MAPBASE0_LO``  RW     bits 31 to 10 of ``MAPBASE_0``; bits 9 to 0 read 0
-0x044   ``MAPBASE0_HI``  RW     bits 7 to 0: address bits 39 to 32
-0x048   ``MAPBASE1_LO``  RW     as ``MAPBASE0_LO``
-0x04C   ``MAPBASE1_HI``  RW     as ``MAPBASE0_HI``
-0x050   ``QRECIP0``      RW     bits 16 to 0, ``R_0``; ``QRECIPk`` at ``0x050 + 4k`` for k from 0 to 7
-0x070   ``BYTES_USED``   RO     row-stream bytes, padding included, of the last frame that ended
-0x074   ``TURN_MAX``     RO     bits 7 to 0, longest rate-loop turnaround of the last frame that ended, in cycles
-0x078   ``SIDEBAND_COUNT`` RO   bits 15 to 0, sideband mismatches of the last frame that ended, saturating
-======= ================ ====== ================================================================================
+======= ================== ====== =================================================================================
+address name               access fields
+======= ================== ====== =================================================================================
+0x000   ``ID``             RO     0x4D524643
+0x004   ``CTRL``           WO     bit 0 ``START``: write 1 to start a frame; reads 0
+0x008   ``STATUS``         RO     bit 0 ``BUSY``, bit 1 ``CORE_RESET``, bits 7 to 4 ``N_STEPS``
+0x00C   ``IRQ_STATUS``     W1C    bit 0 ``FRAME_DONE``, 1 ``SIDEBAND``, 2 ``AXI_ERR``, 3 ``CFG_ERR``, 4 ``DISCARD``
+0x010   ``IRQ_ENABLE``     RW     bits 4 to 0, as ``IRQ_STATUS``
+0x014   ``GEOM0``          RW     bits 8 to 0 ``W_0``, bits 26 to 16 ``H_0``
+0x018   ``GEOM1``          RW     bits 8 to 0 ``W_1``, bits 26 to 16 ``H_1``
+0x01C   ``RATIO``          RW     bits 1 to 0
+0x020   ``BUDGET``         RW     bits 31 to 0, bytes
+0x024   ``REFSTEP``        RW     bits 2 to 0
+0x028   ``BASE0_LO``       RW     bits 31 to 5 of ``BASE_0``; bits 4 to 0 read 0
+0x02C   ``BASE0_HI``       RW     bits 7 to 0: address bits 39 to 32
+0x030   ``BASE1_LO``       RW     as ``BASE0_LO``
+0x034   ``BASE1_HI``       RW     as ``BASE0_HI``
+0x038   ``STRIDE0``        RW     bits 23 to 5; bits 4 to 0 read 0
+0x03C   ``STRIDE1``        RW     as ``STRIDE0``
+0x040   ``MAPBASE0_LO``    RW     bits 31 to 10 of ``MAPBASE_0``; bits 9 to 0 read 0
+0x044   ``MAPBASE0_HI``    RW     bits 7 to 0: address bits 39 to 32
+0x048   ``MAPBASE1_LO``    RW     as ``MAPBASE0_LO``
+0x04C   ``MAPBASE1_HI``    RW     as ``MAPBASE0_HI``
+0x050   ``QRECIP0``        RW     bits 16 to 0, ``R_0``; ``QRECIPk`` at ``0x050 + 4k`` for k from 0 to 7
+0x070   ``BYTES_USED``     RO     row-stream bytes, padding included, of the last frame that ended
+0x074   ``TURN_MAX``       RO     bits 7 to 0, longest rate-loop turnaround of the last frame that ended, in cycles
+0x078   ``SIDEBAND_COUNT`` RO     bits 15 to 0, sideband mismatches of the last frame that ended, saturating
+======= ================== ====== =================================================================================
 
 Every register resets to 0.
 ``QRECIPk`` for ``k >= N_STEPS`` can be written and read but is not used.

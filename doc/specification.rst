@@ -232,19 +232,19 @@ Unit boundaries
 
 Tiles travel with a tag: plane, column, row within the plane, and the flags first tile of a row, last tile of a row and last tile of the frame.
 
-==================== ======================================================================================================
-boundary             what crosses it
-==================== ======================================================================================================
-gather to Haar       one block a cycle, with its index in the tile and the tile's tag
-Haar to quantizers   one group of 16 coefficients (12 bits each) a cycle, groups 0 to 3 of a tile in order, with the tag
+===================== ========================================================================================================
+boundary              what crosses it
+===================== ========================================================================================================
+gather to Haar        one block a cycle, with its index in the tile and the tile's tag
+Haar to quantizers    one group of 16 coefficients (12 bits each) a cycle, groups 0 to 3 of a tile in order, with the tag
 quantizers to chooser each tile's ``N_STEPS`` costs; then, on the chooser's request, the chosen step's groups
-chooser to packer    four cycles a tile: header, group width, 16 fields of 12 bits (only ``w`` bits used), tile cost, tag
-chooser to rate      every tile's candidate costs and chosen cost; the next tile's target back
-packer to FIFOs      256-bit words per plane; high-water back to the chooser
-packer to AXI        a descriptor per row: plane, row, word count, map buffer, last row of the frame
+chooser to packer     four cycles a tile: header, group width, 16 fields of 12 bits (only ``w`` bits used), tile cost, tag
+chooser to rate       every tile's candidate costs and chosen cost; the next tile's target back
+packer to FIFOs       256-bit words per plane; high-water back to the chooser
+packer to AXI         a descriptor per row: plane, row, word count, map buffer, last row of the frame
 FIFOs and maps to AXI fill counts and read ports
-registers and core   frame settings and start, the reference step, status events and counters, through ``u_regs``'s crossings
-==================== ======================================================================================================
+registers and core    frame settings and start, the reference step, status events and counters, through ``u_regs``'s crossings
+===================== ========================================================================================================
 
 
 Clocks, resets and modes
@@ -257,7 +257,7 @@ Clocks
 clock     pin     period   registers
 ========= ======= ======== ====================================================================
 ``clk``   west    1.0 ns   the pass-through stations, the SRAMs and every unit other than ``u_regs``
-``fclk``  east    2.5 ns   ``u_regs``: AHB-Lite slave, register file, interrupt, fabric side of the crossings
+``fclk``  east    2.5 ns   ``u_regs`` (AHB-Lite slave, register file, interrupt, fabric side of the crossings)
 ========= ======= ======== ====================================================================
 
 Both clocks have a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
@@ -301,7 +301,8 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 The interface description gives 40 ns for each reset, with both clocks running.
-Every register with a reset value clears at the second edge after the pin falls: the synchronizer output falls at once, the unit reset register rises at the first edge and the register clears at the second.
+Every register with a reset value clears at the second edge after the pin falls.
+The synchronizer output falls at once, the unit reset register rises at the first edge and the register clears at the second.
 The reset reaches all stages of a pipeline in the same cycle and is not passed down from stage to stage, so the depth of the deepest pipeline (the quantizers' tile store) adds nothing.
 Registers without a reset value hold only data that is qualified by a register that has one.
 
@@ -423,7 +424,7 @@ total                                          1,501
 ============================================== ======== ==============================
 
 The buses take 21% of the 7,162 tracks before straps, and about a quarter once the M5 and M7 straps are placed.
-The densest column is c3, which carries the pass-through and about half of plane 1's read bus: 405 wires over its 1,212 tracks (33%).
+The densest column is c3, which carries the pass-through and about half of plane 1's read bus, 405 wires over its 1,212 tracks (33%).
 
 Port budgets
 ~~~~~~~~~~~~

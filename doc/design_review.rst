@@ -1,0 +1,135 @@
+Design review
+=============
+
+Each row is a fault shown by working a concrete case through the plan or the specification, with the fix now specified or the reason for none.
+The last column names the testbench run or the sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Packer at 5 words in 6 cycles, W accepting 2 beats in 3, FIFO at 40 words. With one write a cycle and the read first, a stalled read puts the write back on the macro being read, and the two-word skid overflows at cycle 9, far below high water.
+     - high
+     - Four-word skid that writes up to two words a cycle into macros the read does not use. The fill count covers only words written without a gap.
+     - fifo_stall
+   * - R2
+     - 120-tile rows at 20 bytes a tile, AXI stalled for 1,200 cycles from a row start. Both map buffers fill while the FIFO holds 150 words, and the third row writes its sizes over the first row's unsent map.
+     - high
+     - A row's first tile waits until its size-map buffer has been written out (third hold source).
+     - map_stall
+   * - R3
+     - A 16-beat map burst needs eight reads of the 32-bit macro per beat and holds W for 128 cycles, while after a row end at the highest rate the FIFO absorbs only about 64 cycles.
+     - high
+     - Each map beat is assembled from its eight reads before its burst is issued.
+     - map_stall (``axi_wvalid`` never low inside a burst)
+   * - R4
+     - 120 x 270 tiles at 10 bytes a tile, flat top half, textured bottom half whose coarsest cost is 14 bytes. The frame ends 10% over budget, or wraps if bytes remaining are unsigned.
+     - high
+     - Floor code (DC term only, 2 bytes). A target is the floor plus a weighted share of the spare bytes, and the specification gives the minimum budget.
+     - budget
+   * - R5
+     - Read-return beats in cycles 0 to 3, ``rst_n`` falls in cycle 1. The station valids clear and beats 1 to 3, with last, are lost, since the bus has no ready.
+     - high
+     - The pass-through has no reset. Its valid is a two-stage copy of ``mc_in_valid``.
+     - core_reset
+   * - R6
+     - ``rst_n`` falls at beat 5 of 16 with 8 bursts outstanding. The interconnect still expects 11 beats and returns 8 responses to a master that expects none.
+     - medium
+     - ``rst_n`` is asserted only together with the system-cache port's reset (integration rule).
+     - core_reset, slave model reset alongside
+   * - R7
+     - A write at the first ``fclk`` edge after ``frst_n`` rises, while the synchronized reset still holds the address-phase flops. It completes OKAY and is dropped.
+     - medium
+     - Wait states until the synchronized reset has released, and address phase captured in flops it does not hold.
+     - fabric_reset
+   * - R8
+     - ``clk`` and ``fclk`` timed in phase at 10 ns in shift. Functional ``fclk``-to-``clk`` paths launch about 200 ps early against a 300 ps tree, and a few hundred miss hold in shift only.
+     - medium
+     - The clocks stay asynchronous in shift with the func crossing exceptions. Chains 0 to 6 are on ``clk`` and chain 7 on ``fclk``.
+     - sign-off timing in shift at SS and FF, scan shift simulation
+   * - R9
+     - Valid, last, a 2-bit response and a 16-bit ID leave 19 of the 20 sideband bits. An ID above 0xFFFF loses bit 16.
+     - medium
+     - 17-bit ID, so 277 wires and 554 station flops.
+     - workload (IDs with bit 16 set, every response code)
+   * - R10
+     - The reference step moves at a row boundary from a step costing about 100 bytes a tile to one costing 25. Weights over the stale sum put every tile of the next row at a quarter of its target.
+     - medium
+     - One row sum per step and plane, and the reciprocal of the selected one.
+     - refstep
+   * - R11
+     - A hand-built trunk with clock gates on every stage gives 84 ps of skew over 72 gates, against 25 ps from the tree builder and a limit of 30 ps at port registers.
+     - medium
+     - Tree built from the pin by the tree builder, clock wires estimated on M5, SRAM clock pins joined after the tree.
+     - skew script at SS and FF
+   * - R12
+     - 52 mW of macros is 74 mA against 21 mV at TT but 83 mA against 18.9 mV at SS. A grid at 2.65% at TT reads about 3.0% at SS.
+     - medium
+     - Power and static drop are judged at SS.
+     - ir at SS
+   * - R13
+     - Table lookup, a Newton step and the two target multiplies make four chained multiplies. At two cycles each the first choice lands at cycle 11.
+     - medium
+     - No Newton step, a 512-entry table with its error bounded in the specification, no loop multiply over two cycles, first choice by cycle 8.
+     - ``TURN_MAX`` on every run, placed timing of the rate loop at SS
+   * - R14
+     - A 4 mW macro fed by M5 straps with M6 thinned to a 21.6 um pitch adds about 8.8 mV (1.3%) to a mesh already at 1.5 to 2.7%.
+     - medium
+     - M6 keeps its full pitch over the FIFO field. Only M5 and M7 are thinned.
+     - ir at SS with bump sources
+   * - R15
+     - 480-tile rows with a stride of 19,200 bytes and targets rising to about 70 bytes in the lower half. A row of 33,600 bytes overwrites the next row.
+     - high
+     - A start is refused unless ``STRIDE_p >= 32*ceil(99*W_p/32)``.
+     - errors (refused start)
+   * - R16
+     - ``frst_n`` in mid-frame clears the base, stride and geometry that the core still uses, and the next frame's settings written early change them as well.
+     - high
+     - Every frame setting is copied into ``clk`` registers at an accepted start, and only ``rst_n`` clears the copies.
+     - fabric_reset
+   * - R17
+     - Shared bus with ``ahb_hready`` held high by another slave. The first access after ``frst_n`` is acknowledged and lost.
+     - medium
+     - Address phase captured in flops the delayed reset does not clear, and wait states only in that access's data phase.
+     - fabric_reset, ``ahb_hready`` not tied to ``ahb_hreadyout``
+   * - R18
+     - ``rst_n`` in mid-frame while the loop filter keeps sending the rest of the frame. The sample port has no rule for these blocks.
+     - medium
+     - Blocks are accepted and discarded (``DISCARD``) until the next accepted start, and software writes the start only between loop-filter frames.
+     - core_reset
+   * - R19
+     - ``W`` = 17 at a budget of 2 bytes a tile. Each row of floor codes is 34 bytes and pads to 64, so every row overruns by 30 bytes. A reciprocal rounded up also lets a row's shares exceed ``S*W/T``.
+     - high
+     - Every reciprocal and share rounds down, and 31 bytes per remaining row are reserved in the spare bytes and in the minimum budget 2T + 31R.
+     - budget
+   * - R20
+     - ``rst_n`` while the gatherer holds block 2 of a tile. Its block index sits behind a gate that opens only on an accepted block, ``smp_ready`` is low for the whole reset, and the index keeps 2, so the first tile after reset is built from the wrong blocks.
+     - high
+     - A clock gate is enabled whenever its unit reset register is high.
+     - resets (random start state, ``rst_n`` while ``hold`` is high)
+   * - R21
+     - ``frst_n`` alone at its minimum length in mid-frame. The cleared ``BUSY`` synchronizer reads 0 for two ``fclk`` cycles after the slave leaves reset, and a ``CTRL.START`` written then is accepted while the frame runs.
+     - high
+     - The fclk side of each crossing is cleared only by the core reset.
+     - fabric_reset (``STATUS`` read and a start written in the first access after ``frst_n``)
+   * - R22
+     - ``CTRL.START`` written while ``rst_n`` alone holds the core. ``BUSY`` is low and the checks pass, the start is dropped at the crossing, and software waits for a ``FRAME_DONE`` that never comes.
+     - medium
+     - A start while ``STATUS.CORE_RESET`` is high is refused with ``CFG_ERR``.
+     - core_reset (start written during the reset)
+   * - R23
+     - ``CTRL.START`` accepted, ``frst_n`` falls one ``fclk`` cycle later. The register file clears at the second ``fclk`` edge while the start is still in the core's synchronizer, so the core can copy a zero geometry and budget.
+     - high
+     - Start and ``REFSTEP`` copies launched before ``frst_n`` complete, and the register file clears only after the copy is acknowledged (one round trip, about 11 ns).
+     - resets (``frst_n`` in each ``fclk`` cycle of a start's transfer)
+   * - R24
+     - 480-tile rows at 99 bytes a tile need about 105 row bursts and 30 one-beat map bursts every 1,920 cycles. With 8 outstanding, a burst that takes more than about 114 cycles from address to response fills the FIFO and slows the input.
+     - medium
+     - None in the block. The bound applies only at the highest cost (about 270 cycles at 25 bytes a tile), so it is stated to the integrator.
+     - workload, slave response time at the bound
