@@ -191,8 +191,33 @@ Turnaround
 ~~~~~~~~~~
 
 The rate-loop turnaround runs from the cycle in which a row's last tile is chosen (cycle 0) to the cycle in which the next row's first tile can be chosen, and is at most 10 cycles.
-The RTL's schedule is given in the section on the rate loop below.
 ``TURN_MAX`` reports the longest turnaround of the last frame in core cycles.
+
+Cycle 0 is the cycle in which the row's last tile is chosen, and the next row's first tile can be chosen in cycle 8.
+``TURN_MAX`` counts from cycle 0 to the first cycle in which the next row's first target is at the chooser; the first row of a frame is not counted.
+
+===== ===========================================================================================
+cycle rate controller
+===== ===========================================================================================
+-1    the last tile enters the chooser, its costs complete the row sums, ``REFSTEP`` is sampled and ``SW`` of the coming row is selected
+0     last choice; ``e`` and ``n`` from ``SW``
+1     the chosen cost completes the row's bytes, ``u = ceil(rowbytes / 32)``; ``RW`` from the table
+2     ``S * RT = P - 32u * RT`` in carry-save form; ``W * RW`` in carry-save form; ``B`` is reduced by ``32u``
+3     ``base``, which is 0 when ``S`` is negative; ``WR``
+4, 5  ``G``, or ``base`` in the first row of a plane
+6, 7  ``share + 2`` of the first tile, limited to 255
+8     first choice of the next row
+===== ===========================================================================================
+
+``P = (B - 2T - 31R) * RT`` of the coming row is formed during the row, after ``B`` of the row start is known, by a sequential multiplier in 33 cycles.
+``RT`` is divided out one row earlier, in 32 cycles, so both fit in the 57 cycles that a row of 16 tiles takes at least.
+At frame start ``RT`` of the first row is divided first, and the first choice waits about 80 cycles after the start.
+``REFSTEP`` is sampled in the cycle in which the row's last tile enters the chooser, which is cycle -1 or earlier, and the same value selects the weights of the coming row.
+
+The chooser holds a tile until its target is valid and the packer is below its high-water mark, and, for a row's first tile, its size-map buffer is free.
+``hold`` rises in the cycle after the tile at the chooser is seen waiting while the next tile is complete at the quantizers, and one cycle after ``pack_full``.
+Tiles chosen before ``pack_full`` was seen still reach the packer, at most four tiles.
+The quantizers keep the coefficients of three tiles and code the chosen step again after the choice, which needs fewer registers than keeping the codes of every step.
 
 
 Memories
