@@ -1,0 +1,36 @@
+FLOW_THREADS ?= 8
+
+synth_command = gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/mrfc_func.sdc $(RTL_FILES)
+layout_command = laypnr -threads $(FLOW_THREADS) -exit
+
+equiv_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+equiv_dir = $(realpath $(FLOW_BUILD))/equiv
+
+# the scan outputs are rewired in the layout, so they leave the reference; scan_en holds the functional mode
+reference_command = gatesyn ref --top mrfc $(addprefix --lib ,$(equiv_libs)) --remove-port scan_out \
+  --findings $(equiv_dir)/ref/findings.txt -o $(equiv_dir)/ref/mrfc.v $(RTL_FILES)
+define equiv_job
+input_paths:
+  - ['ref/mrfc.v', 'ref/mrfc.v.boxes']
+  - ['net/mrfc.v', 'ref/mrfc.v.boxes']
+verilog_design1_top: mrfc
+verilog_design2_top: mrfc
+liberty_files: ['$(subst $(eval) ,'$(comma) ',$(strip $(equiv_libs)))']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk, fclk]
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_n: 0, frst_n: 0}
+reset_cycles: 40
+hints: ['st']
+budget_wall_s: 3600
+threads: $(FLOW_THREADS)
+report_json: report.json
+endef
+comma = ,
+export equiv_job
+equiv_command = cd $(equiv_dir) && printf '%s\n' "$$equiv_job" > job.yaml && eqcheck --config job.yaml
