@@ -1,0 +1,16 @@
+source constraints/clocks_func.sdc
+
+# functional mode, reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/boundary.sdc
+source constraints/derates.sdc
+
+source /opt/signoff/sdc.tcl
+source constraints/sample.sdc
+source constraints/axi.sdc
+source constraints/passthrough.sdc
+source constraints/ahb.sdc
+source constraints/scan_flow.sdc
+source constraints/resets.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,185 @@
+source flow/setup.tcl
+
+read_verilog $build/synth/mrfc.v
+link_design mrfc
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# area with every flop already taken as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline at 52% with the north-south side 1.4 times the east-west side
+set utilization 0.52
+set aspect 1.4
+set margin 1.08
+set site_width 0.054
+set row_height 0.27
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# the core is the die less a margin all round, so the die width is the root of a quadratic
+set b [expr {2 * $margin * (1 + $aspect)}]
+set c [expr {4 * $margin * $margin - $core_target}]
+set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
+set rows [expr {round(($aspect * $die_width - 2 * $margin) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
+  $die_width $die_height $core_width $core_height $rows $sites]
+puts [format "outline: cells %.1f um2 with scan flops, macros %.1f um2, utilization %.2f%%" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+proc snap {value pitch {offset 0}} {
+  expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
+proc place_at {inst x y orient} {
+  set x [snap $x $::site_width $::margin]
+  set y [snap $y $::row_height $::margin]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# macros by kind and unit
+set fifo0 {}
+set fifo1 {}
+set cost {}
+set maps {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]] {
+  set name [$inst getName]
+  switch -glob -- "[[$inst getMaster] getName] $name" {
+    "fakeram7_64x256 u_fifo0*" { lappend fifo0 $inst }
+    "fakeram7_64x256 u_fifo1*" { lappend fifo1 $inst }
+    "fakeram_256x64 u_rate*" { lappend cost $inst }
+    "fakeram7_256x32 u_map*" { lappend maps $inst }
+    default { error "macro $name ([[$inst getMaster] getName]) has no place in the floorplan" }
+  }
+}
+foreach {group count} [list fifo0 4 fifo1 4 cost 4 maps 2] {
+  if {[llength [set $group]] != $count} {
+    error "floorplan expects $count macros in $group, the netlist has [llength [set $group]]"
+  }
+}
+
+set fifo_master [[lindex $fifo0 0] getMaster]
+set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
+set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
+set cost_master [[lindex $cost 0] getMaster]
+set cost_width [expr {double([$cost_master getWidth]) / $dbu}]
+set cost_height [expr {double([$cost_master getHeight]) / $dbu}]
+set map_master [[lindex $maps 0] getMaster]
+set map_width [expr {double([$map_master getWidth]) / $dbu}]
+set map_height [expr {double([$map_master getHeight]) / $dbu}]
+
+# FIFO field: columns c0 MY, c1 R0, c2 MY, c3 R0, so each pair faces its channel
+set channel 18.0
+set spare [expr {$die_width - 4 * $fifo_width - 2 * $channel}]
+if {$spare < 4.0} {
+  error [format "FIFO field needs %.1f um of width, the die has %.1f" [expr {$die_width - $spare + 4.0}] $die_width]
+}
+set edge [expr {$spare / 4}]
+set column_x [list $edge \
+  [expr {$edge + $fifo_width + $channel}] \
+  [expr {$die_width - $edge - 2 * $fifo_width - $channel}] \
+  [expr {$die_width - $edge - $fifo_width}]]
+set column_orient {MY R0 MY R0}
+set north_band 48.0
+set row_gap 5.4
+set field_top [expr {$die_height - $north_band}]
+set row_y [list [expr {$field_top - $fifo_height}] [expr {$field_top - 2 * $fifo_height - $row_gap}]]
+set field_bottom [lindex $row_y 1]
+foreach {plane columns} [list $fifo0 {0 1} $fifo1 {2 3}] {
+  foreach inst $plane slot {0 1 2 3} {
+    set column [lindex $columns [expr {$slot % 2}]]
+    place_at $inst [lindex $column_x $column] [lindex $row_y [expr {$slot / 2}]] [lindex $column_orient $column]
+  }
+}
+
+# size maps at the west end of the north band, facing a short channel
+set map_channel 12.0
+set map_y [expr {$die_height - $margin - 1.0 - $map_height}]
+place_at [lindex $maps 0] $edge $map_y MY
+place_at [lindex $maps 1] [expr {$edge + $map_width + $map_channel}] $map_y R0
+set map_east [expr {$edge + 2 * $map_width + $map_channel}]
+
+# cost SRAMs: two facing pairs with the chooser and rate controller between them
+set cost_channel 20.0
+set cost_gap 5.4
+set cost_x [expr {0.30 * $die_width}]
+set cost_y [list 6.0 [expr {6.0 + $cost_height + $cost_gap}]]
+if {[lindex $cost_y 1] + $cost_height + 6.0 > $field_bottom} {
+  error "cost SRAMs do not fit under the FIFO field"
+}
+foreach inst $cost slot {0 1 2 3} {
+  set right [expr {$slot % 2}]
+  set x [expr {$cost_x + $right * ($cost_width + $cost_channel)}]
+  place_at $inst $x [lindex $cost_y [expr {$slot / 2}]] [expr {$right ? "R0" : "MY"}]
+}
+
+foreach inst [macro_insts] {
+  $inst setPlacementStatus FIRM
+}
+
+# rows stay 2 um clear of every macro, then taps
+set halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pass-through pins from west to east: valid, last, response, ID, data, each from bit 0, the exit straight below the entry
+set fields {valid last resp\[0\] resp\[1\]}
+for {set i 0} {$i < 17} {incr i} {
+  lappend fields id\[$i\]
+}
+for {set i 0} {$i < 256} {incr i} {
+  lappend fields data\[$i\]
+}
+set pin_pitch 0.096
+set c3_center [expr {[lindex $column_x 3] + $fifo_width / 2}]
+set pass_west [expr {$c3_center - $pin_pitch * [llength $fields] / 2}]
+if {$pass_west + $pin_pitch * [llength $fields] > $die_width - 1.0} {
+  set pass_west [expr {$die_width - 1.0 - $pin_pitch * [llength $fields]}]
+}
+set x [snap $pass_west 0.048 0.012]
+foreach field $fields {
+  place_pin -pin_name mc_in_$field -layer M5 -location [list $x $die_height] -force_to_die_boundary
+  place_pin -pin_name mc_out_$field -layer M5 -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $pin_pitch}]
+}
+
+# clock and reset pins of the core at the west edge, at the top of the south region
+set clock_y [snap [expr {min(100.0, $field_bottom - 2.0)}] 0.048 0.012]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$clock_y - 1.0}]] -force_to_die_boundary
+
+# the other pins by interface and edge
+set south_top [expr {$field_bottom - 4.0}]
+set_io_pin_constraint -pin_names [get_ports {axi_*}] \
+  -region top:[format %.2f [expr {$map_east + 2.0}]]-[format %.2f [expr {$pass_west - 2.0}]]
+set_io_pin_constraint -pin_names [get_ports {smp_*}] -region left:2-[format %.2f $south_top]
+set_io_pin_constraint -pin_names [get_ports {ahb_* irq scan_* test_mode fclk frst_n}] \
+  -region right:2-[format %.2f $south_top]
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage floorplan
