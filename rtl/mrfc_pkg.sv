@@ -1,7 +1,7 @@
 package mrfc_pkg;
 
   // trial steps, set from the first synthesis count
-  parameter int N_STEPS = 6;
+  parameter int N_STEPS = 4;
 
   // frame geometry
   parameter int MAX_COLS = 480;
