@@ -150,6 +150,7 @@ module mrfc
 
   // quantizers to chooser
   logic cand_valid;
+  logic cand_ahead;
   logic [N_STEPS*COST_W-1:0] cand_cost;
   logic [9:0] cand_dc;
   logic cand_plane;
@@ -168,12 +169,12 @@ module mrfc
   // chooser and rate controller
   logic target_valid;
   logic [COST_W-1:0] target_bytes;
+  logic target_ready;
   logic choice_valid;
   logic [N_STEPS*COST_W-1:0] choice_costs;
   logic [COST_W-1:0] choice_bytes;
   logic choice_plane;
   logic [8:0] choice_col;
-  logic choice_row_first;
   logic choice_row_last;
   logic choice_frame_last;
 
@@ -212,13 +213,14 @@ module mrfc
   logic map_read;
   logic map_read_buf;
   logic [7:0] map_read_addr;
-  logic [31:0] map_read_data;
+  logic [63:0] map_read_data;
   logic rowd_valid;
   logic rowd_plane;
   logic [10:0] rowd_row;
   logic [10:0] rowd_words;
   logic rowd_map_buf;
   logic [4:0] rowd_map_beats;
+  logic [8:0] rowd_tiles;
   logic rowd_frame_last;
 
   mrfc_regs u_regs (
@@ -335,6 +337,7 @@ module mrfc
     .grp_row_last(grp_row_last),
     .grp_frame_last(grp_frame_last),
     .cand_valid(cand_valid),
+    .cand_ahead(cand_ahead),
     .cand_cost(cand_cost),
     .cand_dc(cand_dc),
     .cand_plane(cand_plane),
@@ -359,6 +362,7 @@ module mrfc
     .pack_full(pack_full),
     .map_free(map_free),
     .cand_valid(cand_valid),
+    .cand_ahead(cand_ahead),
     .cand_cost(cand_cost),
     .cand_dc(cand_dc),
     .cand_plane(cand_plane),
@@ -375,12 +379,12 @@ module mrfc
     .coded_fields(coded_fields),
     .target_valid(target_valid),
     .target_bytes(target_bytes),
+    .target_ready(target_ready),
     .choice_valid(choice_valid),
     .choice_costs(choice_costs),
     .choice_bytes(choice_bytes),
     .choice_plane(choice_plane),
     .choice_col(choice_col),
-    .choice_row_first(choice_row_first),
     .choice_row_last(choice_row_last),
     .choice_frame_last(choice_frame_last),
     .pk_valid(pk_valid),
@@ -410,14 +414,20 @@ module mrfc
     .cfg_ratio(cfg_ratio),
     .cfg_budget(cfg_budget),
     .cfg_refstep(cfg_refstep),
+    .hold(hold),
+    .cand_valid(cand_valid),
+    .cand_cost(cand_cost),
+    .cand_plane(cand_plane),
+    .cand_row_last(cand_row_last),
+    .cand_frame_last(cand_frame_last),
     .target_valid(target_valid),
     .target_bytes(target_bytes),
+    .target_ready(target_ready),
     .choice_valid(choice_valid),
     .choice_costs(choice_costs),
     .choice_bytes(choice_bytes),
     .choice_plane(choice_plane),
     .choice_col(choice_col),
-    .choice_row_first(choice_row_first),
     .choice_row_last(choice_row_last),
     .choice_frame_last(choice_frame_last),
     .st_bytes_used(st_bytes_used),
@@ -458,6 +468,7 @@ module mrfc
     .rowd_words(rowd_words),
     .rowd_map_buf(rowd_map_buf),
     .rowd_map_beats(rowd_map_beats),
+    .rowd_tiles(rowd_tiles),
     .rowd_frame_last(rowd_frame_last)
   );
 
@@ -514,6 +525,7 @@ module mrfc
     .rowd_words(rowd_words),
     .rowd_map_buf(rowd_map_buf),
     .rowd_map_beats(rowd_map_beats),
+    .rowd_tiles(rowd_tiles),
     .rowd_frame_last(rowd_frame_last),
     .map_free(map_free),
     .fifo0_count(fifo0_count),
