@@ -17,17 +17,17 @@ The last column names the testbench run or the sign-off check that covers it.
      - Packer at 5 words in 6 cycles, W accepting 2 beats in 3, FIFO at 40 words. With one write a cycle and the read first, a stalled read puts the write back on the macro being read, and the two-word skid overflows at cycle 9, far below high water.
      - high
      - Four-word skid that writes up to two words a cycle into macros the read does not use. The fill count covers only words written without a gap.
-     - fifo_stall
+     - packer
    * - R2
      - 120-tile rows at 20 bytes a tile, AXI stalled for 1,200 cycles from a row start. Both map buffers fill while the FIFO holds 150 words, and the third row writes its sizes over the first row's unsent map.
      - high
      - A row's first tile waits until its size-map buffer has been written out (third hold source).
-     - map_stall
+     - stalls
    * - R3
      - A 16-beat map burst needs eight reads of the 32-bit macro per beat and holds W for 128 cycles, while after a row end at the highest rate the FIFO absorbs only about 64 cycles.
      - high
      - Each map beat is assembled from its eight reads before its burst is issued.
-     - map_stall (``axi_wvalid`` never low inside a burst)
+     - stalls (``axi_wvalid`` never low inside a burst)
    * - R4
      - 120 x 270 tiles at 10 bytes a tile, flat top half, textured bottom half whose coarsest cost is 14 bytes. The frame ends 10% over budget, or wraps if bytes remaining are unsigned.
      - high

@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+THREADS ?= 8
+
+RTL := rtl/mrfc_pkg.sv $(filter-out rtl/mrfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODELS := $(sort $(wildcard sim/*.sv))
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all test lint ci signoff-ci early check-floorplan signoff
+
+all: handoff
+
+# testbench on the RTL, every run of design.json
+test:
+	python3 scripts/run_bench.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module mrfc $(RTL) $(MODELS)
+
+# sign-off groups that need only the sources
+signoff-ci:
+	signoff run signoff/mrfc.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+
+early: $(PLACED_DEF)
+	signoff run signoff/mrfc.toml --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) $(PLACED_DEF)
+
+ci: lint test signoff-ci place equiv early check-floorplan
