@@ -120,11 +120,14 @@ At that write the register block checks the settings, and the frame is refused, 
 - ``16 <= W_p <= 480`` for every plane with ``H_p > 0``, and ``H_0 >= 1``,
 - ``STRIDE_p >= 32 * ceil(99 * W_p / 32)`` for every plane with ``H_p > 0``, so that the longest row fits its stride,
 - ``BUDGET >= 2 * T_frame + 31 * R_frame``, the minimum budget, where ``T_frame = W_0 * H_0 + W_1 * H_1`` and ``R_frame = H_0 + H_1``,
-- ``1 <= RATIO <= 3``, and every ``QRECIPk`` between 1 and 65536.
+- ``1 <= RATIO <= 3``, and ``QRECIPk`` between 1 and 65536 for every ``k`` below ``N_STEPS``.
 
 A ``CTRL.START`` while the core is busy is also refused with ``CFG_ERR``.
+``CFG_ERR`` of a refused start is set within 8 ``fclk`` cycles of the write's data phase.
+After an accepted start, every block offered 32 core cycles or more after the write's data phase is frame data.
+The first row's targets are ready about 80 core cycles after the start reaches the core, and blocks offered earlier wait at the chooser.
 An accepted start copies every frame setting into registers of the core clock domain, which only ``rst_n`` clears.
-The frame runs from those copies, so software may write the next frame's settings at any time.
+The frame runs from those copies, so software may write the next frame's settings at any time, except ``REFSTEP`` (below).
 The reference step ``REFSTEP`` is copied at frame start and again after each write, so it can change during a frame.
 The rate controller samples it when it computes a row's targets, in the turnaround after the previous row's last choice.
 
@@ -142,7 +145,7 @@ Sideband check
 
 The gatherer counts blocks, tiles and rows itself, from the geometry and the row order, and uses only its own counts.
 It compares each block's ``smp_plane``, ``smp_tile_x``, ``smp_tile_y`` (the row within its plane) and ``smp_row_end`` (high on the last block of a row only) with its counts.
-A difference sets ``IRQ_STATUS.SIDEBAND`` and increments ``SIDEBAND_COUNT``, and the block is still taken at the counted position.
+A difference sets ``IRQ_STATUS.SIDEBAND`` and increments ``SIDEBAND_COUNT`` once for the block, however many fields differ, and the block is still taken at the counted position.
 
 
 Rate control
