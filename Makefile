@@ -29,4 +29,4 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
-ci: lint test signoff-ci place equiv early check-floorplan
+ci: lint signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults

@@ -123,7 +123,7 @@ At that write the register block checks the settings, and the frame is refused, 
 - ``1 <= RATIO <= 3``, and ``QRECIPk`` between 1 and 65536 for every ``k`` below ``N_STEPS``.
 
 A ``CTRL.START`` while the core is busy is also refused with ``CFG_ERR``.
-``CFG_ERR`` of a refused start is set within 8 ``fclk`` cycles of the write's data phase.
+``CFG_ERR`` of a refused start is set within 12 ``fclk`` cycles of the write's data phase.
 After an accepted start, every block offered 32 core cycles or more after the write's data phase is frame data.
 The first row's targets are ready about 80 core cycles after the start reaches the core, and blocks offered earlier wait at the chooser.
 An accepted start copies every frame setting into registers of the core clock domain, which only ``rst_n`` clears.

@@ -6,7 +6,7 @@ export FLOW_BUILD PLATFORM_DIR
 include tools/tools.mk
 
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_STAGES := floorplan scan_swap pdn scan_stitch place
+LAYOUT_STAGES := floorplan scan_swap pdn scan_stitch place cts route
 
 .PHONY: synth floorplan place picture check-floorplan-faults check-flow-faults equiv FORCE
 
@@ -26,6 +26,10 @@ $(FLOW_BUILD)/scan_swap.inputs: $(FLOW_BUILD)/floorplan.inputs flow/setup.tcl fl
 $(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/scan_swap.inputs flow/setup.tcl flow/pdn.tcl
 $(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl flow/scan_stitch.tcl $(FLOW_SDC)
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl flow/place.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl flow/corners.tcl flow/cts.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl flow/corners.tcl flow/route.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl flow/corners.tcl flow/final.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.inputs flow/gds.py
 
 $(FLOW_BUILD)/synth/mrfc.v: $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(@D)
@@ -39,6 +43,8 @@ $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan_swap.odb
 $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan_stitch.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(FLOW_BUILD)/$(stage).odb: $(FLOW_BUILD)/$(stage).inputs))
 
@@ -79,3 +85,46 @@ equiv: $(FLOW_BUILD)/place.odb
 	cp -r $(FLOW_BUILD)/synth/stages $(equiv_dir)/st
 	EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
 	$(equiv_command)
+
+.PHONY: cts route final gds clock-report signoff-slack signoff-full
+
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final/mrfc.def
+gds: $(FLOW_BUILD)/final/mrfc.gds
+
+PYTHON_EXE ?= python3
+FINAL_DEF = $(FLOW_BUILD)/final/mrfc.def
+FINAL_GDS = $(FLOW_BUILD)/final/mrfc.gds
+
+# the final stage writes the database, DEF, netlist and SPEF of the routed design
+$(FINAL_DEF): $(FLOW_BUILD)/final.inputs $(FLOW_BUILD)/route.odb
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(layout_command) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }; \
+	echo "final $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/final.time
+
+$(FINAL_GDS): $(FLOW_BUILD)/gds.inputs $(FINAL_DEF)
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/gds.time
+
+# skew of the port registers against the mean arrival, after the tree and on the routed design
+clock-report: $(FLOW_BUILD)/cts.odb $(FINAL_DEF)
+	CLOCK_DB=$(FLOW_BUILD)/cts.odb $(layout_command) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_cts.log 2>&1 || \
+	  { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_cts.log; tail -5 $(FLOW_BUILD)/clock_cts.log; exit 1; }
+	grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_cts.log
+	CLOCK_DB=$(FLOW_BUILD)/final/mrfc.odb CLOCK_SPEF=$(FLOW_BUILD)/final/mrfc.spef $(layout_command) scripts/clock_report.tcl \
+	  > $(FLOW_BUILD)/clock_final.log 2>&1 || { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log; tail -5 $(FLOW_BUILD)/clock_final.log; exit 1; }
+	grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log
+
+runs/routed.png: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+
+# timing groups alone between layouts, and the whole sign-off once timing is near
+signoff-slack: $(FINAL_GDS)
+	signoff run signoff/mrfc.toml --only slack,electrical,clocks --out build/signoff/slack -j $(THREADS)
+
+signoff-full: $(FINAL_GDS)
+	signoff run signoff/mrfc.toml --out build/signoff/mrfc -j $(THREADS)
