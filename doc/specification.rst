@@ -199,6 +199,9 @@ The rate-loop turnaround runs from the cycle in which a row's last tile is chose
 Cycle 0 is the cycle in which the row's last tile is chosen, and the next row's first tile can be chosen in cycle 8.
 ``TURN_MAX`` counts from cycle 0 to the first cycle in which the next row's first target is at the chooser; the first row of a frame is not counted.
 
+After a row's last block the sample port takes no block for ``ROW_GAP_CYCLES`` (4) core cycles, which places the rate-loop turnaround between rows.
+The next row's first tile then reaches the chooser when its target is ready, so ``smp_ready`` falls inside a row only while the packer or a size-map buffer holds the pipeline.
+
 ===== ===========================================================================================
 cycle rate controller
 ===== ===========================================================================================

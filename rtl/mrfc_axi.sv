@@ -72,6 +72,15 @@ module mrfc_axi
     reset <= !rst_n;
   end
 
+  // checks start once reset has been applied
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic start;
 
   always_ff @(posedge clk) begin
@@ -595,7 +604,7 @@ module mrfc_axi
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(axi_bvalid && axi_bready) || axi_bid <= ID_MAP);
       assert (!(grant[0] && row_complete[0]) && !(grant[1] && row_complete[1]));
       assert (schedule_level <= 4'd8 && map_queue_level <= 2'd2);

@@ -23,6 +23,15 @@ module mrfc_fifo
     reset <= !rst_n;
   end
 
+  // checks start once reset has been applied
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pointers carry a wrap bit, word w sits in macro w mod 4 at address w/4
   logic [8:0] push_ptr;
   logic [8:0] front_ptr;
@@ -174,7 +183,7 @@ module mrfc_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!pop || count != 9'd0);
       assert (!push || 9'(push_ptr - read_ptr) < 9'd256);
       assert ((slot_load & pending) == 4'd0);

@@ -1,4 +1,6 @@
-module mrfc_gather (
+module mrfc_gather
+  import mrfc_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
@@ -159,6 +161,24 @@ module mrfc_gather (
     end
   end
 
+  // no block for ROW_GAP_CYCLES after a row's last one, so that the rate-loop turnaround falls between rows
+  localparam int GAP_W = $clog2(ROW_GAP_CYCLES);
+
+  logic [GAP_W-1:0] gap_count;
+  logic gap_next;
+
+  assign gap_next = row_done || gap_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gap_count <= '0;
+    end else if (row_done) begin
+      gap_count <= GAP_W'(ROW_GAP_CYCLES - 1);
+    end else if (gap_count != '0) begin
+      gap_count <= gap_count - GAP_W'(1);
+    end
+  end
+
   // output register with one skid entry behind it
   logic out_free;
   logic out_load;
@@ -184,7 +204,7 @@ module mrfc_gather (
       blk_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      smp_ready <= !in_frame_next || !(blk_valid_next && skid_valid_next);
+      smp_ready <= !gap_next && (!in_frame_next || !(blk_valid_next && skid_valid_next));
       blk_valid <= blk_valid_next;
       skid_valid <= skid_valid_next;
     end

@@ -53,6 +53,15 @@ module mrfc_pack
     reset <= !rst_n;
   end
 
+  // checks start once reset has been applied
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // input registers
   logic in_valid;
   logic in_clk;
@@ -101,6 +110,7 @@ module mrfc_pack
 
   // group length and bit offset
   logic in_floor;
+  logic in_row_start;
   logic in_row_end;
   logic [8:0] in_length;
   logic [7:0] offset;
@@ -108,6 +118,7 @@ module mrfc_pack
   logic [8:0] in_total;
 
   assign in_floor = in_code == FLOOR_CODE;
+  assign in_row_start = in_row_first && in_index == 2'd0;
   assign in_row_end = in_row_last && in_index == 2'd3;
 
   always_comb begin
@@ -121,7 +132,7 @@ module mrfc_pack
     end
   end
 
-  assign in_offset = in_row_first && in_index == 2'd0 ? 8'd0 : offset;
+  assign in_offset = in_row_start ? 8'd0 : offset;
   assign in_total = {1'b0, in_offset} + in_length;
 
   always_ff @(posedge clk) begin
@@ -163,6 +174,7 @@ module mrfc_pack
   logic [9:0] merge_dc;
   logic [5:0] merge_offset;
   logic [8:0] merge_total;
+  logic merge_row_start;
   logic merge_row_end;
   logic merge_plane;
   logic [8:0] merge_col;
@@ -194,6 +206,7 @@ module mrfc_pack
     merge_dc <= in_fields[9:0];
     merge_offset <= in_offset[7:2];
     merge_total <= in_total;
+    merge_row_start <= in_row_start;
     merge_row_end <= in_row_end;
     merge_plane <= in_plane;
     merge_col <= in_col;
@@ -293,14 +306,16 @@ module mrfc_pack
   logic [DATA_W-1:0] open_base;
   logic [DATA_W-1:0] merged;
   logic flush;
+  logic flush_next;
   logic flush_plane;
+  logic open_clear;
 
   assign shifted = SHIFTED_W'(code_bits) << {code_offset, 2'd0};
   assign shifted_low = shifted[DATA_W-1:0];
   assign shifted_high = shifted[SHIFTED_W-1:DATA_W];
   assign word_done = code_total[8];
   assign partial = code_total[7:0] != 8'd0;
-  assign open_base = flush ? '0 : open_word;
+  assign open_base = open_clear ? '0 : open_word;
   assign merged = open_base | shifted_low;
 
   // a row end that fills a word and leaves a remainder pushes the remainder next cycle
@@ -332,14 +347,18 @@ module mrfc_pack
   end
 
   assign open_load = code_valid || flush;
+  assign flush_next = code_valid && code_row_end && word_done && partial;
 
+  // a row's first group also starts from a clear word, so bits of a row cut short by reset never reach the next one
   always_ff @(posedge clk) begin
     if (reset) begin
       flush <= 1'b0;
+      open_clear <= 1'b0;
       fifo0_push <= 1'b0;
       fifo1_push <= 1'b0;
     end else begin
-      flush <= code_valid && code_row_end && word_done && partial;
+      flush <= flush_next;
+      open_clear <= flush_next || (merge_valid && merge_row_start);
       fifo0_push <= push_now && !push_plane;
       fifo1_push <= push_now && push_plane;
     end
@@ -353,13 +372,17 @@ module mrfc_pack
 
   mrfc_clock_gate u_open_gate (
     .clk(clk),
-    .enable(open_load),
+    .enable(open_load || reset),
     .test_enable(test_enable),
     .gated_clk(open_clk)
   );
 
   always_ff @(posedge open_clk) begin
-    open_word <= open_next;
+    if (reset) begin
+      open_word <= '0;
+    end else begin
+      open_word <= open_next;
+    end
   end
 
   mrfc_clock_gate u_push_gate (
@@ -413,7 +436,7 @@ module mrfc_pack
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(flush && code_valid && (word_done || code_row_end)));
     end
   end

@@ -22,6 +22,9 @@ package mrfc_pkg;
   parameter int MAX_TILE_BYTES = 99;
   parameter int ROW_RESERVE_BYTES = 31;
 
+  // cycles without a block after a row's last one, the rate-loop turnaround less one tile
+  parameter int ROW_GAP_CYCLES = 4;
+
   // system-cache interface
   parameter int ADDR_W = 40;
   parameter int DATA_W = 256;

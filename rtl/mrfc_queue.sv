@@ -18,6 +18,15 @@ module mrfc_queue #(
   logic [PTR_W:0] write_ptr;
   logic [PTR_W:0] read_ptr;
 
+  // checks start once reset has been applied
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
@@ -44,7 +53,7 @@ module mrfc_queue #(
   assign empty = write_ptr == read_ptr;
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && level == (PTR_W + 1)'(DEPTH)) || pop);
       assert (!(pop && empty));
     end
