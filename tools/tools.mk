@@ -34,3 +34,8 @@ endef
 comma = ,
 export equiv_job
 equiv_command = cd $(equiv_dir) && printf '%s\n' "$$equiv_job" > job.yaml && eqcheck --config job.yaml
+
+# zero-delay netlist simulation in four states, on the file list that the caller gives
+netlist_sim = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
+scan_sim_command = $(netlist_sim) -f $(1) --top mrfc_scan_tb
+xprop_command = $(netlist_sim) -f $(1) --top mrfc_xprop_tb
