@@ -7,6 +7,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: all test lint ci signoff-ci early check-floorplan signoff
 

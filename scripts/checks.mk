@@ -1,0 +1,86 @@
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+FINAL_DEF ?= $(FLOW_BUILD)/final/mrfc.def
+FINAL_NETLIST = $(FLOW_BUILD)/final/mrfc.v
+FINAL_DB = $(FLOW_BUILD)/final/mrfc.odb
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/mrfc.v
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_RECORD = $(FLOW_BUILD)/scan_chains.tsv
+SLVT_LIMIT = 32
+CHECK_SECONDS = 300
+
+.PHONY: checks check-scan check-scan-faults check-xprop check-xprop-faults check-vt check-vt-faults
+
+checks: check-scan check-xprop check-vt
+
+# the kit's cell models cover RVT only, so the L and SL cells, which have the same functions, are renamed
+cell_models = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+macro_models = $(sort $(wildcard sim/fakeram*.sv))
+to_rvt = sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)S?L /\1R /'
+
+# netlist simulation set-up (netlist, folder, harness) and run (folder, command)
+define netlist_setup
+mkdir -p $(2) && $(to_rvt) $(1) > $(2)/mrfc.v && \
+printf '%s\n' +incdir+$(2) $(cell_models) $(macro_models) $(2)/mrfc.v $(3) > $(2)/files.f
+endef
+define netlist_run
+( timeout $(CHECK_SECONDS) $(call $(2),$(1)/files.f) > $(1)/sim.log 2>&1; status=$$?; \
+  grep -E "^(chain [0-9]|[0-9.]+ ns:|[0-9]+ samples|SCAN|XPROP)" $(1)/sim.log || tail -20 $(1)/sim.log; \
+  echo "simulation exit status $$status"; exit $$status )
+endef
+
+# scan shift through every chain of the final netlist
+check-scan: $(FINAL_DEF)
+	mkdir -p $(CHECKS_BUILD)/scan
+	python3 scripts/scan_trace.py $(FINAL_NETLIST) $(SCAN_RECORD) $(CHECKS_BUILD)/scan/chains.svh
+	$(call netlist_setup,$(FINAL_NETLIST),$(CHECKS_BUILD)/scan,tests/scan/mrfc_scan_tb.sv)
+	$(call netlist_run,$(CHECKS_BUILD)/scan,scan_sim_command)
+	grep -qx "SCAN PASS" $(CHECKS_BUILD)/scan/sim.log
+
+# a flop of chain 2 without scan enable and a clock gate of chain 5 without test enable must both be seen
+check-scan-faults: $(FINAL_DEF)
+	mkdir -p $(CHECKS_BUILD)/scan_faults
+	python3 tests/cases/scan_faults.py $(FINAL_NETLIST) $(SCAN_RECORD) $(CHECKS_BUILD)/scan_faults/faulty.v
+	python3 scripts/scan_trace.py $(CHECKS_BUILD)/scan_faults/faulty.v $(SCAN_RECORD) $(CHECKS_BUILD)/scan_faults/chains.svh
+	$(call netlist_setup,$(CHECKS_BUILD)/scan_faults/faulty.v,$(CHECKS_BUILD)/scan_faults,tests/scan/mrfc_scan_tb.sv)
+	! $(call netlist_run,$(CHECKS_BUILD)/scan_faults,scan_sim_command)
+	grep -q "SCAN FAIL" $(CHECKS_BUILD)/scan_faults/sim.log
+	grep -Eq "^chain 2: .*, [1-9][0-9]* wrong" $(CHECKS_BUILD)/scan_faults/sim.log
+	grep -Eq "^chain 5: .*, [1-9][0-9]* wrong" $(CHECKS_BUILD)/scan_faults/sim.log
+
+# control outputs after both resets, from an unknown start
+check-xprop: $(XPROP_NETLIST)
+	$(call netlist_setup,$(XPROP_NETLIST),$(CHECKS_BUILD)/xprop,tests/xprop/mrfc_xprop_tb.sv)
+	$(call netlist_run,$(CHECKS_BUILD)/xprop,xprop_command)
+	grep -qx "XPROP PASS" $(CHECKS_BUILD)/xprop/sim.log
+
+# the registers behind axi_awvalid and irq lose their reset
+check-xprop-faults: $(XPROP_NETLIST)
+	mkdir -p $(CHECKS_BUILD)/xprop_faults
+	python3 tests/cases/xprop_faults.py $(XPROP_NETLIST) $(CHECKS_BUILD)/xprop_faults/faulty.v
+	$(call netlist_setup,$(CHECKS_BUILD)/xprop_faults/faulty.v,$(CHECKS_BUILD)/xprop_faults,tests/xprop/mrfc_xprop_tb.sv)
+	! $(call netlist_run,$(CHECKS_BUILD)/xprop_faults,xprop_command)
+	grep -q "XPROP FAIL" $(CHECKS_BUILD)/xprop_faults/sim.log
+	grep -q "axi_awvalid is x" $(CHECKS_BUILD)/xprop_faults/sim.log
+	grep -q "irq is x" $(CHECKS_BUILD)/xprop_faults/sim.log
+
+# SLVT share of the final standard cells, and placed utilization for the record
+vt_check = CHECK_NETLIST=$(1) CHECK_DB=$(2) CHECK_SLVT_LIMIT=$(SLVT_LIMIT) $(layout_command) scripts/check_vt.tcl > $(3) 2>&1
+check-vt check-vt-faults: private FLOW_THREADS = 4
+
+check-vt: $(FINAL_DEF)
+	mkdir -p $(CHECKS_BUILD)/vt
+	$(call vt_check,$(FINAL_NETLIST),$(FINAL_DB),$(CHECKS_BUILD)/vt/check.log); status=$$?; \
+	  grep -E "^(slvt|utilization|MISS|check_vt)" $(CHECKS_BUILD)/vt/check.log || tail -20 $(CHECKS_BUILD)/vt/check.log; exit $$status
+	grep -qx "check_vt: pass" $(CHECKS_BUILD)/vt/check.log
+
+# too many SLVT cells, and a database cut short, must each fail
+check-vt-faults: $(FINAL_DEF)
+	mkdir -p $(CHECKS_BUILD)/vt_faults
+	sed -f tests/cases/vt_faults.sed $(FINAL_NETLIST) > $(CHECKS_BUILD)/vt_faults/faulty.v
+	head -c 1000000 $(FINAL_DB) > $(CHECKS_BUILD)/vt_faults/truncated.odb
+	! $(call vt_check,$(CHECKS_BUILD)/vt_faults/faulty.v,$(FINAL_DB),$(CHECKS_BUILD)/vt_faults/slvt.log)
+	grep "^MISS: SLVT share" $(CHECKS_BUILD)/vt_faults/slvt.log
+	! $(call vt_check,$(FINAL_NETLIST),$(CHECKS_BUILD)/vt_faults/truncated.odb,$(CHECKS_BUILD)/vt_faults/database.log)
+	! grep -q "^utilization" $(CHECKS_BUILD)/vt_faults/database.log
+	tail -2 $(CHECKS_BUILD)/vt_faults/database.log
