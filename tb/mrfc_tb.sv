@@ -213,14 +213,6 @@ module mrfc_tb;
     scan_in = 0;
   end
 
-  task automatic clocks(int count);
-    repeat (count) @(negedge clk);
-  endtask
-
-  task automatic fclocks(int count);
-    repeat (count) @(negedge fclk);
-  endtask
-
   // AXI slave, reset together with the core
   logic axi_reset;
   bit axi_hold_reset;
@@ -407,19 +399,6 @@ module mrfc_tb;
     end
   end
 
-  task automatic wait_source_empty(int limit);
-    int waited = 0;
-    while (source_queue.size() > 0 || smp_valid) begin
-      @(negedge clk);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("sample port took no block for %0d cycles, %0d left", limit, source_queue.size()));
-        source_queue.delete();
-        return;
-      end
-    end
-  endtask
-
   // AHB-Lite master with a bus model
   typedef struct packed {
     logic [31:0] tag;
@@ -558,43 +537,7 @@ module mrfc_tb;
     return tag;
   endfunction
 
-  task automatic ahb_collect(int tag, output ahb_result_t result);
-    int waited = 0;
-    while (!ahb_results.exists(tag)) begin
-      @(negedge fclk);
-      waited++;
-      if (waited == 2000) begin
-        fail($sformatf("AHB transfer %0d never completed", tag));
-        result = '{rdata: 32'hdead_beef, error: 1'b1, error_form: 1'b1};
-        return;
-      end
-    end
-    result = ahb_results[tag];
-    ahb_results.delete(tag);
-  endtask
-
-  task automatic reg_write(logic [11:0] address, logic [31:0] value);
-    ahb_result_t result;
-    ahb_collect(ahb_issue(0, 1, address, value, 3'd2, 0), result);
-    if (result.error) fail($sformatf("write of %h got ERROR", address));
-  endtask
-
-  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
-    ahb_result_t result;
-    ahb_collect(ahb_issue(0, 0, address, 0, 3'd2, 0), result);
-    if (result.error) fail($sformatf("read of %h got ERROR", address));
-    value = result.rdata;
-  endtask
-
-  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
-    logic [31:0] value;
-    reg_read(address, value);
-    if ((value & mask) !== (expected & mask)) begin
-      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
-    end
-  endtask
-
-  // frame programming and checks
+  // frame settings and stimulus
   function automatic frame_settings default_settings(int width0, int height0, int width1, int height1, int ratio);
     frame_settings cfg = new();
     cfg.width = '{width0, width1};
@@ -610,26 +553,6 @@ module mrfc_tb;
     cfg.refstep = 2;
     return cfg;
   endfunction
-
-  // REFSTEP also steers a running frame, so it is left out while one runs
-  task automatic program_frame(frame_settings cfg, bit with_refstep = 1);
-    reg_write(GEOM0, {5'd0, 11'(cfg.height[0]), 7'd0, 9'(cfg.width[0])});
-    reg_write(GEOM1, {5'd0, 11'(cfg.height[1]), 7'd0, 9'(cfg.width[1])});
-    reg_write(RATIO, 32'(cfg.ratio));
-    reg_write(BUDGET, 32'(cfg.budget));
-    if (with_refstep) reg_write(REFSTEP, 32'(cfg.refstep));
-    reg_write(BASE0_LO, cfg.base[0][31:0]);
-    reg_write(BASE0_HI, 32'(cfg.base[0][39:32]));
-    reg_write(BASE1_LO, cfg.base[1][31:0]);
-    reg_write(BASE1_HI, 32'(cfg.base[1][39:32]));
-    reg_write(STRIDE0, 32'(cfg.stride[0]));
-    reg_write(STRIDE1, 32'(cfg.stride[1]));
-    reg_write(MAPBASE0_LO, cfg.mapbase[0][31:0]);
-    reg_write(MAPBASE0_HI, 32'(cfg.mapbase[0][39:32]));
-    reg_write(MAPBASE1_LO, cfg.mapbase[1][31:0]);
-    reg_write(MAPBASE1_HI, 32'(cfg.mapbase[1][39:32]));
-    for (int k = 0; k < 8; k++) reg_write(QRECIP0 + 12'(4 * k), 32'(cfg.recip[k]));
-  endtask
 
   function automatic void frame_blocks(frame_settings cfg, frame_style_t style, random_source rng,
                                        ref logic [159:0] blocks[$]);
@@ -687,691 +610,801 @@ module mrfc_tb;
     end
   endfunction
 
-  task automatic clear_status();
-    reg_write(IRQ_STATUS, 32'h1f);
-  endtask
+  // tasks that wait are static methods of a class, because the simulator inlines a module task with
+  // timing into every caller, and the run dispatcher then took many minutes to compile
+  class bench;
 
-  task automatic start_frame(frame_settings next_settings = null);
-    logic [31:0] status;
-    clear_memory();
-    row_first_cycle.delete();
-    row_last_cycle.delete();
-    reg_write(CTRL, 32'd1);
-    if (next_settings != null) program_frame(next_settings, 0);
+    // waits and register access
+    static task clocks(int count);
+      repeat (count) @(negedge clk);
+    endtask
 
-    // the start crosses into the core before the first block is offered
-    clocks(64);
-    reg_read(IRQ_STATUS, status);
-    if (status[CFG_ERR]) fail("valid frame start refused");
-  endtask
+    static task fclocks(int count);
+      repeat (count) @(negedge fclk);
+    endtask
 
-  task automatic wait_frame_done(int limit);
-    logic [31:0] status;
-    logic [31:0] irq_status;
-    int waited = 0;
-    forever begin
-      reg_read(STATUS, status);
-      reg_read(IRQ_STATUS, irq_status);
-      if (!status[0] && irq_status[FRAME_DONE]) break;
-      fclocks(16);
-      waited += 16;
-      if (waited > limit) begin
-        fail($sformatf("frame not done after %0d fclk cycles (STATUS %h, IRQ_STATUS %h)", limit, status, irq_status));
-        break;
-      end
-    end
-  endtask
-
-  task automatic check_memory(frame_model model);
-    int missing = 0;
-    int wrong = 0;
-    int stray = 0;
-    int wrong_id = 0;
-    longint last_address[int];
-
-    foreach (model.image[key]) begin
-      if (!memory.exists(key)) begin
-        if (missing++ < 4) fail($sformatf("word at %h (%s) never written", key * 32, model.image_id[key] == 2 ? "map" : "row"));
-      end else if (memory[key] !== model.image[key]) begin
-        if (wrong++ < 4) begin
-          fail($sformatf("word at %h (%s, frame row %0d) is %h, expected %h", key * 32,
-                         model.image_id[key] == 2 ? "map" : "row", model.image_row[key], memory[key], model.image[key]));
-        end
-      end
-    end
-    foreach (memory[key]) begin
-      if (!model.image.exists(key)) begin
-        if (stray++ < 4) fail($sformatf("write outside the frame at %h", key * 32));
-      end
-    end
-
-    // IDs and the order of a row's bursts
-    foreach (burst_log[i]) begin
-      longint key = longint'(burst_log[i].address) >> 5;
-      if (model.image_id.exists(key)) begin
-        int row = int'(model.image_row[key]);
-        if (model.image_id[key] != int'(burst_log[i].id)) begin
-          if (wrong_id++ < 4) fail($sformatf("burst at %h has ID %0d, expected %0d", burst_log[i].address, burst_log[i].id, model.image_id[key]));
-        end
-        if (burst_log[i].id != 4'd2) begin
-          if (last_address.exists(row) && longint'(burst_log[i].address) <= last_address[row]) begin
-            fail($sformatf("row %0d burst at %h after one at %h", row, burst_log[i].address, last_address[row]));
-          end
-          last_address[row] = longint'(burst_log[i].address);
-        end
-      end
-    end
-    if (missing + wrong + stray + wrong_id > 0) begin
-      fail($sformatf("memory: %0d missing, %0d wrong, %0d stray words, %0d bursts with a wrong ID", missing, wrong, stray, wrong_id));
-    end
-  endtask
-
-  task automatic check_frame(frame_model model, string what);
-    logic [31:0] value;
-    logic [31:0] turn;
-
-    check_memory(model);
-    if (model.errors > 0) fail($sformatf("%s: reference model reported %0d errors", what, model.errors));
-    reg_read(BYTES_USED, value);
-    if (longint'(value) != model.bytes_used) fail($sformatf("%s: BYTES_USED %0d, expected %0d", what, value, model.bytes_used));
-    if (longint'(value) > model.cfg.budget) fail($sformatf("%s: BYTES_USED %0d over the budget %0d", what, value, model.cfg.budget));
-    reg_read(TURN_MAX, turn);
-    if (int'(turn[7:0]) > turn_max_run) turn_max_run = int'(turn[7:0]);
-    reg_expect(STATUS, 32'd0, 32'h1, {what, ": BUSY after the frame"});
-    reg_expect(IRQ_STATUS, 32'h1, 32'h1, {what, ": FRAME_DONE"});
-    $display("frame %s: %0d tiles, %0d bytes of %0d, %0d floor codes, turnaround %0d, %0d bursts",
-             what, model.cfg.tiles(), model.bytes_used, model.cfg.budget, model.floor_tiles, turn[7:0], burst_log.size());
-    frames_checked++;
-  endtask
-
-  // irq against IRQ_STATUS and IRQ_ENABLE
-  task automatic check_irq(string what);
-    logic [31:0] status;
-    logic [31:0] enable;
-    fclocks(4);
-    reg_read(IRQ_STATUS, status);
-    reg_read(IRQ_ENABLE, enable);
-    fclocks(4);
-    if (irq !== |(status[4:0] & enable[4:0])) begin
-      fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, irq, status, enable));
-    end
-  endtask
-
-  // one complete frame
-  task automatic run_frame(frame_settings cfg, frame_style_t style, string what, output frame_model model,
-                           input frame_settings next_settings = null);
-    logic [159:0] blocks[$];
-    sample_t samples[$];
-    random_source rng = new(64'(seed) * 1000 + 64'(frames_checked));
-
-    frame_blocks(cfg, style, rng, blocks);
-    model = new(cfg);
-    model.run(blocks);
-    frame_samples(model, blocks, samples);
-    program_frame(cfg);
-    clear_status();
-    start_frame(next_settings);
-    foreach (samples[i]) source_queue.push_back(samples[i]);
-    wait_source_empty(20000);
-    wait_frame_done(20000);
-    check_frame(model, what);
-  endtask
-
-  // the core reset, with the system-cache port
-  task automatic pulse_core_reset(real length);
-    rst_n = 0;
-    #(length);
-    rst_n = 1;
-  endtask
-
-  task automatic pulse_fabric_reset(real length);
-    frst_n = 0;
-    #(length);
-    frst_n = 1;
-  endtask
-
-  task automatic power_on_reset();
-    rst_n = 0;
-    frst_n = 0;
-    #50.3;
-    rst_n = 1;
-    #3.7;
-    frst_n = 1;
-    clocks(20);
-  endtask
-
-  // sustained full-rate input, the figure for throughput and the activity for power
-  task automatic run_workload();
-    frame_settings cfg = default_settings(64, 6, 64, 3, 2);
-    frame_model model;
-    real sum = 0;
-    int rows = 0;
-
-    power_on_reset();
-    pass_density = 60;
-    reg_write(IRQ_ENABLE, 32'h1);
-    cfg.budget = cfg.minimum_budget() + 28 * cfg.tiles();
-    run_frame(cfg, MIXED, "workload", model);
-    check_irq("workload");
-
-    foreach (model.row_plane[r]) begin
-      if (row_first_cycle.exists(r) && row_last_cycle.exists(r)) begin
-        real span = real'(row_last_cycle[r] - row_first_cycle[r] + 1);
-        real per_tile = span / real'(cfg.width[model.row_plane[r]]);
-        $display("row %0d: %0.0f cycles, %0.3f a tile", r, span, per_tile);
-        sum += per_tile;
-        rows++;
-      end
-    end
-    if (rows != model.row_plane.size()) fail("rows missing from the throughput measurement");
-    if (rows > 0) begin
-      tile_cycles = sum / real'(rows);
-      tile_cycles_measured = 1;
-    end
-  endtask
-
-  // packer at its highest rate against a W channel taking two beats in three
-  task automatic run_packer();
-    frame_settings cfg = default_settings(64, 4, 64, 2, 2);
-    frame_model model;
-
-    power_on_reset();
-    axi_ready_mode = 1;
-    cfg.budget = 64'hffff_ffff;
-    cfg.refstep = 0;
-    run_frame(cfg, NOISY, "packer", model);
-    if (model.step_tiles[0] != cfg.tiles()) fail("not every tile was coded at step 0");
-  endtask
-
-  // short rows against long write stalls, with the maps written out during a stall
-  task automatic run_stalls();
-    frame_settings cfg = default_settings(16, 8, 16, 4, 2);
-    frame_settings fast = default_settings(32, 3, 16, 1, 3);
-    frame_model model;
-
-    power_on_reset();
-    cfg.budget = 64'hffff_ffff;
-    stall_row_start = 2;
-    stall_start_cycles = 500;
-    stall_row_end = 7;
-    stall_end_delay = 6;
-    stall_end_cycles = 150;
-    run_frame(cfg, SMALL, "short rows", model);
-
-    fast.budget = 64'hffff_ffff;
-    stall_row_start = -1;
-    stall_row_end = 0;
-    stall_end_delay = 4;
-    stall_end_cycles = 300;
-    run_frame(fast, NOISY, "stall after a row end", model);
-    stall_row_end = -1;
-  endtask
-
-  // minimum budget, and a budget that leaves only floor codes for the textured half
-  task automatic run_budget();
-    frame_settings cfg = default_settings(20, 3, 16, 2, 1);
-    frame_settings split = default_settings(32, 8, 0, 0, 1);
-    frame_model model;
-    int bottom_floor = 0;
-
-    power_on_reset();
-    cfg.budget = cfg.minimum_budget();
-    run_frame(cfg, MIXED, "minimum budget", model);
-
-    split.budget = 10 * split.tiles() + 31 * split.rows();
-    split.refstep = 0;
-    run_frame(split, FLAT_THEN_TEXTURED, "flat then textured", model);
-    foreach (model.tile_header[i]) begin
-      if (i >= split.tiles() / 2 && model.tile_header[i] == 15) bottom_floor++;
-    end
-    $display("%0d floor codes in the textured half", bottom_floor);
-    if (bottom_floor == 0) fail("the textured half has no floor code");
-  endtask
-
-  // a reference-step change between rows, written while the input waits before a row's last tile
-  task automatic run_refstep();
-    frame_settings cfg = default_settings(32, 4, 0, 0, 1);
-    frame_model model;
-    frame_model unchanged;
-    logic [159:0] blocks[$];
-    sample_t samples[$];
-    random_source rng = new(64'(seed) * 77);
-    int row_end[4];
-    int next = 0;
-    bit differs = 0;
-
-    power_on_reset();
-    cfg.refstep = 0;
-    cfg.budget = cfg.minimum_budget() + 18 * cfg.tiles();
-    frame_blocks(cfg, COLUMNS, rng, blocks);
-    model = new(cfg);
-    model.row_refstep[2] = 7;
-    model.row_refstep[3] = 3;
-    model.run(blocks);
-    unchanged = new(cfg);
-    unchanged.run(blocks);
-    foreach (model.image[key]) if (model.image[key] !== unchanged.image[key]) differs = 1;
-    if (!differs) fail("the reference-step change does not show in memory");
-    frame_samples(model, blocks, samples);
-    foreach (row_end[r]) row_end[r] = 4 * cfg.width[0] * (r + 1);
-
-    program_frame(cfg);
-    clear_status();
-    start_frame();
-    for (int r = 1; r <= 2; r++) begin
-      while (next < row_end[r] - 4) source_queue.push_back(samples[next++]);
-      wait_source_empty(5000);
-      clocks(300);
-      reg_write(REFSTEP, r == 1 ? 32'd7 : 32'd3);
-      clocks(300);
-    end
-    while (next < samples.size()) source_queue.push_back(samples[next++]);
-    wait_source_empty(5000);
-    wait_frame_done(20000);
-    check_frame(model, "reference step");
-  endtask
-
-  // core reset alone in mid-frame, with pass-through beats flowing
-  task automatic run_core_reset();
-    frame_settings cfg = default_settings(32, 4, 16, 2, 2);
-    frame_model model;
-    logic [159:0] blocks[$];
-    sample_t samples[$];
-    random_source rng = new(64'(seed) * 91);
-    logic [31:0] status;
-
-    power_on_reset();
-    pass_density = 50;
-    frame_blocks(cfg, MIXED, rng, blocks);
-    model = new(cfg);
-    model.run(blocks);
-    frame_samples(model, blocks, samples);
-    program_frame(cfg);
-    clear_status();
-    start_frame();
-    foreach (samples[i]) source_queue.push_back(samples[i]);
-    while (accepted_blocks < samples.size() / 2 || axi_bursts == 0) @(negedge clk);
-
-    #0.37;
-    fork
-      pulse_core_reset(40.0);
-      begin
-        clear_memory();
-        #18.0;
-        reg_read(STATUS, status);
-        if (!status[1]) fail("STATUS.CORE_RESET low during the core reset");
-      end
-    join
-
-    // the rest of the interrupted frame is taken and discarded
-    wait_source_empty(5000);
-    clocks(200);
-    if (memory.size() != 0) fail($sformatf("%0d words written after the core reset", memory.size()));
-    reg_expect(STATUS, 32'd0, 32'h3, "STATUS after the core reset");
-    reg_expect(IRQ_STATUS, 32'h10, 32'h11, "discard after the core reset");
-
-    // the same settings are still in the registers
-    clear_status();
-    start_frame();
-    foreach (samples[i]) source_queue.push_back(samples[i]);
-    wait_source_empty(20000);
-    wait_frame_done(20000);
-    check_frame(model, "after the core reset");
-  endtask
-
-  // hold the master, pulse frst_n and issue the given transfers in the first cycle after it rises
-  task automatic fabric_reset_access(bit write, logic [11:0] address, logic [31:0] value,
-                                     output logic [31:0] read_value, output bit read_error);
-    int first_tag;
-    int second_tag;
-    ahb_result_t first;
-    ahb_result_t second;
-
-    ahb_hold = 1;
-    while (address_valid || data_valid || ahb_queue.size() > 0) @(negedge fclk);
-    @(negedge fclk);
-    #0.3;
-    frst_n = 0;
-    repeat (17) @(negedge fclk);
-    if (write) first_tag = ahb_issue(0, 1, address, value, 3'd2, 0);
-    second_tag = ahb_issue(0, 0, address, 0, 3'd2, 0);
-    ahb_release_reset = 1;
-    if (write) ahb_collect(first_tag, first);
-    ahb_collect(second_tag, second);
-    if (write && first.error) fail("write in the first cycle after frst_n got ERROR");
-    read_value = second.rdata;
-    read_error = second.error;
-  endtask
-
-  // fabric reset alone in mid-frame
-  task automatic run_fabric_reset();
-    frame_settings cfg = default_settings(48, 4, 16, 2, 2);
-    frame_settings next_cfg = default_settings(24, 2, 16, 2, 1);
-    frame_model model;
-    logic [159:0] blocks[$];
-    sample_t samples[$];
-    random_source rng = new(64'(seed) * 93);
-    logic [31:0] value;
-    bit read_error;
-
-    power_on_reset();
-    pass_density = 30;
-    offer_percent = 70;
-    frame_blocks(cfg, MIXED, rng, blocks);
-    model = new(cfg);
-    model.run(blocks);
-    frame_samples(model, blocks, samples);
-    program_frame(cfg);
-    reg_write(IRQ_ENABLE, 32'h1);
-    clear_status();
-    start_frame();
-    foreach (samples[i]) source_queue.push_back(samples[i]);
-
-    while (accepted_blocks < samples.size() / 3) @(negedge clk);
-    fabric_reset_access(1, GEOM0, 32'h0003_0011, value, read_error);
-    if (read_error || value !== 32'h0003_0011) fail($sformatf("read after the first-cycle write returned %h", value));
-    reg_expect(GEOM0, 32'h0003_0011, '1, "first-cycle write");
-    reg_expect(STATUS, 32'h1, 32'h3, "frame running after the fabric reset");
-    reg_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after the fabric reset");
-    reg_expect(BUDGET, 32'h0, '1, "BUDGET after the fabric reset");
-    program_frame(next_cfg, 0);
-
-    while (accepted_blocks < 2 * samples.size() / 3) @(negedge clk);
-    fabric_reset_access(0, ID, 0, value, read_error);
-    if (read_error || value !== ID_VALUE) fail($sformatf("ID read in the first cycle after frst_n returned %h", value));
-    reg_expect(STATUS, 32'h1, 32'h3, "frame running after the second fabric reset");
-
-    wait_source_empty(20000);
-    wait_frame_done(20000);
-    check_frame(model, "through fabric resets");
-    check_irq("enable cleared by the fabric reset");
-    reg_write(IRQ_ENABLE, 32'h1);
-    check_irq("enable set again");
-
-    offer_percent = 100;
-    run_frame(next_cfg, MIXED, "after the fabric resets", model);
-  endtask
-
-  // resets from a random state and across the crossings of a frame start and a frame end
-  task automatic run_resets();
-    frame_settings cfg = default_settings(16, 2, 0, 0, 1);
-    frame_model model;
-    logic [159:0] blocks[$];
-    sample_t samples[$];
-    random_source rng = new(64'(seed) * 95);
-    logic [31:0] status;
-    int started = 0;
-
-    // random state: no reset, noise on every input
-    rst_n = 1;
-    frst_n = 1;
-    axi_hold_reset = 1;
-    source_scramble = 1;
-    ahb_scramble = 1;
-    pass_density = 40;
-    #123.4;
-    rst_n = 0;
-    frst_n = 0;
-    source_scramble = 0;
-    ahb_scramble = 0;
-    #40.0;
-    rst_n = 1;
-    frst_n = 1;
-    axi_hold_reset = 0;
-    clocks(20);
-    run_frame(cfg, MIXED, "after both resets", model);
-
-    frame_blocks(cfg, MIXED, rng, blocks);
-    model = new(cfg);
-    model.run(blocks);
-    frame_samples(model, blocks, samples);
-
-    // core reset, fabric reset and both, at each offset of a frame start's crossing
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 12; offset++) begin
-        program_frame(cfg);
-        clear_status();
-        clear_memory();
-        reg_write(CTRL, 32'd1);
-        #(real'(offset) + 0.25);
-        if (kind != 1) rst_n = 0;
-        if (kind != 0) frst_n = 0;
-        #40.0;
-        rst_n = 1;
-        frst_n = 1;
-        clocks(40);
-        reg_read(STATUS, status);
-        if (status[1]) fail("STATUS.CORE_RESET after the reset ended");
-        if (status[0]) begin
-          if (kind != 1) fail($sformatf("frame running after a core reset at offset %0d", offset));
-          started++;
-          foreach (samples[i]) source_queue.push_back(samples[i]);
-          wait_source_empty(5000);
-          wait_frame_done(5000);
-          check_frame(model, $sformatf("started before a fabric reset at offset %0d", offset));
-        end else begin
-          for (int i = 0; i < 8; i++) source_queue.push_back(samples[i]);
-          wait_source_empty(5000);
-          clocks(100);
-          if (memory.size() != 0) fail($sformatf("%0d words written without a frame (reset kind %0d, offset %0d)", memory.size(), kind, offset));
-          reg_expect(IRQ_STATUS, 32'h10, 32'h11, $sformatf("discard without a frame (reset kind %0d, offset %0d)", kind, offset));
-        end
-      end
-    end
-    $display("%0d frame starts survived a fabric reset", started);
-
-    // core or fabric reset at each offset after a frame's last response
-    for (int offset = 0; offset < 10; offset++) begin
+    static task wait_source_empty(int limit);
       int waited = 0;
-      bit core = offset % 2 == 1;
+      while (source_queue.size() > 0 || smp_valid) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("sample port took no block for %0d cycles, %0d left", limit, source_queue.size()));
+          source_queue.delete();
+          return;
+        end
+      end
+    endtask
+
+    static task ahb_collect(int tag, output ahb_result_t result);
+      int waited = 0;
+      while (!ahb_results.exists(tag)) begin
+        @(negedge fclk);
+        waited++;
+        if (waited == 2000) begin
+          fail($sformatf("AHB transfer %0d never completed", tag));
+          result = '{rdata: 32'hdead_beef, error: 1'b1, error_form: 1'b1};
+          return;
+        end
+      end
+      result = ahb_results[tag];
+      ahb_results.delete(tag);
+    endtask
+
+    static task reg_write(logic [11:0] address, logic [31:0] value);
+      ahb_result_t result;
+      ahb_collect(ahb_issue(0, 1, address, value, 3'd2, 0), result);
+      if (result.error) fail($sformatf("write of %h got ERROR", address));
+    endtask
+
+    static task reg_read(logic [11:0] address, output logic [31:0] value);
+      ahb_result_t result;
+      ahb_collect(ahb_issue(0, 0, address, 0, 3'd2, 0), result);
+      if (result.error) fail($sformatf("read of %h got ERROR", address));
+      value = result.rdata;
+    endtask
+
+    static task reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+      end
+    endtask
+
+    // frame programming and checks
+    // REFSTEP also steers a running frame, so it is left out while one runs
+    static task program_frame(frame_settings cfg, bit with_refstep = 1);
+      reg_write(GEOM0, {5'd0, 11'(cfg.height[0]), 7'd0, 9'(cfg.width[0])});
+      reg_write(GEOM1, {5'd0, 11'(cfg.height[1]), 7'd0, 9'(cfg.width[1])});
+      reg_write(RATIO, 32'(cfg.ratio));
+      reg_write(BUDGET, 32'(cfg.budget));
+      if (with_refstep) reg_write(REFSTEP, 32'(cfg.refstep));
+      reg_write(BASE0_LO, cfg.base[0][31:0]);
+      reg_write(BASE0_HI, 32'(cfg.base[0][39:32]));
+      reg_write(BASE1_LO, cfg.base[1][31:0]);
+      reg_write(BASE1_HI, 32'(cfg.base[1][39:32]));
+      reg_write(STRIDE0, 32'(cfg.stride[0]));
+      reg_write(STRIDE1, 32'(cfg.stride[1]));
+      reg_write(MAPBASE0_LO, cfg.mapbase[0][31:0]);
+      reg_write(MAPBASE0_HI, 32'(cfg.mapbase[0][39:32]));
+      reg_write(MAPBASE1_LO, cfg.mapbase[1][31:0]);
+      reg_write(MAPBASE1_HI, 32'(cfg.mapbase[1][39:32]));
+      for (int k = 0; k < 8; k++) reg_write(QRECIP0 + 12'(4 * k), 32'(cfg.recip[k]));
+    endtask
+
+    static task clear_status();
+      reg_write(IRQ_STATUS, 32'h1f);
+    endtask
+
+    static task start_frame(frame_settings next_settings = null, int lead_cycles = 64);
+      logic [31:0] status;
+      clear_memory();
+      row_first_cycle.delete();
+      row_last_cycle.delete();
+      reg_write(CTRL, 32'd1);
+      if (next_settings != null) program_frame(next_settings, 0);
+
+      // the start crosses into the core before the first block is offered
+      clocks(lead_cycles);
+      reg_read(IRQ_STATUS, status);
+      if (status[CFG_ERR]) fail("valid frame start refused");
+    endtask
+
+    static task wait_frame_done(int limit);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      int waited = 0;
+      forever begin
+        reg_read(STATUS, status);
+        reg_read(IRQ_STATUS, irq_status);
+        if (!status[0] && irq_status[FRAME_DONE]) break;
+        fclocks(16);
+        waited += 16;
+        if (waited > limit) begin
+          fail($sformatf("frame not done after %0d fclk cycles (STATUS %h, IRQ_STATUS %h)", limit, status, irq_status));
+          break;
+        end
+      end
+    endtask
+
+    static task check_memory(frame_model model);
+      int missing = 0;
+      int wrong = 0;
+      int stray = 0;
+      int wrong_id = 0;
+      longint last_address[int];
+
+      foreach (model.image[key]) begin
+        if (!memory.exists(key)) begin
+          if (missing++ < 4) fail($sformatf("word at %h (%s) never written", key * 32, model.image_id[key] == 2 ? "map" : "row"));
+        end else if (memory[key] !== model.image[key]) begin
+          if (wrong++ < 4) begin
+            fail($sformatf("word at %h (%s, frame row %0d) is %h, expected %h", key * 32,
+                           model.image_id[key] == 2 ? "map" : "row", model.image_row[key], memory[key], model.image[key]));
+          end
+        end
+      end
+      foreach (memory[key]) begin
+        if (!model.image.exists(key)) begin
+          if (stray++ < 4) fail($sformatf("write outside the frame at %h", key * 32));
+        end
+      end
+
+      // IDs and the order of a row's bursts
+      foreach (burst_log[i]) begin
+        longint key = longint'(burst_log[i].address) >> 5;
+        if (model.image_id.exists(key)) begin
+          int row = int'(model.image_row[key]);
+          if (model.image_id[key] != int'(burst_log[i].id)) begin
+            if (wrong_id++ < 4) fail($sformatf("burst at %h has ID %0d, expected %0d", burst_log[i].address, burst_log[i].id, model.image_id[key]));
+          end
+          if (burst_log[i].id != 4'd2) begin
+            if (last_address.exists(row) && longint'(burst_log[i].address) <= last_address[row]) begin
+              fail($sformatf("row %0d burst at %h after one at %h", row, burst_log[i].address, last_address[row]));
+            end
+            last_address[row] = longint'(burst_log[i].address);
+          end
+        end
+      end
+      if (missing + wrong + stray + wrong_id > 0) begin
+        fail($sformatf("memory: %0d missing, %0d wrong, %0d stray words, %0d bursts with a wrong ID", missing, wrong, stray, wrong_id));
+      end
+    endtask
+
+    static task check_frame(frame_model model, string what);
+      logic [31:0] value;
+      logic [31:0] turn;
+
+      check_memory(model);
+      if (model.errors > 0) fail($sformatf("%s: reference model reported %0d errors", what, model.errors));
+      reg_read(BYTES_USED, value);
+      if (longint'(value) != model.bytes_used) fail($sformatf("%s: BYTES_USED %0d, expected %0d", what, value, model.bytes_used));
+      if (longint'(value) > model.cfg.budget) fail($sformatf("%s: BYTES_USED %0d over the budget %0d", what, value, model.cfg.budget));
+      reg_read(TURN_MAX, turn);
+      if (int'(turn[7:0]) > turn_max_run) turn_max_run = int'(turn[7:0]);
+      reg_expect(STATUS, 32'd0, 32'h1, {what, ": BUSY after the frame"});
+      reg_expect(IRQ_STATUS, 32'h1, 32'h1, {what, ": FRAME_DONE"});
+      $display("frame %s: %0d tiles, %0d bytes of %0d, %0d floor codes, turnaround %0d, %0d bursts",
+               what, model.cfg.tiles(), model.bytes_used, model.cfg.budget, model.floor_tiles, turn[7:0], burst_log.size());
+      frames_checked++;
+    endtask
+
+    // irq against IRQ_STATUS and IRQ_ENABLE
+    static task check_irq(string what);
+      logic [31:0] status;
+      logic [31:0] enable;
+      fclocks(4);
+      reg_read(IRQ_STATUS, status);
+      reg_read(IRQ_ENABLE, enable);
+      fclocks(4);
+      if (irq !== |(status[4:0] & enable[4:0])) begin
+        fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, irq, status, enable));
+      end
+    endtask
+
+    // one complete frame
+    static task run_frame(frame_settings cfg, frame_style_t style, string what, output frame_model model,
+                          input frame_settings next_settings = null, input int lead_cycles = 64);
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 1000 + 64'(frames_checked));
+
+      frame_blocks(cfg, style, rng, blocks);
+      model = new(cfg);
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
+      program_frame(cfg);
+      clear_status();
+      start_frame(next_settings, lead_cycles);
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+      wait_source_empty(20000);
+      wait_frame_done(20000);
+      check_frame(model, what);
+    endtask
+
+    // the core reset, with the system-cache port
+    static task pulse_core_reset(real length);
+      rst_n = 0;
+      #(length);
+      rst_n = 1;
+    endtask
+
+    static task pulse_fabric_reset(real length);
+      frst_n = 0;
+      #(length);
+      frst_n = 1;
+    endtask
+
+    static task power_on_reset();
+      rst_n = 0;
+      frst_n = 0;
+      #50.3;
+      rst_n = 1;
+      #3.7;
+      frst_n = 1;
+      clocks(20);
+    endtask
+
+    // runs
+    // sustained full-rate input, the figure for throughput and the activity for power
+    static task run_workload();
+      frame_settings cfg = default_settings(64, 6, 64, 3, 2);
+      frame_model model;
+      real sum = 0;
+      int rows = 0;
+
+      power_on_reset();
+      pass_density = 60;
+      reg_write(IRQ_ENABLE, 32'h1);
+      cfg.budget = cfg.minimum_budget() + 28 * cfg.tiles();
+
+      // the first row's targets are ready about 80 core cycles after the start reaches the core,
+      // so the first block waits 200 cycles to keep that start-up out of the throughput figure
+      run_frame(cfg, MIXED, "workload", model, null, 200);
+      check_irq("workload");
+
+      foreach (model.row_plane[r]) begin
+        if (row_first_cycle.exists(r) && row_last_cycle.exists(r)) begin
+          real span = real'(row_last_cycle[r] - row_first_cycle[r] + 1);
+          real per_tile = span / real'(cfg.width[model.row_plane[r]]);
+          $display("row %0d: %0.0f cycles, %0.3f a tile", r, span, per_tile);
+          sum += per_tile;
+          rows++;
+        end
+      end
+      if (rows != model.row_plane.size()) fail("rows missing from the throughput measurement");
+      if (rows > 0) begin
+        tile_cycles = sum / real'(rows);
+        tile_cycles_measured = 1;
+      end
+    endtask
+
+    // packer at its highest rate against a W channel taking two beats in three
+    static task run_packer();
+      frame_settings cfg = default_settings(64, 4, 64, 2, 2);
+      frame_model model;
+
+      power_on_reset();
+      axi_ready_mode = 1;
+      cfg.budget = 64'hffff_ffff;
+      cfg.refstep = 0;
+      run_frame(cfg, NOISY, "packer", model);
+      if (model.step_tiles[0] != cfg.tiles()) fail("not every tile was coded at step 0");
+    endtask
+
+    // short rows against long write stalls, with the maps written out during a stall
+    static task run_stalls();
+      frame_settings cfg = default_settings(16, 8, 16, 4, 2);
+      frame_settings fast = default_settings(32, 3, 16, 1, 3);
+      frame_model model;
+
+      power_on_reset();
+      cfg.budget = 64'hffff_ffff;
+      stall_row_start = 2;
+      stall_start_cycles = 500;
+      stall_row_end = 7;
+      stall_end_delay = 6;
+      stall_end_cycles = 150;
+      run_frame(cfg, SMALL, "short rows", model);
+
+      fast.budget = 64'hffff_ffff;
+      stall_row_start = -1;
+      stall_row_end = 0;
+      stall_end_delay = 4;
+      stall_end_cycles = 300;
+      run_frame(fast, NOISY, "stall after a row end", model);
+      stall_row_end = -1;
+    endtask
+
+    // minimum budget, and a budget that leaves only floor codes for the textured half
+    static task run_budget();
+      frame_settings cfg = default_settings(20, 3, 16, 2, 1);
+      frame_settings split = default_settings(32, 8, 0, 0, 1);
+      frame_model model;
+      int bottom_floor = 0;
+
+      power_on_reset();
+      cfg.budget = cfg.minimum_budget();
+      run_frame(cfg, MIXED, "minimum budget", model);
+
+      split.budget = 10 * split.tiles() + 31 * split.rows();
+      split.refstep = 0;
+      run_frame(split, FLAT_THEN_TEXTURED, "flat then textured", model);
+      foreach (model.tile_header[i]) begin
+        if (i >= split.tiles() / 2 && model.tile_header[i] == 15) bottom_floor++;
+      end
+      $display("%0d floor codes in the textured half", bottom_floor);
+      if (bottom_floor == 0) fail("the textured half has no floor code");
+    endtask
+
+    // a reference-step change between rows, written while the input waits before a row's last tile
+    static task run_refstep();
+      frame_settings cfg = default_settings(32, 4, 0, 0, 1);
+      frame_model model;
+      frame_model unchanged;
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 77);
+      int row_end[4];
+      int next = 0;
+      bit differs = 0;
+
+      power_on_reset();
+      cfg.refstep = 0;
+      cfg.budget = cfg.minimum_budget() + 18 * cfg.tiles();
+      frame_blocks(cfg, COLUMNS, rng, blocks);
+      model = new(cfg);
+      model.row_refstep[2] = 7;
+      model.row_refstep[3] = 3;
+      model.run(blocks);
+      unchanged = new(cfg);
+      unchanged.run(blocks);
+      foreach (model.image[key]) if (model.image[key] !== unchanged.image[key]) differs = 1;
+      if (!differs) fail("the reference-step change does not show in memory");
+      frame_samples(model, blocks, samples);
+      foreach (row_end[r]) row_end[r] = 4 * cfg.width[0] * (r + 1);
+
+      program_frame(cfg);
+      clear_status();
+      start_frame();
+      for (int r = 1; r <= 2; r++) begin
+        while (next < row_end[r] - 4) source_queue.push_back(samples[next++]);
+        wait_source_empty(5000);
+        clocks(300);
+        reg_write(REFSTEP, r == 1 ? 32'd7 : 32'd3);
+        clocks(300);
+      end
+      while (next < samples.size()) source_queue.push_back(samples[next++]);
+      wait_source_empty(5000);
+      wait_frame_done(20000);
+      check_frame(model, "reference step");
+    endtask
+
+    // core reset alone in mid-frame, with pass-through beats flowing
+    static task run_core_reset();
+      frame_settings cfg = default_settings(32, 4, 16, 2, 2);
+      frame_model model;
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 91);
+      logic [31:0] status;
+
+      power_on_reset();
+      pass_density = 50;
+      frame_blocks(cfg, MIXED, rng, blocks);
+      model = new(cfg);
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
       program_frame(cfg);
       clear_status();
       start_frame();
       foreach (samples[i]) source_queue.push_back(samples[i]);
+      while (accepted_blocks < samples.size() / 2 || axi_bursts == 0) @(negedge clk);
+
+      #0.37;
+      fork
+        pulse_core_reset(40.0);
+        begin
+          clear_memory();
+          #18.0;
+          reg_read(STATUS, status);
+          if (!status[1]) fail("STATUS.CORE_RESET low during the core reset");
+        end
+      join
+
+      // the rest of the interrupted frame is taken and discarded
       wait_source_empty(5000);
-      while ((memory.size() < model.image.size() || axi_outstanding > 0) && waited < 5000) begin
-        @(negedge clk);
-        waited++;
-      end
-      #(real'(offset / 2) * 1.3 + 0.25);
-      if (core) pulse_core_reset(40.0);
-      else pulse_fabric_reset(40.0);
-      clocks(60);
-      check_memory(model);
-      reg_read(STATUS, status);
-      if (status[0]) fail($sformatf("BUSY after a reset at the end of a frame (offset %0d)", offset));
-      reg_read(IRQ_STATUS, status);
-      if (status[FRAME_DONE]) begin
-        reg_expect(BYTES_USED, 32'(model.bytes_used), '1, "BYTES_USED of a frame that ended around a reset");
-      end
-    end
+      clocks(200);
+      if (memory.size() != 0) fail($sformatf("%0d words written after the core reset", memory.size()));
+      reg_expect(STATUS, 32'd0, 32'h3, "STATUS after the core reset");
+      reg_expect(IRQ_STATUS, 32'h10, 32'h11, "discard after the core reset");
 
-    run_frame(cfg, MIXED, "after the reset sweeps", model);
-  endtask
-
-  // registers, refused starts, a start while busy, error responses and wrong sideband
-  task automatic run_errors();
-    frame_settings cfg;
-    frame_model model;
-    logic [159:0] blocks[$];
-    sample_t samples[$];
-    random_source rng = new(64'(seed) * 97);
-    logic [31:0] value;
-    ahb_result_t result;
-    int tags[5];
-
-    power_on_reset();
-
-    // reset values, masks and read-only registers
-    reg_expect(ID, ID_VALUE, '1, "ID");
-    reg_expect(STATUS, 32'(STEPS) << 4, '1, "STATUS after reset");
-    begin
-      logic [11:0] address[] = '{IRQ_ENABLE, GEOM0, GEOM1, RATIO, BUDGET, REFSTEP, BASE0_LO, BASE0_HI, BASE1_LO,
-                                 BASE1_HI, STRIDE0, STRIDE1, MAPBASE0_LO, MAPBASE0_HI, MAPBASE1_LO, MAPBASE1_HI,
-                                 QRECIP0, QRECIP0 + 4, QRECIP0 + 8, QRECIP0 + 12, QRECIP0 + 16, QRECIP0 + 20,
-                                 QRECIP0 + 24, QRECIP0 + 28};
-      logic [31:0] mask[] = '{32'h1f, 32'h07ff_01ff, 32'h07ff_01ff, 32'h3, 32'hffff_ffff, 32'h7, 32'hffff_ffe0, 32'hff,
-                              32'hffff_ffe0, 32'hff, 32'hff_ffe0, 32'hff_ffe0, 32'hffff_fc00, 32'hff, 32'hffff_fc00,
-                              32'hff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff,
-                              32'h1_ffff, 32'h1_ffff};
-      foreach (address[i]) reg_expect(address[i], 32'd0, '1, "reset value");
-      foreach (address[i]) reg_write(address[i], '1);
-      foreach (address[i]) reg_expect(address[i], mask[i], '1, "all ones");
-      foreach (address[i]) begin
-        value = rng.word();
-        reg_write(address[i], value);
-        reg_expect(address[i], value & mask[i], '1, "pattern");
-      end
-      foreach (address[i]) reg_write(address[i], 32'd0);
-    end
-    reg_write(ID, 32'd0);
-    reg_write(STATUS, '1);
-    reg_write(BYTES_USED, '1);
-    reg_write(TURN_MAX, '1);
-    reg_write(SIDEBAND_COUNT, '1);
-    reg_expect(ID, ID_VALUE, '1, "ID after a write");
-    reg_expect(STATUS, 32'(STEPS) << 4, '1, "STATUS after a write");
-    reg_expect(BYTES_USED, 32'd0, '1, "BYTES_USED after a write");
-    reg_expect(TURN_MAX, 32'd0, '1, "TURN_MAX after a write");
-    reg_expect(SIDEBAND_COUNT, 32'd0, '1, "SIDEBAND_COUNT after a write");
-    reg_expect(CTRL, 32'd0, '1, "CTRL reads zero");
-    reg_write(IRQ_STATUS, '1);
-    reg_expect(IRQ_STATUS, 32'd0, '1, "IRQ_STATUS after writing ones");
-    for (int i = 0; i < 6; i++) begin
-      logic [11:0] unmapped = i == 0 ? 12'h07c : i == 1 ? 12'h080 : i == 2 ? 12'h0fc : i == 3 ? 12'h100 : i == 4 ? 12'h800 : 12'hffc;
-      reg_write(unmapped, '1);
-      reg_expect(unmapped, 32'd0, '1, "unmapped address");
-    end
-
-    // byte and halfword accesses
-    reg_write(GEOM0, 32'h0002_0020);
-    for (int size = 0; size < 2; size++) begin
-      ahb_collect(ahb_issue(0, 1, GEOM0, 32'h0001_0011, 3'(size), 0), result);
-      if (!result.error || !result.error_form) fail($sformatf("write of size %0d: no two-cycle ERROR", size));
-      ahb_collect(ahb_issue(0, 0, GEOM0, 0, 3'(size), 0), result);
-      if (!result.error || !result.error_form) fail($sformatf("read of size %0d: no two-cycle ERROR", size));
-    end
-    reg_expect(GEOM0, 32'h0002_0020, '1, "GEOM0 after refused narrow writes");
-
-    // back to back with another slave that inserts wait states
-    tags[0] = ahb_issue(1, 1, RATIO, 32'h3, 3'd2, 3);
-    tags[1] = ahb_issue(0, 0, ID, 0, 3'd2, 0);
-    tags[2] = ahb_issue(1, 0, ID, 0, 3'd2, 2);
-    tags[3] = ahb_issue(0, 1, RATIO, 32'h2, 3'd2, 0);
-    tags[4] = ahb_issue(0, 0, RATIO, 0, 3'd2, 0);
-    for (int i = 0; i < 5; i++) begin
-      ahb_collect(tags[i], result);
-      if (result.error) fail($sformatf("transfer %0d beside another slave got ERROR", i));
-      if (i == 1 && result.rdata !== ID_VALUE) fail($sformatf("ID read beside another slave returned %h", result.rdata));
-      if (i == 4 && result.rdata !== 32'h2) fail($sformatf("RATIO read after a write returned %h", result.rdata));
-    end
-
-    // refused starts, one rule at a time
-    for (int rule = 0; rule < 11; rule++) begin
-      frame_settings bad = default_settings(16, 2, 16, 1, 1);
-      case (rule)
-        0: bad.width[0] = 15;
-        1: bad.width[0] = 481;
-        2: bad.height[0] = 0;
-        3: bad.width[1] = 15;
-        4: bad.width[1] = 481;
-        5: bad.stride[0] = bad.minimum_stride(0) - 32;
-        6: bad.stride[1] = bad.minimum_stride(1) - 32;
-        7: bad.budget = bad.minimum_budget() - 1;
-        8: bad.ratio = 0;
-        9: bad.recip[0] = 0;
-        default: bad.recip[STEPS - 1] = 65537;
-      endcase
-      if (bad.valid()) fail($sformatf("refusal rule %0d: settings are valid", rule));
-      program_frame(bad);
+      // the same settings are still in the registers
       clear_status();
-      clear_memory();
+      start_frame();
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+      wait_source_empty(20000);
+      wait_frame_done(20000);
+      check_frame(model, "after the core reset");
+    endtask
+
+    // hold the master, pulse frst_n and issue the given transfers in the first cycle after it rises
+    static task fabric_reset_access(bit write, logic [11:0] address, logic [31:0] value,
+                                    output logic [31:0] read_value, output bit read_error);
+      int first_tag;
+      int second_tag;
+      ahb_result_t first;
+      ahb_result_t second;
+
+      ahb_hold = 1;
+      while (address_valid || data_valid || ahb_queue.size() > 0) @(negedge fclk);
+      @(negedge fclk);
+      #0.3;
+      frst_n = 0;
+      repeat (17) @(negedge fclk);
+      if (write) first_tag = ahb_issue(0, 1, address, value, 3'd2, 0);
+      second_tag = ahb_issue(0, 0, address, 0, 3'd2, 0);
+      ahb_release_reset = 1;
+      if (write) ahb_collect(first_tag, first);
+      ahb_collect(second_tag, second);
+      if (write && first.error) fail("write in the first cycle after frst_n got ERROR");
+      read_value = second.rdata;
+      read_error = second.error;
+    endtask
+
+    // fabric reset alone in mid-frame
+    static task run_fabric_reset();
+      frame_settings cfg = default_settings(48, 4, 16, 2, 2);
+      frame_settings next_cfg = default_settings(24, 2, 16, 2, 1);
+      frame_model model;
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 93);
+      logic [31:0] value;
+      bit read_error;
+
+      power_on_reset();
+      pass_density = 30;
+      offer_percent = 70;
+      frame_blocks(cfg, MIXED, rng, blocks);
+      model = new(cfg);
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
+      program_frame(cfg);
+      reg_write(IRQ_ENABLE, 32'h1);
+      clear_status();
+      start_frame();
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+
+      while (accepted_blocks < samples.size() / 3) @(negedge clk);
+      fabric_reset_access(1, GEOM0, 32'h0003_0011, value, read_error);
+      if (read_error || value !== 32'h0003_0011) fail($sformatf("read after the first-cycle write returned %h", value));
+      reg_expect(GEOM0, 32'h0003_0011, '1, "first-cycle write");
+      reg_expect(STATUS, 32'h1, 32'h3, "frame running after the fabric reset");
+      reg_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after the fabric reset");
+      reg_expect(BUDGET, 32'h0, '1, "BUDGET after the fabric reset");
+      program_frame(next_cfg, 0);
+
+      while (accepted_blocks < 2 * samples.size() / 3) @(negedge clk);
+      fabric_reset_access(0, ID, 0, value, read_error);
+      if (read_error || value !== ID_VALUE) fail($sformatf("ID read in the first cycle after frst_n returned %h", value));
+      reg_expect(STATUS, 32'h1, 32'h3, "frame running after the second fabric reset");
+
+      wait_source_empty(20000);
+      wait_frame_done(20000);
+      check_frame(model, "through fabric resets");
+      check_irq("enable cleared by the fabric reset");
+      reg_write(IRQ_ENABLE, 32'h1);
+      check_irq("enable set again");
+
+      offer_percent = 100;
+      run_frame(next_cfg, MIXED, "after the fabric resets", model);
+    endtask
+
+    // resets from a random state and across the crossings of a frame start and a frame end
+    static task run_resets();
+      frame_settings cfg = default_settings(16, 2, 0, 0, 1);
+      frame_model model;
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 95);
+      logic [31:0] status;
+      int started = 0;
+
+      // random state: no reset, noise on every input
+      rst_n = 1;
+      frst_n = 1;
+      axi_hold_reset = 1;
+      source_scramble = 1;
+      ahb_scramble = 1;
+      pass_density = 40;
+      #123.4;
+      rst_n = 0;
+      frst_n = 0;
+      source_scramble = 0;
+      ahb_scramble = 0;
+      #40.0;
+      rst_n = 1;
+      frst_n = 1;
+      axi_hold_reset = 0;
+      clocks(20);
+      run_frame(cfg, MIXED, "after both resets", model);
+
+      frame_blocks(cfg, MIXED, rng, blocks);
+      model = new(cfg);
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
+
+      // core reset, fabric reset and both, at each offset of a frame start's crossing
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          program_frame(cfg);
+          clear_status();
+          clear_memory();
+          reg_write(CTRL, 32'd1);
+          #(real'(offset) + 0.25);
+          if (kind != 1) rst_n = 0;
+          if (kind != 0) frst_n = 0;
+          #40.0;
+          rst_n = 1;
+          frst_n = 1;
+          clocks(40);
+          reg_read(STATUS, status);
+          if (status[1]) fail("STATUS.CORE_RESET after the reset ended");
+          if (status[0]) begin
+            if (kind != 1) fail($sformatf("frame running after a core reset at offset %0d", offset));
+            started++;
+            foreach (samples[i]) source_queue.push_back(samples[i]);
+            wait_source_empty(5000);
+            wait_frame_done(5000);
+            check_frame(model, $sformatf("started before a fabric reset at offset %0d", offset));
+          end else begin
+            for (int i = 0; i < 8; i++) source_queue.push_back(samples[i]);
+            wait_source_empty(5000);
+            clocks(100);
+            if (memory.size() != 0) fail($sformatf("%0d words written without a frame (reset kind %0d, offset %0d)", memory.size(), kind, offset));
+            reg_expect(IRQ_STATUS, 32'h10, 32'h11, $sformatf("discard without a frame (reset kind %0d, offset %0d)", kind, offset));
+          end
+        end
+      end
+      $display("%0d frame starts survived a fabric reset", started);
+
+      // core or fabric reset at each offset after a frame's last response
+      for (int offset = 0; offset < 10; offset++) begin
+        int waited = 0;
+        bit core = offset % 2 == 1;
+        program_frame(cfg);
+        clear_status();
+        start_frame();
+        foreach (samples[i]) source_queue.push_back(samples[i]);
+        wait_source_empty(5000);
+        while ((memory.size() < model.image.size() || axi_outstanding > 0) && waited < 5000) begin
+          @(negedge clk);
+          waited++;
+        end
+        #(real'(offset / 2) * 1.3 + 0.25);
+        if (core) pulse_core_reset(40.0);
+        else pulse_fabric_reset(40.0);
+        clocks(60);
+        check_memory(model);
+        reg_read(STATUS, status);
+        if (status[0]) fail($sformatf("BUSY after a reset at the end of a frame (offset %0d)", offset));
+        reg_read(IRQ_STATUS, status);
+        if (status[FRAME_DONE]) begin
+          reg_expect(BYTES_USED, 32'(model.bytes_used), '1, "BYTES_USED of a frame that ended around a reset");
+        end
+      end
+
+      run_frame(cfg, MIXED, "after the reset sweeps", model);
+    endtask
+
+    // registers, refused starts, a start while busy, error responses and wrong sideband
+    static task run_errors();
+      frame_settings cfg;
+      frame_model model;
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 97);
+      logic [31:0] value;
+      ahb_result_t result;
+      int tags[5];
+
+      power_on_reset();
+
+      // reset values, masks and read-only registers
+      reg_expect(ID, ID_VALUE, '1, "ID");
+      reg_expect(STATUS, 32'(STEPS) << 4, '1, "STATUS after reset");
+      begin
+        logic [11:0] address[] = '{IRQ_ENABLE, GEOM0, GEOM1, RATIO, BUDGET, REFSTEP, BASE0_LO, BASE0_HI, BASE1_LO,
+                                   BASE1_HI, STRIDE0, STRIDE1, MAPBASE0_LO, MAPBASE0_HI, MAPBASE1_LO, MAPBASE1_HI,
+                                   QRECIP0, QRECIP0 + 4, QRECIP0 + 8, QRECIP0 + 12, QRECIP0 + 16, QRECIP0 + 20,
+                                   QRECIP0 + 24, QRECIP0 + 28};
+        logic [31:0] mask[] = '{32'h1f, 32'h07ff_01ff, 32'h07ff_01ff, 32'h3, 32'hffff_ffff, 32'h7, 32'hffff_ffe0, 32'hff,
+                                32'hffff_ffe0, 32'hff, 32'hff_ffe0, 32'hff_ffe0, 32'hffff_fc00, 32'hff, 32'hffff_fc00,
+                                32'hff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff, 32'h1_ffff,
+                                32'h1_ffff, 32'h1_ffff};
+        foreach (address[i]) reg_expect(address[i], 32'd0, '1, "reset value");
+        foreach (address[i]) reg_write(address[i], '1);
+        foreach (address[i]) reg_expect(address[i], mask[i], '1, "all ones");
+        foreach (address[i]) begin
+          value = rng.word();
+          reg_write(address[i], value);
+          reg_expect(address[i], value & mask[i], '1, "pattern");
+        end
+        foreach (address[i]) reg_write(address[i], 32'd0);
+      end
+      reg_write(ID, 32'd0);
+      reg_write(STATUS, '1);
+      reg_write(BYTES_USED, '1);
+      reg_write(TURN_MAX, '1);
+      reg_write(SIDEBAND_COUNT, '1);
+      reg_expect(ID, ID_VALUE, '1, "ID after a write");
+      reg_expect(STATUS, 32'(STEPS) << 4, '1, "STATUS after a write");
+      reg_expect(BYTES_USED, 32'd0, '1, "BYTES_USED after a write");
+      reg_expect(TURN_MAX, 32'd0, '1, "TURN_MAX after a write");
+      reg_expect(SIDEBAND_COUNT, 32'd0, '1, "SIDEBAND_COUNT after a write");
+      reg_expect(CTRL, 32'd0, '1, "CTRL reads zero");
+      reg_write(IRQ_STATUS, '1);
+      reg_expect(IRQ_STATUS, 32'd0, '1, "IRQ_STATUS after writing ones");
+      for (int i = 0; i < 6; i++) begin
+        logic [11:0] unmapped = i == 0 ? 12'h07c : i == 1 ? 12'h080 : i == 2 ? 12'h0fc : i == 3 ? 12'h100 : i == 4 ? 12'h800 : 12'hffc;
+        reg_write(unmapped, '1);
+        reg_expect(unmapped, 32'd0, '1, "unmapped address");
+      end
+
+      // byte and halfword accesses
+      reg_write(GEOM0, 32'h0002_0020);
+      for (int size = 0; size < 2; size++) begin
+        ahb_collect(ahb_issue(0, 1, GEOM0, 32'h0001_0011, 3'(size), 0), result);
+        if (!result.error || !result.error_form) fail($sformatf("write of size %0d: no two-cycle ERROR", size));
+        ahb_collect(ahb_issue(0, 0, GEOM0, 0, 3'(size), 0), result);
+        if (!result.error || !result.error_form) fail($sformatf("read of size %0d: no two-cycle ERROR", size));
+      end
+      reg_expect(GEOM0, 32'h0002_0020, '1, "GEOM0 after refused narrow writes");
+
+      // back to back with another slave that inserts wait states
+      tags[0] = ahb_issue(1, 1, RATIO, 32'h3, 3'd2, 3);
+      tags[1] = ahb_issue(0, 0, ID, 0, 3'd2, 0);
+      tags[2] = ahb_issue(1, 0, ID, 0, 3'd2, 2);
+      tags[3] = ahb_issue(0, 1, RATIO, 32'h2, 3'd2, 0);
+      tags[4] = ahb_issue(0, 0, RATIO, 0, 3'd2, 0);
+      for (int i = 0; i < 5; i++) begin
+        ahb_collect(tags[i], result);
+        if (result.error) fail($sformatf("transfer %0d beside another slave got ERROR", i));
+        if (i == 1 && result.rdata !== ID_VALUE) fail($sformatf("ID read beside another slave returned %h", result.rdata));
+        if (i == 4 && result.rdata !== 32'h2) fail($sformatf("RATIO read after a write returned %h", result.rdata));
+      end
+
+      // refused starts, one rule at a time
+      for (int rule = 0; rule < 11; rule++) begin
+        frame_settings bad = default_settings(16, 2, 16, 1, 1);
+        case (rule)
+          0: bad.width[0] = 15;
+          1: bad.width[0] = 481;
+          2: bad.height[0] = 0;
+          3: bad.width[1] = 15;
+          4: bad.width[1] = 481;
+          5: bad.stride[0] = bad.minimum_stride(0) - 32;
+          6: bad.stride[1] = bad.minimum_stride(1) - 32;
+          7: bad.budget = bad.minimum_budget() - 1;
+          8: bad.ratio = 0;
+          9: bad.recip[0] = 0;
+          default: bad.recip[STEPS - 1] = 65537;
+        endcase
+        if (bad.valid()) fail($sformatf("refusal rule %0d: settings are valid", rule));
+        program_frame(bad);
+        clear_status();
+        clear_memory();
+        reg_write(CTRL, 32'd1);
+        fclocks(16);
+        reg_expect(IRQ_STATUS, 32'h8, 32'h9, $sformatf("CFG_ERR for rule %0d", rule));
+        clocks(40);
+        reg_expect(STATUS, 32'd0, 32'h1, $sformatf("BUSY after refusal %0d", rule));
+        frame_blocks(bad.height[0] == 0 ? default_settings(16, 1, 0, 0, 1) : bad, SMALL, rng, blocks);
+        for (int i = 0; i < 8; i++) source_queue.push_back('{data: blocks[i], default: '0});
+        wait_source_empty(2000);
+        clocks(100);
+        if (memory.size() != 0) fail($sformatf("refused start %0d wrote %0d words", rule, memory.size()));
+        reg_expect(IRQ_STATUS, 32'h18, 32'h19, $sformatf("discard after refusal %0d", rule));
+      end
+
+      // a frame with error responses, wrong sideband and a start while busy
+      cfg = default_settings(32, 3, 16, 2, 2);
+      frame_blocks(cfg, MIXED, rng, blocks);
+      model = new(cfg);
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
+      samples[10].plane = !samples[10].plane;
+      samples[21].x = samples[21].x + 1;
+      samples[40].y = samples[40].y + 1;
+      samples[55].row_end = 1;
+      samples[127].row_end = 0;
+      samples[300].x = 9'd0;
+      error_response.delete();
+      error_response[axi_bursts + 2] = 2;
+      error_response[axi_bursts + 5] = 3;
+      program_frame(cfg);
+      reg_write(IRQ_ENABLE, 32'h0);
+      clear_status();
+      start_frame();
+      reg_expect(STATUS, 32'h1, 32'h1, "BUSY after the start");
       reg_write(CTRL, 32'd1);
-      fclocks(16);
-      reg_expect(IRQ_STATUS, 32'h8, 32'h9, $sformatf("CFG_ERR for rule %0d", rule));
-      clocks(40);
-      reg_expect(STATUS, 32'd0, 32'h1, $sformatf("BUSY after refusal %0d", rule));
-      frame_blocks(bad.height[0] == 0 ? default_settings(16, 1, 0, 0, 1) : bad, SMALL, rng, blocks);
-      for (int i = 0; i < 8; i++) source_queue.push_back('{data: blocks[i], default: '0});
-      wait_source_empty(2000);
-      clocks(100);
-      if (memory.size() != 0) fail($sformatf("refused start %0d wrote %0d words", rule, memory.size()));
-      reg_expect(IRQ_STATUS, 32'h18, 32'h19, $sformatf("discard after refusal %0d", rule));
-    end
+      reg_expect(IRQ_STATUS, 32'h8, 32'h9, "CFG_ERR for a start while busy");
+      reg_expect(STATUS, 32'h1, 32'h1, "BUSY after a start while busy");
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+      wait_source_empty(20000);
+      wait_frame_done(20000);
+      check_frame(model, "with errors");
+      error_response.delete();
+      reg_expect(IRQ_STATUS, 32'h0f, 32'h0f, "status after the frame with errors");
+      reg_expect(SIDEBAND_COUNT, 32'd6, '1, "SIDEBAND_COUNT");
 
-    // a frame with error responses, wrong sideband and a start while busy
-    cfg = default_settings(32, 3, 16, 2, 2);
-    frame_blocks(cfg, MIXED, rng, blocks);
-    model = new(cfg);
-    model.run(blocks);
-    frame_samples(model, blocks, samples);
-    samples[10].plane = !samples[10].plane;
-    samples[21].x = samples[21].x + 1;
-    samples[40].y = samples[40].y + 1;
-    samples[55].row_end = 1;
-    samples[127].row_end = 0;
-    samples[300].x = 9'd0;
-    error_response.delete();
-    error_response[axi_bursts + 2] = 2;
-    error_response[axi_bursts + 5] = 3;
-    program_frame(cfg);
-    reg_write(IRQ_ENABLE, 32'h0);
-    clear_status();
-    start_frame();
-    reg_expect(STATUS, 32'h1, 32'h1, "BUSY after the start");
-    reg_write(CTRL, 32'd1);
-    reg_expect(IRQ_STATUS, 32'h8, 32'h9, "CFG_ERR for a start while busy");
-    reg_expect(STATUS, 32'h1, 32'h1, "BUSY after a start while busy");
-    foreach (samples[i]) source_queue.push_back(samples[i]);
-    wait_source_empty(20000);
-    wait_frame_done(20000);
-    check_frame(model, "with errors");
-    error_response.delete();
-    reg_expect(IRQ_STATUS, 32'h0f, 32'h0f, "status after the frame with errors");
-    reg_expect(SIDEBAND_COUNT, 32'd6, '1, "SIDEBAND_COUNT");
+      // W1C and the interrupt
+      reg_read(IRQ_STATUS, value);
+      reg_write(IRQ_STATUS, 32'd0);
+      reg_expect(IRQ_STATUS, value, '1, "IRQ_STATUS after writing zero");
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        reg_write(IRQ_ENABLE, 32'(1) << bit_index);
+        check_irq($sformatf("IRQ_ENABLE bit %0d", bit_index));
+      end
+      reg_write(IRQ_ENABLE, 32'h1f);
+      reg_write(IRQ_STATUS, 32'h1);
+      reg_expect(IRQ_STATUS, value & 32'h1e, '1, "FRAME_DONE cleared alone");
+      check_irq("after clearing FRAME_DONE");
+      reg_write(IRQ_STATUS, 32'h1f);
+      reg_expect(IRQ_STATUS, 32'd0, '1, "all cleared");
+      check_irq("all cleared");
+    endtask
 
-    // W1C and the interrupt
-    reg_read(IRQ_STATUS, value);
-    reg_write(IRQ_STATUS, 32'd0);
-    reg_expect(IRQ_STATUS, value, '1, "IRQ_STATUS after writing zero");
-    for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      reg_write(IRQ_ENABLE, 32'(1) << bit_index);
-      check_irq($sformatf("IRQ_ENABLE bit %0d", bit_index));
-    end
-    reg_write(IRQ_ENABLE, 32'h1f);
-    reg_write(IRQ_STATUS, 32'h1);
-    reg_expect(IRQ_STATUS, value & 32'h1e, '1, "FRAME_DONE cleared alone");
-    check_irq("after clearing FRAME_DONE");
-    reg_write(IRQ_STATUS, 32'h1f);
-    reg_expect(IRQ_STATUS, 32'd0, '1, "all cleared");
-    check_irq("all cleared");
-  endtask
+    // seeded geometry, gappy input, random ready and late responses
+    static task run_random();
+      frame_model model;
+      random_source rng = new(64'(seed) * 131);
+      frame_settings cfg[2];
 
-  // seeded geometry, gappy input, random ready and late responses
-  task automatic run_random();
-    frame_model model;
-    random_source rng = new(64'(seed) * 131);
-    frame_settings cfg[2];
+      power_on_reset();
+      axi_ready_mode = 2;
+      axi_response_delay = 12;
+      pass_density = 30;
 
-    power_on_reset();
-    axi_ready_mode = 2;
-    axi_response_delay = 12;
-    pass_density = 30;
+      for (int frame = 0; frame < 2; frame++) begin
+        cfg[frame] = default_settings(rng.range(16, 40), rng.range(1, 4), rng.range(16, 40), rng.range(0, 3), rng.range(1, 3));
+        if (cfg[frame].height[1] == 0) cfg[frame].width[1] = 0;
+        cfg[frame].budget = cfg[frame].minimum_budget() + rng.range(0, 40) * cfg[frame].tiles();
+        cfg[frame].refstep = rng.range(0, 7);
+      end
 
-    for (int frame = 0; frame < 2; frame++) begin
-      cfg[frame] = default_settings(rng.range(16, 40), rng.range(1, 4), rng.range(16, 40), rng.range(0, 3), rng.range(1, 3));
-      if (cfg[frame].height[1] == 0) cfg[frame].width[1] = 0;
-      cfg[frame].budget = cfg[frame].minimum_budget() + rng.range(0, 40) * cfg[frame].tiles();
-      cfg[frame].refstep = rng.range(0, 7);
-    end
+      // the next frame's settings are written right behind the start
+      for (int frame = 0; frame < 2; frame++) begin
+        offer_percent = rng.range(50, 95);
+        run_frame(cfg[frame], frame_style_t'(rng.range(0, 4)), $sformatf("random %0d", frame), model,
+                  frame == 0 ? cfg[1] : null);
+      end
+    endtask
 
-    // the next frame's settings are written right behind the start
-    for (int frame = 0; frame < 2; frame++) begin
-      offer_percent = rng.range(50, 95);
-      run_frame(cfg[frame], frame_style_t'(rng.range(0, 4)), $sformatf("random %0d", frame), model,
-                frame == 0 ? cfg[1] : null);
-    end
-  endtask
+    static task finish_run();
+      clocks(20);
+      if (axi_errors > 0) fail($sformatf("%0d AXI protocol errors", axi_errors));
+      if (pass_errors > 0) fail($sformatf("%0d pass-through errors", pass_errors));
+      if (frames_checked == 0) fail("no frame was checked");
+      $display("AXI: %0d bursts, %0d beats, at most %0d outstanding", axi_bursts, axi_beats, axi_outstanding_peak);
+      $display("FIGURE turnaround_cycles %0d", turn_max_run);
+      if (tile_cycles_measured) $display("FIGURE tile_cycles %0.3f", tile_cycles);
+      if (pass_beats > 0) begin
+        $display("pass-through: %0d beats, %0d with ID bit 16, responses seen %b", pass_beats, pass_high_ids, pass_responses);
+        if (pass_errors == 0 && pass_latency_min == pass_latency_max) begin
+          $display("FIGURE passthrough_cycles %0d", pass_latency_min);
+        end else begin
+          fail($sformatf("pass-through latency from %0d to %0d cycles", pass_latency_min, pass_latency_max));
+        end
+      end
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
 
   // watchdog
   initial begin
@@ -1400,40 +1433,19 @@ module mrfc_tb;
     $timeformat(-9, 3, " ns", 0);
     $display("test %s seed %0d clk %0.3f ns fclk %0.3f ns N_STEPS %0d", test_name, seed, clk_period, fclk_period, STEPS);
     case (test_name)
-      "workload": run_workload();
-      "packer": run_packer();
-      "stalls": run_stalls();
-      "budget": run_budget();
-      "refstep": run_refstep();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "resets": run_resets();
-      "errors": run_errors();
-      "random": run_random();
+      "workload": bench::run_workload();
+      "packer": bench::run_packer();
+      "stalls": bench::run_stalls();
+      "budget": bench::run_budget();
+      "refstep": bench::run_refstep();
+      "core_reset": bench::run_core_reset();
+      "fabric_reset": bench::run_fabric_reset();
+      "resets": bench::run_resets();
+      "errors": bench::run_errors();
+      "random": bench::run_random();
       default: fail({"unknown test ", test_name});
     endcase
-    finish_run();
+    bench::finish_run();
   end
-
-  task automatic finish_run();
-    clocks(20);
-    if (axi_errors > 0) fail($sformatf("%0d AXI protocol errors", axi_errors));
-    if (pass_errors > 0) fail($sformatf("%0d pass-through errors", pass_errors));
-    if (frames_checked == 0) fail("no frame was checked");
-    $display("AXI: %0d bursts, %0d beats, at most %0d outstanding", axi_bursts, axi_beats, axi_outstanding_peak);
-    $display("FIGURE turnaround_cycles %0d", turn_max_run);
-    if (tile_cycles_measured) $display("FIGURE tile_cycles %0.3f", tile_cycles);
-    if (pass_beats > 0) begin
-      $display("pass-through: %0d beats, %0d with ID bit 16, responses seen %b", pass_beats, pass_high_ids, pass_responses);
-      if (pass_errors == 0 && pass_latency_min == pass_latency_max) begin
-        $display("FIGURE passthrough_cycles %0d", pass_latency_min);
-      end else begin
-        fail($sformatf("pass-through latency from %0d to %0d cycles", pass_latency_min, pass_latency_max));
-      end
-    end
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  endtask
 
 endmodule
