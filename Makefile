@@ -8,6 +8,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 .PHONY: all test lint ci signoff-ci early check-floorplan signoff
 
@@ -31,3 +32,6 @@ check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
 ci: lint signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults
+
+# every result from a clean checkout, the sign-off command and the project's own checks
+signoff: gds signoff-full checks clock-report
