@@ -30,8 +30,8 @@ model = ["sim/fakeram7_256x32.sv"]
 mode = "func"
 corner = "SS"
 
-# bumps on a 50 um pitch for each rail, the VSS bumps half a pitch from the VDD bumps both ways, each fed at the
-# points of its own rail's M9 strap under a 16 um pad
+# bumps on a 50 um pitch for each rail, in the same four columns, with the VSS rows half a pitch above the VDD rows.
+# Each bump feeds the points of its own rail's M9 strap under a 16 um pad.
 sources.VDD = [
   ["M9", 34.28, 10.64], ["M9", 34.28, 14.64], ["M9", 34.28, 18.64], ["M9", 34.28, 22.64], ["M9", 34.28, 26.64],
   ["M9", 84.28, 10.64], ["M9", 84.28, 14.64], ["M9", 84.28, 18.64], ["M9", 84.28, 22.64], ["M9", 84.28, 26.64],
@@ -59,26 +59,26 @@ sources.VDD = [
   ["M9", 184.28, 260.64], ["M9", 184.28, 264.64], ["M9", 184.28, 268.64], ["M9", 184.28, 272.64], ["M9", 184.28, 276.64],
 ]
 sources.VSS = [
-  ["M9", 6.08, 35.64], ["M9", 6.08, 39.64], ["M9", 6.08, 43.64], ["M9", 6.08, 47.64], ["M9", 6.08, 51.64],
-  ["M9", 56.08, 35.64], ["M9", 56.08, 39.64], ["M9", 56.08, 43.64], ["M9", 56.08, 47.64], ["M9", 56.08, 51.64],
-  ["M9", 106.08, 35.64], ["M9", 106.08, 39.64], ["M9", 106.08, 43.64], ["M9", 106.08, 47.64], ["M9", 106.08, 51.64],
-  ["M9", 156.08, 35.64], ["M9", 156.08, 39.64], ["M9", 156.08, 43.64], ["M9", 156.08, 47.64], ["M9", 156.08, 51.64],
-  ["M9", 6.08, 85.64], ["M9", 6.08, 89.64], ["M9", 6.08, 93.64], ["M9", 6.08, 97.64], ["M9", 6.08, 101.64],
-  ["M9", 56.08, 85.64], ["M9", 56.08, 89.64], ["M9", 56.08, 93.64], ["M9", 56.08, 97.64], ["M9", 56.08, 101.64],
-  ["M9", 106.08, 85.64], ["M9", 106.08, 89.64], ["M9", 106.08, 93.64], ["M9", 106.08, 97.64], ["M9", 106.08, 101.64],
-  ["M9", 156.08, 85.64], ["M9", 156.08, 89.64], ["M9", 156.08, 93.64], ["M9", 156.08, 97.64], ["M9", 156.08, 101.64],
-  ["M9", 6.08, 135.64], ["M9", 6.08, 139.64], ["M9", 6.08, 143.64], ["M9", 6.08, 147.64], ["M9", 6.08, 151.64],
-  ["M9", 56.08, 135.64], ["M9", 56.08, 139.64], ["M9", 56.08, 143.64], ["M9", 56.08, 147.64], ["M9", 56.08, 151.64],
-  ["M9", 106.08, 135.64], ["M9", 106.08, 139.64], ["M9", 106.08, 143.64], ["M9", 106.08, 147.64], ["M9", 106.08, 151.64],
-  ["M9", 156.08, 135.64], ["M9", 156.08, 139.64], ["M9", 156.08, 143.64], ["M9", 156.08, 147.64], ["M9", 156.08, 151.64],
-  ["M9", 6.08, 185.64], ["M9", 6.08, 189.64], ["M9", 6.08, 193.64], ["M9", 6.08, 197.64], ["M9", 6.08, 201.64],
-  ["M9", 56.08, 185.64], ["M9", 56.08, 189.64], ["M9", 56.08, 193.64], ["M9", 56.08, 197.64], ["M9", 56.08, 201.64],
-  ["M9", 106.08, 185.64], ["M9", 106.08, 189.64], ["M9", 106.08, 193.64], ["M9", 106.08, 197.64], ["M9", 106.08, 201.64],
-  ["M9", 156.08, 185.64], ["M9", 156.08, 189.64], ["M9", 156.08, 193.64], ["M9", 156.08, 197.64], ["M9", 156.08, 201.64],
-  ["M9", 6.08, 235.64], ["M9", 6.08, 239.64], ["M9", 6.08, 243.64], ["M9", 6.08, 247.64], ["M9", 6.08, 251.64],
-  ["M9", 56.08, 235.64], ["M9", 56.08, 239.64], ["M9", 56.08, 243.64], ["M9", 56.08, 247.64], ["M9", 56.08, 251.64],
-  ["M9", 106.08, 235.64], ["M9", 106.08, 239.64], ["M9", 106.08, 243.64], ["M9", 106.08, 247.64], ["M9", 106.08, 251.64],
-  ["M9", 156.08, 235.64], ["M9", 156.08, 239.64], ["M9", 156.08, 243.64], ["M9", 156.08, 247.64], ["M9", 156.08, 251.64],
+  ["M9", 31.08, 35.64], ["M9", 31.08, 39.64], ["M9", 31.08, 43.64], ["M9", 31.08, 47.64], ["M9", 31.08, 51.64],
+  ["M9", 81.08, 35.64], ["M9", 81.08, 39.64], ["M9", 81.08, 43.64], ["M9", 81.08, 47.64], ["M9", 81.08, 51.64],
+  ["M9", 131.08, 35.64], ["M9", 131.08, 39.64], ["M9", 131.08, 43.64], ["M9", 131.08, 47.64], ["M9", 131.08, 51.64],
+  ["M9", 181.08, 35.64], ["M9", 181.08, 39.64], ["M9", 181.08, 43.64], ["M9", 181.08, 47.64], ["M9", 181.08, 51.64],
+  ["M9", 31.08, 85.64], ["M9", 31.08, 89.64], ["M9", 31.08, 93.64], ["M9", 31.08, 97.64], ["M9", 31.08, 101.64],
+  ["M9", 81.08, 85.64], ["M9", 81.08, 89.64], ["M9", 81.08, 93.64], ["M9", 81.08, 97.64], ["M9", 81.08, 101.64],
+  ["M9", 131.08, 85.64], ["M9", 131.08, 89.64], ["M9", 131.08, 93.64], ["M9", 131.08, 97.64], ["M9", 131.08, 101.64],
+  ["M9", 181.08, 85.64], ["M9", 181.08, 89.64], ["M9", 181.08, 93.64], ["M9", 181.08, 97.64], ["M9", 181.08, 101.64],
+  ["M9", 31.08, 135.64], ["M9", 31.08, 139.64], ["M9", 31.08, 143.64], ["M9", 31.08, 147.64], ["M9", 31.08, 151.64],
+  ["M9", 81.08, 135.64], ["M9", 81.08, 139.64], ["M9", 81.08, 143.64], ["M9", 81.08, 147.64], ["M9", 81.08, 151.64],
+  ["M9", 131.08, 135.64], ["M9", 131.08, 139.64], ["M9", 131.08, 143.64], ["M9", 131.08, 147.64], ["M9", 131.08, 151.64],
+  ["M9", 181.08, 135.64], ["M9", 181.08, 139.64], ["M9", 181.08, 143.64], ["M9", 181.08, 147.64], ["M9", 181.08, 151.64],
+  ["M9", 31.08, 185.64], ["M9", 31.08, 189.64], ["M9", 31.08, 193.64], ["M9", 31.08, 197.64], ["M9", 31.08, 201.64],
+  ["M9", 81.08, 185.64], ["M9", 81.08, 189.64], ["M9", 81.08, 193.64], ["M9", 81.08, 197.64], ["M9", 81.08, 201.64],
+  ["M9", 131.08, 185.64], ["M9", 131.08, 189.64], ["M9", 131.08, 193.64], ["M9", 131.08, 197.64], ["M9", 131.08, 201.64],
+  ["M9", 181.08, 185.64], ["M9", 181.08, 189.64], ["M9", 181.08, 193.64], ["M9", 181.08, 197.64], ["M9", 181.08, 201.64],
+  ["M9", 31.08, 235.64], ["M9", 31.08, 239.64], ["M9", 31.08, 243.64], ["M9", 31.08, 247.64], ["M9", 31.08, 251.64],
+  ["M9", 81.08, 235.64], ["M9", 81.08, 239.64], ["M9", 81.08, 243.64], ["M9", 81.08, 247.64], ["M9", 81.08, 251.64],
+  ["M9", 131.08, 235.64], ["M9", 131.08, 239.64], ["M9", 131.08, 243.64], ["M9", 131.08, 247.64], ["M9", 131.08, 251.64],
+  ["M9", 181.08, 235.64], ["M9", 181.08, 239.64], ["M9", 181.08, 243.64], ["M9", 181.08, 247.64], ["M9", 181.08, 251.64],
 ]
 
 [[inserted]]
@@ -101,12 +101,6 @@ from = ["rst_n", "frst_n"]
 reason = "each outside reset is asserted asynchronously and released through its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "static"
-modes = ["func"]
-from = ["scan_in*"]
-reason = "scan inputs are held while the functional clocks run"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.core_reset_out", "u_regs.u_core.running", "u_regs.fabric_reset_out", "u_regs.u_start_channel.request", "u_regs.u_start_channel.acknowledge", "u_regs.u_refstep_channel.request", "u_regs.u_refstep_channel.acknowledge", "u_regs.u_status_channel.request", "u_regs.u_status_channel.acknowledge"]
 gated_by = ["u_regs.core_reset", "u_regs.fabric_reset"]
@@ -121,3 +115,27 @@ reason = "frame settings and reference step held in fclk until the core takes th
 scheme = "qualified"
 from = ["u_regs.u_core.status_*"]
 reason = "event word and counters of the last frame held in clk until the fabric side takes them after the synchronized request"
+
+[[coverage.exclude]]
+module = "mrfc_recip_table"
+reason = "a table entry is reached only by the weight sum that selects it; the table is written by its generator from the specification's formula"
+
+[[coverage.exclude]]
+module = "mrfc_rate"
+text = ["if (loop_negative) begin"]
+reason = "the spare bytes cannot fall below zero once the start check has accepted the budget, which the budget bound in the specification shows"
+
+[[coverage.exclude]]
+module = "mrfc_reset_sync"
+text = ["assign rst_sync_n = test_mode ? rst_async_n : stage2;"]
+reason = "test_mode is high only in the test session, which the scan shift simulation of the final netlist covers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awburst", "axi_awcache", "axi_awlock", "axi_awprot", "axi_awqos", "axi_awsize", "axi_wstrb"]
+reason = "fixed burst attributes and full strobes, as the interface specifies for every write"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "axi_bid"]
+reason = "the slave decodes word addresses, treats NONSEQ and SEQ alike and ignores burst and protection; responses are counted per burst, whatever their ID"
