@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is a run that decided something; its record is named in the last column.
+Slack is in ps at SS for setup and at FF for hold, overflow counts global-route edges over capacity, DRC counts the router's and the deck's markers beyond those of stock blocks, and area is standard-cell area.
+
+=== ========== ============== ========= ======== ========= ========== ===== ========== ======================
+run commit     stage          WNS       TNS      hold      overflow   DRC   area um2   record
+=== ========== ============== ========= ======== ========= ========== ===== ========== ======================
+1   7a604d2    synthesis      -28 est.  n/a      n/a       n/a        n/a   n/a        first_synthesis.rst
+2   30701e1    placement      -14.8     -21.7    n/a       n/a        n/a   16,338     placement.rst
+3   eb2dde3    placement      +8.7      0        n/a       n/a        n/a   14,164     placement.rst
+4   24a8bef    sign-off       +50.3     0        +5.2      0          0     16,134     first_signoff.rst
+=== ========== ============== ========= ======== ========= ========== ===== ========== ======================
+
+Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
+Run 4 is the first routed layout in a whole sign-off run.
