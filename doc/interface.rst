@@ -89,7 +89,7 @@ Writes to read-only registers are ignored.
 ``ahb_hburst`` and ``ahb_hprot`` are not used.
 
 The slave captures every address phase, also in the first cycle after ``frst_n`` rises.
-It keeps ``ahb_hreadyout`` high except in the data phase of an access that it must delay.
+It keeps ``ahb_hreadyout`` high except in the data phase of an access that it must delay: a read directly after a write waits one cycle, and an access captured while the fabric reset releases waits until 3 ``fclk`` cycles after ``frst_n`` rises.
 An access captured while its own reset is still releasing is held in wait states until it can complete.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
@@ -127,4 +127,5 @@ address name               access fields
 ======= ================== ====== =================================================================================
 
 Every register resets to 0.
+A write of ``REFSTEP`` takes effect in the running frame from its next row, so it is the one setting that software must not change during a frame unless it means to steer that frame.
 ``QRECIPk`` for ``k >= N_STEPS`` can be written and read but is not used.
