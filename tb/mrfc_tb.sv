@@ -36,7 +36,7 @@ module mrfc_tb;
   localparam int CFG_ERR = 3;
   localparam int DISCARD = 4;
 
-  typedef enum int {MIXED, NOISY, SMALL, FLAT_THEN_TEXTURED, COLUMNS} frame_style_t;
+  typedef enum int {MIXED, NOISY, SMALL, FLAT_THEN_TEXTURED, COLUMNS, CONTRAST} frame_style_t;
 
   // clocks and resets
   logic clk;
@@ -205,6 +205,16 @@ module mrfc_tb;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge fclk) fcycle <= fcycle + 1;
 
+  // Port checks are armed once the first core reset has been applied and released.
+  // These flags take their value from the declaration, ahead of every process at time 0.
+  bit core_reset_seen = 1'b0;
+  bit ports_armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) core_reset_seen = 1;
+    else if (rst_n === 1'b1 && core_reset_seen) ports_armed = 1;
+  end
+
   initial begin
     cycle = 0;
     fcycle = 0;
@@ -220,6 +230,8 @@ module mrfc_tb;
   int axi_response_delay;
   logic [63:0] stall_from;
   logic [63:0] stall_until;
+  logic [63:0] response_from;
+  logic [63:0] response_until;
   int axi_errors;
   int axi_bursts;
   int axi_beats;
@@ -235,6 +247,8 @@ module mrfc_tb;
     axi_response_delay = 0;
     stall_from = 0;
     stall_until = 0;
+    response_from = 0;
+    response_until = 0;
   end
 
   mrfc_tb_axi axi_slave (
@@ -247,6 +261,8 @@ module mrfc_tb;
     .response_delay(axi_response_delay),
     .stall_from(stall_from),
     .stall_until(stall_until),
+    .response_from(response_from),
+    .response_until(response_until),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
@@ -291,6 +307,7 @@ module mrfc_tb;
     .cycle(cycle),
     .seed(seed),
     .density(pass_density),
+    .armed(ports_armed),
     .mc_in_valid(mc_in_valid),
     .mc_in_last(mc_in_last),
     .mc_in_resp(mc_in_resp),
@@ -322,28 +339,23 @@ module mrfc_tb;
   } sample_t;
 
   sample_t source_queue[$];
-  int offer_percent;
-  bit source_scramble;
-  logic source_taking;
-  int accepted_blocks;
+  int offer_percent = 100;
+  bit source_scramble = 1'b0;
+  logic source_taking = 1'b0;
+  int accepted_blocks = 0;
   longint row_first_cycle[int];
   longint row_last_cycle[int];
-  int stall_row_start;
+  int stall_row_start = -1;
   int stall_start_cycles;
-  int stall_row_end;
+  int stall_row_end = -1;
   int stall_end_delay;
   int stall_end_cycles;
-  int core_reset_cycles;
+  int response_row_start = -1;
+  int response_hold_cycles;
+  int core_reset_cycles = 0;
   random_source source_rng;
 
   initial begin
-    offer_percent = 100;
-    source_scramble = 0;
-    source_taking = 0;
-    accepted_blocks = 0;
-    stall_row_start = -1;
-    stall_row_end = -1;
-    core_reset_cycles = 0;
     smp_valid = 0;
     smp_data = 0;
     smp_plane = 0;
@@ -364,6 +376,10 @@ module mrfc_tb;
         stall_from = cycle;
         stall_until = cycle + 64'(stall_start_cycles);
       end
+      if (taken.first && int'(taken.row) == response_row_start) begin
+        response_from = cycle;
+        response_until = cycle + 64'(response_hold_cycles);
+      end
       if (taken.last && int'(taken.row) == stall_row_end) begin
         stall_from = cycle + 64'(stall_end_delay);
         stall_until = cycle + 64'(stall_end_delay + stall_end_cycles);
@@ -372,7 +388,7 @@ module mrfc_tb;
 
     // no block is taken while the core is in reset
     core_reset_cycles = rst_n === 1'b0 ? core_reset_cycles + 1 : 0;
-    if (core_reset_cycles > 3 && smp_ready === 1'b1) fail("smp_ready high during core reset");
+    if (ports_armed && core_reset_cycles > 3 && smp_ready === 1'b1) fail("smp_ready high during core reset");
 
     if (source_scramble) begin
       smp_valid = source_rng.chance(50);
@@ -419,18 +435,18 @@ module mrfc_tb;
   ahb_request_t ahb_queue[$];
   ahb_result_t ahb_results[int];
   int ahb_next_tag;
-  bit ahb_hold;
-  bit ahb_release_reset;
-  bit ahb_scramble;
-  logic address_valid;
+  bit ahb_hold = 1'b0;
+  bit ahb_release_reset = 1'b0;
+  bit ahb_scramble = 1'b0;
+  logic address_valid = 1'b0;
   ahb_request_t address_request;
-  logic data_valid;
+  logic data_valid = 1'b0;
   ahb_request_t data_request;
   logic data_ours;
   logic data_other;
   logic other_ready;
   int other_waits;
-  logic hready_seen;
+  logic hready_seen = 1'b1;
   logic error_first;
   int wait_states;
   random_source ahb_rng;
@@ -440,16 +456,10 @@ module mrfc_tb;
 
   initial begin
     ahb_next_tag = 0;
-    ahb_hold = 0;
-    ahb_release_reset = 0;
-    ahb_scramble = 0;
-    address_valid = 0;
-    data_valid = 0;
     data_ours = 0;
     data_other = 0;
     other_ready = 1;
     other_waits = 0;
-    hready_seen = 1;
     error_first = 0;
     wait_states = 0;
     ahb_hsel = 0;
@@ -537,20 +547,81 @@ module mrfc_tb;
     return tag;
   endfunction
 
+  // row streams and size maps at addresses and strides that differ in every run and frame
+  // and between them set every bit of the 40-bit address
+  random_source layout_rng;
+
+  function automatic longint draw_address(longint span, longint align);
+    longint room = (longint'(1) << 40) - span;
+    longint value = longint'(layout_rng.next() >> 24) % room;
+    return value & ~(align - 1);
+  endfunction
+
+  function automatic void place_frame(frame_settings cfg);
+    longint start[4];
+    longint span[4];
+    bit apart;
+
+    if (layout_rng == null) begin
+      longint name_code = 0;
+      foreach (test_name[i]) name_code = name_code * 31 + longint'(test_name[i]);
+      layout_rng = new(64'(seed) * 7919 + 64'(name_code));
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      if (layout_rng.chance(50)) cfg.stride[p] = cfg.minimum_stride(p) + 32 * layout_rng.range(0, 7);
+      else cfg.stride[p] = 32 * longint'(layout_rng.range(int'(cfg.minimum_stride(p) / 32), (1 << 19) - 1));
+    end
+
+    do begin
+      for (int p = 0; p < 2; p++) begin
+        span[p] = longint'(cfg.height[p] + 1) * cfg.stride[p];
+        span[2 + p] = 1024 * longint'(cfg.height[p] + 1);
+        start[p] = draw_address(span[p], 32);
+        start[2 + p] = draw_address(span[2 + p], 1024);
+      end
+      apart = 1;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < i; j++) begin
+          if (start[i] < start[j] + span[j] && start[j] < start[i] + span[i]) apart = 0;
+        end
+      end
+    end while (!apart);
+
+    cfg.base = '{start[0], start[1]};
+    cfg.mapbase = '{start[2], start[3]};
+  endfunction
+
+  // reciprocals in falling order: close together near 65536, spread out, or small
+  typedef enum int {CLOSE_STEPS, SPREAD_STEPS, SMALL_STEPS} step_style_t;
+
+  function automatic void draw_steps(frame_settings cfg, step_style_t style);
+    int value;
+    int lowest = style == CLOSE_STEPS ? 85 : 45;
+    int highest = style == CLOSE_STEPS ? 98 : 92;
+
+    case (style)
+      CLOSE_STEPS: value = layout_rng.chance(25) ? 65536 : layout_rng.range(57344, 65535);
+      SMALL_STEPS: value = layout_rng.range(64, 2047) | 1;
+      default: value = layout_rng.chance(25) ? 65536 : layout_rng.range(24576, 65535);
+    endcase
+    for (int k = 0; k < 8; k++) begin
+      cfg.recip[k] = value;
+      value = value * layout_rng.range(lowest, highest) / 100;
+      if (value < 1) value = 1;
+    end
+    cfg.refstep = layout_rng.range(0, 7);
+  endfunction
+
   // frame settings and stimulus
   function automatic frame_settings default_settings(int width0, int height0, int width1, int height1, int ratio);
     frame_settings cfg = new();
     cfg.width = '{width0, width1};
     cfg.height = '{height0, height1};
     cfg.ratio = ratio;
-    cfg.base[0] = 64'h12_3400_0f00;
-    cfg.base[1] = 64'h12_5600_1e40;
-    cfg.stride[0] = cfg.minimum_stride(0) + 32 * 3;
-    cfg.stride[1] = cfg.minimum_stride(1) + 32 * 5;
-    cfg.mapbase[0] = 64'h13_0000_0c00;
-    cfg.mapbase[1] = 64'h13_8000_0400;
     cfg.budget = cfg.minimum_budget() + 12 * cfg.tiles();
     cfg.refstep = 2;
+    place_frame(cfg);
     return cfg;
   endfunction
 
@@ -575,7 +646,15 @@ module mrfc_tb;
           end
           COLUMNS: begin
             if (2 * j < cfg.width[p]) make_tile(rng, NOISE, 96, 5, tile);
-            else make_tile(rng, NOISE, 512, 320, tile);
+            else if (j % 2 == 0) make_tile(rng, NOISE, 512, 320, tile);
+            else make_tile(rng, BARS, 512, rng.range(380, 511), tile);
+          end
+          CONTRAST: begin
+            case (rng.range(0, 2))
+              0: make_tile(rng, EDGE, rng.range(480, 540), rng.range(380, 511), tile);
+              1: make_tile(rng, BARS, 512, rng.range(300, 511), tile);
+              default: make_tile(rng, NOISE, 512, rng.range(300, 511), tile);
+            endcase
           end
           default: make_tile(rng, texture_t'(rng.range(0, 3)), rng.range(0, 1023),
                              (j % 8) * rng.range(0, 60), tile);
@@ -583,6 +662,19 @@ module mrfc_tb;
         for (int b = 0; b < 4; b++) blocks.push_back(tile[b]);
       end
     end
+  endfunction
+
+  // a budget that puts the targets among the trial costs, around the cost at the given step
+  function automatic longint fit_budget(frame_settings cfg, logic [159:0] blocks[$], int step);
+    frame_settings open = cfg.copy();
+    frame_model trial;
+    longint budget = cfg.minimum_budget();
+
+    open.budget = 64'hffff_ffff;
+    trial = new(open);
+    trial.run(blocks);
+    foreach (trial.tile_cost[i]) budget += longint'(trial.tile_cost[i][step] - 2);
+    return budget;
   endfunction
 
   // sideband of every block from the row order
@@ -805,12 +897,14 @@ module mrfc_tb;
 
     // one complete frame
     static task run_frame(frame_settings cfg, frame_style_t style, string what, output frame_model model,
-                          input frame_settings next_settings = null, input int lead_cycles = 64);
+                          input frame_settings next_settings = null, input int lead_cycles = 64,
+                          input int fit_step = -1);
       logic [159:0] blocks[$];
       sample_t samples[$];
       random_source rng = new(64'(seed) * 1000 + 64'(frames_checked));
 
       frame_blocks(cfg, style, rng, blocks);
+      if (fit_step >= 0) cfg.budget = fit_budget(cfg, blocks, fit_step);
       model = new(cfg);
       model.run(blocks);
       frame_samples(model, blocks, samples);
@@ -897,9 +991,11 @@ module mrfc_tb;
     static task run_stalls();
       frame_settings cfg = default_settings(16, 8, 16, 4, 2);
       frame_settings fast = default_settings(32, 3, 16, 1, 3);
+      frame_settings held = default_settings(32, 4, 32, 2, 2);
       frame_model model;
 
       power_on_reset();
+      draw_steps(cfg, SPREAD_STEPS);
       cfg.budget = 64'hffff_ffff;
       stall_row_start = 2;
       stall_start_cycles = 500;
@@ -915,6 +1011,14 @@ module mrfc_tb;
       stall_end_cycles = 300;
       run_frame(fast, NOISY, "stall after a row end", model);
       stall_row_end = -1;
+
+      // responses held back while the row streams keep coming, so the master reaches 8 outstanding bursts
+      held.budget = 64'hffff_ffff;
+      response_row_start = 1;
+      response_hold_cycles = 900;
+      run_frame(held, NOISY, "responses held", model);
+      response_row_start = -1;
+      if (axi_outstanding_peak < 8) fail($sformatf("at most %0d bursts outstanding with the responses held", axi_outstanding_peak));
     endtask
 
     // minimum budget, and a budget that leaves only floor codes for the textured half
@@ -938,25 +1042,27 @@ module mrfc_tb;
       if (bottom_floor == 0) fail("the textured half has no floor code");
     endtask
 
-    // a reference-step change between rows, written while the input waits before a row's last tile
+    // reference-step changes between rows, written while the input waits before a row's last tile,
+    // so that the weights of the rows come from every step
     static task run_refstep();
-      frame_settings cfg = default_settings(32, 4, 0, 0, 1);
+      frame_settings cfg = default_settings(32, 6, 0, 0, 1);
       frame_model model;
       frame_model unchanged;
       logic [159:0] blocks[$];
       sample_t samples[$];
       random_source rng = new(64'(seed) * 77);
-      int row_end[4];
+      int written[6] = '{1, 1, 7, 2, 0, 3};
+      int row_end[6];
       int next = 0;
       bit differs = 0;
 
       power_on_reset();
-      cfg.refstep = 0;
-      cfg.budget = cfg.minimum_budget() + 18 * cfg.tiles();
+      draw_steps(cfg, SPREAD_STEPS);
+      cfg.refstep = written[0];
       frame_blocks(cfg, COLUMNS, rng, blocks);
+      cfg.budget = fit_budget(cfg, blocks, STEPS / 2);
       model = new(cfg);
-      model.row_refstep[2] = 7;
-      model.row_refstep[3] = 3;
+      foreach (written[r]) model.row_refstep[r] = written[r];
       model.run(blocks);
       unchanged = new(cfg);
       unchanged.run(blocks);
@@ -968,11 +1074,11 @@ module mrfc_tb;
       program_frame(cfg);
       clear_status();
       start_frame();
-      for (int r = 1; r <= 2; r++) begin
+      for (int r = 1; r < 5; r++) begin
         while (next < row_end[r] - 4) source_queue.push_back(samples[next++]);
         wait_source_empty(5000);
         clocks(300);
-        reg_write(REFSTEP, r == 1 ? 32'd7 : 32'd3);
+        reg_write(REFSTEP, 32'(written[r + 1]));
         clocks(300);
       end
       while (next < samples.size()) source_queue.push_back(samples[next++]);
@@ -992,7 +1098,9 @@ module mrfc_tb;
 
       power_on_reset();
       pass_density = 50;
-      frame_blocks(cfg, MIXED, rng, blocks);
+      draw_steps(cfg, CLOSE_STEPS);
+      frame_blocks(cfg, CONTRAST, rng, blocks);
+      cfg.budget = fit_budget(cfg, blocks, STEPS / 2);
       model = new(cfg);
       model.run(blocks);
       frame_samples(model, blocks, samples);
@@ -1067,6 +1175,8 @@ module mrfc_tb;
       power_on_reset();
       pass_density = 30;
       offer_percent = 70;
+      draw_steps(cfg, SPREAD_STEPS);
+      draw_steps(next_cfg, CLOSE_STEPS);
       frame_blocks(cfg, MIXED, rng, blocks);
       model = new(cfg);
       model.run(blocks);
@@ -1111,6 +1221,8 @@ module mrfc_tb;
       random_source rng = new(64'(seed) * 95);
       logic [31:0] status;
       int started = 0;
+
+      draw_steps(cfg, CLOSE_STEPS);
 
       // random state: no reset, noise on every input
       rst_n = 1;
@@ -1311,6 +1423,7 @@ module mrfc_tb;
 
       // a frame with error responses, wrong sideband and a start while busy
       cfg = default_settings(32, 3, 16, 2, 2);
+      draw_steps(cfg, SPREAD_STEPS);
       frame_blocks(cfg, MIXED, rng, blocks);
       model = new(cfg);
       model.run(blocks);
@@ -1371,14 +1484,14 @@ module mrfc_tb;
       for (int frame = 0; frame < 2; frame++) begin
         cfg[frame] = default_settings(rng.range(16, 40), rng.range(1, 4), rng.range(16, 40), rng.range(0, 3), rng.range(1, 3));
         if (cfg[frame].height[1] == 0) cfg[frame].width[1] = 0;
-        cfg[frame].budget = cfg[frame].minimum_budget() + rng.range(0, 40) * cfg[frame].tiles();
-        cfg[frame].refstep = rng.range(0, 7);
+        cfg[frame].budget = cfg[frame].minimum_budget() + rng.range(0, 90) * cfg[frame].tiles() + rng.range(0, 31);
+        draw_steps(cfg[frame], step_style_t'(rng.range(0, 2)));
       end
 
       // the next frame's settings are written right behind the start
       for (int frame = 0; frame < 2; frame++) begin
         offer_percent = rng.range(50, 95);
-        run_frame(cfg[frame], frame_style_t'(rng.range(0, 4)), $sformatf("random %0d", frame), model,
+        run_frame(cfg[frame], frame_style_t'(rng.range(0, 5)), $sformatf("random %0d", frame), model,
                   frame == 0 ? cfg[1] : null);
       end
     endtask

@@ -10,6 +10,8 @@ module mrfc_tb_axi
   input  int response_delay,
   input  logic [63:0] stall_from,
   input  logic [63:0] stall_until,
+  input  logic [63:0] response_from,
+  input  logic [63:0] response_until,
 
   input  logic [3:0] axi_awid,
   input  logic [39:0] axi_awaddr,
@@ -66,10 +68,15 @@ module mrfc_tb_axi
   request_t requests[$];
   beat_t write_beats[$];
   response_t responses[$];
-  int beat_in_burst;
-  int reset_cycles;
-  int core_reset_cycles;
+  int beat_in_burst = 0;
+  int reset_cycles = 0;
+  int core_reset_cycles = 0;
   int chosen;
+
+  // Checks start once a core reset has been seen, because the master's outputs
+  // mean nothing before its reset has acted. The flag is set by its declaration
+  // so that a random start of the bench's own variables cannot arm it.
+  bit armed = 1'b0;
 
   // previous cycle, for the stability rules
   logic last_awvalid;
@@ -95,8 +102,6 @@ module mrfc_tb_axi
     axi_bvalid = 0;
     axi_bid = 0;
     axi_bresp = 0;
-    reset_cycles = 0;
-    core_reset_cycles = 0;
   end
 
   function automatic void fail(string message);
@@ -136,14 +141,19 @@ module mrfc_tb_axi
         clear();
       end
       reset_cycles++;
+      if (core_reset) armed = 1;
       axi_awready = 0;
       axi_wready = 0;
       axi_bvalid = 0;
 
       // the master must be quiet once its reset has taken effect
-      if (core_reset_cycles > 3 && (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_bready === 1'b1)) begin
+      if (armed && core_reset_cycles > 3 && (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_bready === 1'b1)) begin
         fail("awvalid, wvalid or bready high during reset");
       end
+    end else if (!armed) begin
+      axi_awready = 0;
+      axi_wready = 0;
+      axi_bvalid = 0;
     end else begin
       reset_cycles = 0;
       request = '{number: bursts, id: axi_awid, address: axi_awaddr, length: axi_awlen};
@@ -186,7 +196,7 @@ module mrfc_tb_axi
       endcase
 
       // next response: the oldest due one that no older response of its ID holds back
-      if (!axi_bvalid) begin
+      if (!axi_bvalid && !(cycle >= response_from && cycle < response_until)) begin
         chosen = -1;
         foreach (responses[i]) begin
           if (chosen < 0 && responses[i].due <= cycle) begin

@@ -5,6 +5,7 @@ module mrfc_tb_pass
   input  logic [63:0] cycle,
   input  int seed,
   input  int density,
+  input  logic armed,
 
   output logic mc_in_valid,
   output logic mc_in_last,
@@ -36,8 +37,8 @@ module mrfc_tb_pass
   random_source rng;
   beat_t sent[$];
   beat_t held;
-  logic held_known;
-  int warm;
+  logic held_known = 1'b0;
+  int warm = 0;
 
   initial begin
     errors = 0;
@@ -51,8 +52,6 @@ module mrfc_tb_pass
     mc_in_resp = 0;
     mc_in_id = 0;
     mc_in_data = 0;
-    held_known = 0;
-    warm = 0;
   end
 
   function automatic void fail(string message);
@@ -65,7 +64,7 @@ module mrfc_tb_pass
 
     if (rng == null) rng = new(64'(seed) + 5);
 
-    // exit side, checked once the stations have been filled from the bench
+    // exit side, checked once the first core reset has ended and the stations have been filled from the bench
     seen = '{entered: cycle, last: mc_out_last, resp: mc_out_resp, id: mc_out_id, data: mc_out_data};
     if (warm >= 3) begin
       if (mc_out_valid === 1'b1) begin
@@ -90,7 +89,7 @@ module mrfc_tb_pass
         fail($sformatf("beat of id %h lost", sent[0].id));
         void'(sent.pop_front());
       end
-    end else begin
+    end else if (armed === 1'b1) begin
       warm++;
     end
 

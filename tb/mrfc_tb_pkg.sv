@@ -38,11 +38,14 @@ package mrfc_tb_pkg;
     endfunction
   endclass
 
-  typedef enum int {FLAT, NOISE, RAMP, EDGE} texture_t;
+  typedef enum int {FLAT, NOISE, RAMP, EDGE, BARS} texture_t;
 
   // one 16x4 tile as its four blocks
   function automatic void make_tile(random_source rng, texture_t texture, int level, int detail,
                                     output logic [159:0] block[4]);
+    // bars alternate by line, by column or both, for the largest detail coefficients
+    int orientation = texture == BARS ? rng.range(0, 2) : 0;
+
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < 16; c++) begin
         int value;
@@ -50,6 +53,7 @@ package mrfc_tb_pkg;
           FLAT: value = level;
           NOISE: value = level + rng.range(-detail, detail);
           RAMP: value = level + (detail * (c - 8)) / 8 + rng.range(-2, 2);
+          BARS: value = level + (((orientation == 1 ? 0 : r) + (orientation == 0 ? 0 : c)) % 2 == 0 ? detail : -detail);
           default: value = level + ((c + 3 * r) % 7 < 3 ? detail : -detail);
         endcase
         if (value < 0) value = 0;
