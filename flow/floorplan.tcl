@@ -24,24 +24,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline at 52% with the north-south side 1.4 times the east-west side
-set utilization 0.52
-set aspect 1.4
+# The outline was frozen at RTL freeze from the scan netlist at 52% utilization, with the
+# north-south side 1.4 times the east-west side. It stays fixed whatever the netlist does now.
+set die_width 205.308
+set die_height 287.550
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# the core is the die less a margin all round, so the die width is the root of a quadratic
-set b [expr {2 * $margin * (1 + $aspect)}]
-set c [expr {4 * $margin * $margin - $core_target}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
-set rows [expr {round(($aspect * $die_width - 2 * $margin) / $row_height)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -49,8 +42,9 @@ source $platform/openRoad/make_tracks.tcl
 
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
   $die_width $die_height $core_width $core_height $rows $sites]
-puts [format "outline: cells %.1f um2 with scan flops, macros %.1f um2, utilization %.2f%%" \
-  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: cells %.1f um2 with scan flops, macros %.1f um2, utilization %.2f%%, aspect %.3f" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {$die_height / $die_width}]]
 
 proc snap {value pitch {offset 0}} {
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}

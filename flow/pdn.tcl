@@ -58,14 +58,26 @@ proc vertical_straps {layer width spacing pitch} {
   strap_run $layer $width $spacing $pitch $west $::core_east
 }
 
+# a run counts its pairs from both ends, so a strip as narrow as one pair still gets one
 proc strap_run {layer width spacing pitch west east} {
-  set count [expr {int(($east - $west) / $pitch)}]
-  if {$count < 1} {
+  set pair [expr {2 * $width + $spacing}]
+  if {$east - $west < $pair + 0.4} {
     return
   }
-  set offset [expr {$west - $::core_west + ($east - $west - $count * $pitch + $pitch - 2 * $width - $spacing) / 2}]
+  set count [expr {int(($east - $west - $pair - 0.4) / $pitch) + 1}]
+  set offset [expr {$west - $::core_west + ($east - $west - ($count - 1) * $pitch - $pair) / 2}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -number_of_straps $count
+}
+
+# one M8 or M9 pair under every row or column of bumps, pulled inside the core at the edges
+proc bump_straps {layer width spacing low high centers} {
+  set pair [expr {2 * $width + $spacing}]
+  foreach center $centers {
+    set start [expr {max($low + 0.2, min($high - 0.2 - $pair, $center - $pair / 2))}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch 25.0 \
+      -offset [expr {$start - $low}] -number_of_straps 1
+  }
 }
 
 define_pdn_grid -name core -pins {M9}
@@ -75,9 +87,30 @@ vertical_straps M5 0.12 0.072 5.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 vertical_straps M7 0.544 0.128 10.8
 
-# power-only mesh above the signal layers
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# The bumps of each rail sit on a 50 um grid, and the VSS grid is offset half a pitch from
+# the VDD grid in both directions, so a bump of one rail or the other lies every 25 um along
+# both axes, centered on the die. Every bump then lands on a crossing of its own rail.
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_south [expr {double([$core yMin]) / $dbu}]
+set core_north [expr {double([$core yMax]) / $dbu}]
+set bump_columns {}
+set bump_rows {}
+for {set k -10} {$k <= 10} {incr k} {
+  set x [expr {$die_width / 2 + 25.0 * $k}]
+  set y [expr {$die_height / 2 + 25.0 * $k + 12.5}]
+  if {$x > 0 && $x < $die_width} {
+    lappend bump_columns $x
+  }
+  if {$y > 0 && $y < $die_height} {
+    lappend bump_rows $y
+  }
+}
+puts "bumps: columns [format %.2f [lindex $bump_columns 0]] to [format %.2f [lindex $bump_columns end]],\
+ rows [format %.2f [lindex $bump_rows 0]] to [format %.2f [lindex $bump_rows end]], every 25 um"
+bump_straps M8 1.8 1.2 $core_south $core_north $bump_rows
+bump_straps M9 1.8 1.2 $core_west $core_east $bump_columns
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -8,7 +8,7 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
 read_def $::env(PICTURE_DEF)
 
 # supply nets hidden and cell density shaded, since single cells are too small to draw at this size
-save_image -width 480 \
+save_image -width 320 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Placement Density} true} \

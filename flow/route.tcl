@@ -15,7 +15,7 @@ report_corners groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

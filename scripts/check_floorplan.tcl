@@ -65,8 +65,18 @@ if {$stage eq "floorplan"} {
   if {abs($ratio - 1.4) > 0.01} {
     miss outline [format "the outline is %.3f times as tall as wide, not 1.4" $ratio]
   } else {
-    pass [format "outline %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    pass [format "outline %.3f times as tall as wide" $ratio]
   }
+}
+
+# outline frozen at RTL freeze
+set frozen_die {205.308 287.550}
+set die_size [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+if {[$die xMin] != 0 || [$die yMin] != 0 ||
+    abs([lindex $die_size 0] - [lindex $frozen_die 0]) > 0.0005 || abs([lindex $die_size 1] - [lindex $frozen_die 1]) > 0.0005} {
+  miss outline [format "the die is %.3f x %.3f um, not the frozen %.3f x %.3f um" {*}$die_size {*}$frozen_die]
+} else {
+  pass [format "outline %.3f x %.3f um, as frozen" {*}$die_size]
 }
 
 if {$stage eq "place"} {

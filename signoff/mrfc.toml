@@ -30,55 +30,67 @@ model = ["sim/fakeram7_256x32.sv"]
 mode = "func"
 corner = "SS"
 
-# bumps on a 50 um pitch for each rail, in the same four columns, with the VSS rows half a pitch above the VDD rows.
-# Each bump feeds the points of its own rail's M9 strap under a 16 um pad.
+# Each rail has bumps on a 50 um grid over the whole die, and the VSS grid is offset half a pitch
+# from the VDD grid in both directions, centered on the die (VDD columns at x 2.65 + 50 i, rows at
+# y 6.275 + 50 j, VSS 25 um further along both axes). A bump sits on an M8 and M9 crossing of its own
+# rail and feeds the points of that rail's M9 strap under its 16 um pad, every 2 um.
 sources.VDD = [
-  ["M9", 34.28, 10.64], ["M9", 34.28, 14.64], ["M9", 34.28, 18.64], ["M9", 34.28, 22.64], ["M9", 34.28, 26.64],
-  ["M9", 84.28, 10.64], ["M9", 84.28, 14.64], ["M9", 84.28, 18.64], ["M9", 84.28, 22.64], ["M9", 84.28, 26.64],
-  ["M9", 134.28, 10.64], ["M9", 134.28, 14.64], ["M9", 134.28, 18.64], ["M9", 134.28, 22.64], ["M9", 134.28, 26.64],
-  ["M9", 184.28, 10.64], ["M9", 184.28, 14.64], ["M9", 184.28, 18.64], ["M9", 184.28, 22.64], ["M9", 184.28, 26.64],
-  ["M9", 34.28, 60.64], ["M9", 34.28, 64.64], ["M9", 34.28, 68.64], ["M9", 34.28, 72.64], ["M9", 34.28, 76.64],
-  ["M9", 84.28, 60.64], ["M9", 84.28, 64.64], ["M9", 84.28, 68.64], ["M9", 84.28, 72.64], ["M9", 84.28, 76.64],
-  ["M9", 134.28, 60.64], ["M9", 134.28, 64.64], ["M9", 134.28, 68.64], ["M9", 134.28, 72.64], ["M9", 134.28, 76.64],
-  ["M9", 184.28, 60.64], ["M9", 184.28, 64.64], ["M9", 184.28, 68.64], ["M9", 184.28, 72.64], ["M9", 184.28, 76.64],
-  ["M9", 34.28, 110.64], ["M9", 34.28, 114.64], ["M9", 34.28, 118.64], ["M9", 34.28, 122.64], ["M9", 34.28, 126.64],
-  ["M9", 84.28, 110.64], ["M9", 84.28, 114.64], ["M9", 84.28, 118.64], ["M9", 84.28, 122.64], ["M9", 84.28, 126.64],
-  ["M9", 134.28, 110.64], ["M9", 134.28, 114.64], ["M9", 134.28, 118.64], ["M9", 134.28, 122.64], ["M9", 134.28, 126.64],
-  ["M9", 184.28, 110.64], ["M9", 184.28, 114.64], ["M9", 184.28, 118.64], ["M9", 184.28, 122.64], ["M9", 184.28, 126.64],
-  ["M9", 34.28, 160.64], ["M9", 34.28, 164.64], ["M9", 34.28, 168.64], ["M9", 34.28, 172.64], ["M9", 34.28, 176.64],
-  ["M9", 84.28, 160.64], ["M9", 84.28, 164.64], ["M9", 84.28, 168.64], ["M9", 84.28, 172.64], ["M9", 84.28, 176.64],
-  ["M9", 134.28, 160.64], ["M9", 134.28, 164.64], ["M9", 134.28, 168.64], ["M9", 134.28, 172.64], ["M9", 134.28, 176.64],
-  ["M9", 184.28, 160.64], ["M9", 184.28, 164.64], ["M9", 184.28, 168.64], ["M9", 184.28, 172.64], ["M9", 184.28, 176.64],
-  ["M9", 34.28, 210.64], ["M9", 34.28, 214.64], ["M9", 34.28, 218.64], ["M9", 34.28, 222.64], ["M9", 34.28, 226.64],
-  ["M9", 84.28, 210.64], ["M9", 84.28, 214.64], ["M9", 84.28, 218.64], ["M9", 84.28, 222.64], ["M9", 84.28, 226.64],
-  ["M9", 134.28, 210.64], ["M9", 134.28, 214.64], ["M9", 134.28, 218.64], ["M9", 134.28, 222.64], ["M9", 134.28, 226.64],
-  ["M9", 184.28, 210.64], ["M9", 184.28, 214.64], ["M9", 184.28, 218.64], ["M9", 184.28, 222.64], ["M9", 184.28, 226.64],
-  ["M9", 34.28, 260.64], ["M9", 34.28, 264.64], ["M9", 34.28, 268.64], ["M9", 34.28, 272.64], ["M9", 34.28, 276.64],
-  ["M9", 84.28, 260.64], ["M9", 84.28, 264.64], ["M9", 84.28, 268.64], ["M9", 84.28, 272.64], ["M9", 84.28, 276.64],
-  ["M9", 134.28, 260.64], ["M9", 134.28, 264.64], ["M9", 134.28, 268.64], ["M9", 134.28, 272.64], ["M9", 134.28, 276.64],
-  ["M9", 184.28, 260.64], ["M9", 184.28, 264.64], ["M9", 184.28, 268.64], ["M9", 184.28, 272.64], ["M9", 184.28, 276.64],
+  ["M9", 4.280, 2.275], ["M9", 4.280, 4.275], ["M9", 4.280, 6.275], ["M9", 4.280, 8.275], ["M9", 4.280, 10.275], ["M9", 4.280, 12.275], ["M9", 4.280, 14.275],
+  ["M9", 53.254, 2.275], ["M9", 53.254, 4.275], ["M9", 53.254, 6.275], ["M9", 53.254, 8.275], ["M9", 53.254, 10.275], ["M9", 53.254, 12.275], ["M9", 53.254, 14.275],
+  ["M9", 103.254, 2.275], ["M9", 103.254, 4.275], ["M9", 103.254, 6.275], ["M9", 103.254, 8.275], ["M9", 103.254, 10.275], ["M9", 103.254, 12.275], ["M9", 103.254, 14.275],
+  ["M9", 153.254, 2.275], ["M9", 153.254, 4.275], ["M9", 153.254, 6.275], ["M9", 153.254, 8.275], ["M9", 153.254, 10.275], ["M9", 153.254, 12.275], ["M9", 153.254, 14.275],
+  ["M9", 202.228, 2.275], ["M9", 202.228, 4.275], ["M9", 202.228, 6.275], ["M9", 202.228, 8.275], ["M9", 202.228, 10.275], ["M9", 202.228, 12.275], ["M9", 202.228, 14.275],
+  ["M9", 4.280, 48.275], ["M9", 4.280, 50.275], ["M9", 4.280, 52.275], ["M9", 4.280, 54.275], ["M9", 4.280, 56.275], ["M9", 4.280, 58.275], ["M9", 4.280, 60.275], ["M9", 4.280, 62.275], ["M9", 4.280, 64.275],
+  ["M9", 53.254, 48.275], ["M9", 53.254, 50.275], ["M9", 53.254, 52.275], ["M9", 53.254, 54.275], ["M9", 53.254, 56.275], ["M9", 53.254, 58.275], ["M9", 53.254, 60.275], ["M9", 53.254, 62.275], ["M9", 53.254, 64.275],
+  ["M9", 103.254, 48.275], ["M9", 103.254, 50.275], ["M9", 103.254, 52.275], ["M9", 103.254, 54.275], ["M9", 103.254, 56.275], ["M9", 103.254, 58.275], ["M9", 103.254, 60.275], ["M9", 103.254, 62.275], ["M9", 103.254, 64.275],
+  ["M9", 153.254, 48.275], ["M9", 153.254, 50.275], ["M9", 153.254, 52.275], ["M9", 153.254, 54.275], ["M9", 153.254, 56.275], ["M9", 153.254, 58.275], ["M9", 153.254, 60.275], ["M9", 153.254, 62.275], ["M9", 153.254, 64.275],
+  ["M9", 202.228, 48.275], ["M9", 202.228, 50.275], ["M9", 202.228, 52.275], ["M9", 202.228, 54.275], ["M9", 202.228, 56.275], ["M9", 202.228, 58.275], ["M9", 202.228, 60.275], ["M9", 202.228, 62.275], ["M9", 202.228, 64.275],
+  ["M9", 4.280, 98.275], ["M9", 4.280, 100.275], ["M9", 4.280, 102.275], ["M9", 4.280, 104.275], ["M9", 4.280, 106.275], ["M9", 4.280, 108.275], ["M9", 4.280, 110.275], ["M9", 4.280, 112.275], ["M9", 4.280, 114.275],
+  ["M9", 53.254, 98.275], ["M9", 53.254, 100.275], ["M9", 53.254, 102.275], ["M9", 53.254, 104.275], ["M9", 53.254, 106.275], ["M9", 53.254, 108.275], ["M9", 53.254, 110.275], ["M9", 53.254, 112.275], ["M9", 53.254, 114.275],
+  ["M9", 103.254, 98.275], ["M9", 103.254, 100.275], ["M9", 103.254, 102.275], ["M9", 103.254, 104.275], ["M9", 103.254, 106.275], ["M9", 103.254, 108.275], ["M9", 103.254, 110.275], ["M9", 103.254, 112.275], ["M9", 103.254, 114.275],
+  ["M9", 153.254, 98.275], ["M9", 153.254, 100.275], ["M9", 153.254, 102.275], ["M9", 153.254, 104.275], ["M9", 153.254, 106.275], ["M9", 153.254, 108.275], ["M9", 153.254, 110.275], ["M9", 153.254, 112.275], ["M9", 153.254, 114.275],
+  ["M9", 202.228, 98.275], ["M9", 202.228, 100.275], ["M9", 202.228, 102.275], ["M9", 202.228, 104.275], ["M9", 202.228, 106.275], ["M9", 202.228, 108.275], ["M9", 202.228, 110.275], ["M9", 202.228, 112.275], ["M9", 202.228, 114.275],
+  ["M9", 4.280, 148.275], ["M9", 4.280, 150.275], ["M9", 4.280, 152.275], ["M9", 4.280, 154.275], ["M9", 4.280, 156.275], ["M9", 4.280, 158.275], ["M9", 4.280, 160.275], ["M9", 4.280, 162.275], ["M9", 4.280, 164.275],
+  ["M9", 53.254, 148.275], ["M9", 53.254, 150.275], ["M9", 53.254, 152.275], ["M9", 53.254, 154.275], ["M9", 53.254, 156.275], ["M9", 53.254, 158.275], ["M9", 53.254, 160.275], ["M9", 53.254, 162.275], ["M9", 53.254, 164.275],
+  ["M9", 103.254, 148.275], ["M9", 103.254, 150.275], ["M9", 103.254, 152.275], ["M9", 103.254, 154.275], ["M9", 103.254, 156.275], ["M9", 103.254, 158.275], ["M9", 103.254, 160.275], ["M9", 103.254, 162.275], ["M9", 103.254, 164.275],
+  ["M9", 153.254, 148.275], ["M9", 153.254, 150.275], ["M9", 153.254, 152.275], ["M9", 153.254, 154.275], ["M9", 153.254, 156.275], ["M9", 153.254, 158.275], ["M9", 153.254, 160.275], ["M9", 153.254, 162.275], ["M9", 153.254, 164.275],
+  ["M9", 202.228, 148.275], ["M9", 202.228, 150.275], ["M9", 202.228, 152.275], ["M9", 202.228, 154.275], ["M9", 202.228, 156.275], ["M9", 202.228, 158.275], ["M9", 202.228, 160.275], ["M9", 202.228, 162.275], ["M9", 202.228, 164.275],
+  ["M9", 4.280, 198.275], ["M9", 4.280, 200.275], ["M9", 4.280, 202.275], ["M9", 4.280, 204.275], ["M9", 4.280, 206.275], ["M9", 4.280, 208.275], ["M9", 4.280, 210.275], ["M9", 4.280, 212.275], ["M9", 4.280, 214.275],
+  ["M9", 53.254, 198.275], ["M9", 53.254, 200.275], ["M9", 53.254, 202.275], ["M9", 53.254, 204.275], ["M9", 53.254, 206.275], ["M9", 53.254, 208.275], ["M9", 53.254, 210.275], ["M9", 53.254, 212.275], ["M9", 53.254, 214.275],
+  ["M9", 103.254, 198.275], ["M9", 103.254, 200.275], ["M9", 103.254, 202.275], ["M9", 103.254, 204.275], ["M9", 103.254, 206.275], ["M9", 103.254, 208.275], ["M9", 103.254, 210.275], ["M9", 103.254, 212.275], ["M9", 103.254, 214.275],
+  ["M9", 153.254, 198.275], ["M9", 153.254, 200.275], ["M9", 153.254, 202.275], ["M9", 153.254, 204.275], ["M9", 153.254, 206.275], ["M9", 153.254, 208.275], ["M9", 153.254, 210.275], ["M9", 153.254, 212.275], ["M9", 153.254, 214.275],
+  ["M9", 202.228, 198.275], ["M9", 202.228, 200.275], ["M9", 202.228, 202.275], ["M9", 202.228, 204.275], ["M9", 202.228, 206.275], ["M9", 202.228, 208.275], ["M9", 202.228, 210.275], ["M9", 202.228, 212.275], ["M9", 202.228, 214.275],
+  ["M9", 4.280, 248.275], ["M9", 4.280, 250.275], ["M9", 4.280, 252.275], ["M9", 4.280, 254.275], ["M9", 4.280, 256.275], ["M9", 4.280, 258.275], ["M9", 4.280, 260.275], ["M9", 4.280, 262.275], ["M9", 4.280, 264.275],
+  ["M9", 53.254, 248.275], ["M9", 53.254, 250.275], ["M9", 53.254, 252.275], ["M9", 53.254, 254.275], ["M9", 53.254, 256.275], ["M9", 53.254, 258.275], ["M9", 53.254, 260.275], ["M9", 53.254, 262.275], ["M9", 53.254, 264.275],
+  ["M9", 103.254, 248.275], ["M9", 103.254, 250.275], ["M9", 103.254, 252.275], ["M9", 103.254, 254.275], ["M9", 103.254, 256.275], ["M9", 103.254, 258.275], ["M9", 103.254, 260.275], ["M9", 103.254, 262.275], ["M9", 103.254, 264.275],
+  ["M9", 153.254, 248.275], ["M9", 153.254, 250.275], ["M9", 153.254, 252.275], ["M9", 153.254, 254.275], ["M9", 153.254, 256.275], ["M9", 153.254, 258.275], ["M9", 153.254, 260.275], ["M9", 153.254, 262.275], ["M9", 153.254, 264.275],
+  ["M9", 202.228, 248.275], ["M9", 202.228, 250.275], ["M9", 202.228, 252.275], ["M9", 202.228, 254.275], ["M9", 202.228, 256.275], ["M9", 202.228, 258.275], ["M9", 202.228, 260.275], ["M9", 202.228, 262.275], ["M9", 202.228, 264.275],
 ]
 sources.VSS = [
-  ["M9", 31.08, 35.64], ["M9", 31.08, 39.64], ["M9", 31.08, 43.64], ["M9", 31.08, 47.64], ["M9", 31.08, 51.64],
-  ["M9", 81.08, 35.64], ["M9", 81.08, 39.64], ["M9", 81.08, 43.64], ["M9", 81.08, 47.64], ["M9", 81.08, 51.64],
-  ["M9", 131.08, 35.64], ["M9", 131.08, 39.64], ["M9", 131.08, 43.64], ["M9", 131.08, 47.64], ["M9", 131.08, 51.64],
-  ["M9", 181.08, 35.64], ["M9", 181.08, 39.64], ["M9", 181.08, 43.64], ["M9", 181.08, 47.64], ["M9", 181.08, 51.64],
-  ["M9", 31.08, 85.64], ["M9", 31.08, 89.64], ["M9", 31.08, 93.64], ["M9", 31.08, 97.64], ["M9", 31.08, 101.64],
-  ["M9", 81.08, 85.64], ["M9", 81.08, 89.64], ["M9", 81.08, 93.64], ["M9", 81.08, 97.64], ["M9", 81.08, 101.64],
-  ["M9", 131.08, 85.64], ["M9", 131.08, 89.64], ["M9", 131.08, 93.64], ["M9", 131.08, 97.64], ["M9", 131.08, 101.64],
-  ["M9", 181.08, 85.64], ["M9", 181.08, 89.64], ["M9", 181.08, 93.64], ["M9", 181.08, 97.64], ["M9", 181.08, 101.64],
-  ["M9", 31.08, 135.64], ["M9", 31.08, 139.64], ["M9", 31.08, 143.64], ["M9", 31.08, 147.64], ["M9", 31.08, 151.64],
-  ["M9", 81.08, 135.64], ["M9", 81.08, 139.64], ["M9", 81.08, 143.64], ["M9", 81.08, 147.64], ["M9", 81.08, 151.64],
-  ["M9", 131.08, 135.64], ["M9", 131.08, 139.64], ["M9", 131.08, 143.64], ["M9", 131.08, 147.64], ["M9", 131.08, 151.64],
-  ["M9", 181.08, 135.64], ["M9", 181.08, 139.64], ["M9", 181.08, 143.64], ["M9", 181.08, 147.64], ["M9", 181.08, 151.64],
-  ["M9", 31.08, 185.64], ["M9", 31.08, 189.64], ["M9", 31.08, 193.64], ["M9", 31.08, 197.64], ["M9", 31.08, 201.64],
-  ["M9", 81.08, 185.64], ["M9", 81.08, 189.64], ["M9", 81.08, 193.64], ["M9", 81.08, 197.64], ["M9", 81.08, 201.64],
-  ["M9", 131.08, 185.64], ["M9", 131.08, 189.64], ["M9", 131.08, 193.64], ["M9", 131.08, 197.64], ["M9", 131.08, 201.64],
-  ["M9", 181.08, 185.64], ["M9", 181.08, 189.64], ["M9", 181.08, 193.64], ["M9", 181.08, 197.64], ["M9", 181.08, 201.64],
-  ["M9", 31.08, 235.64], ["M9", 31.08, 239.64], ["M9", 31.08, 243.64], ["M9", 31.08, 247.64], ["M9", 31.08, 251.64],
-  ["M9", 81.08, 235.64], ["M9", 81.08, 239.64], ["M9", 81.08, 243.64], ["M9", 81.08, 247.64], ["M9", 81.08, 251.64],
-  ["M9", 131.08, 235.64], ["M9", 131.08, 239.64], ["M9", 131.08, 243.64], ["M9", 131.08, 247.64], ["M9", 131.08, 251.64],
-  ["M9", 181.08, 235.64], ["M9", 181.08, 239.64], ["M9", 181.08, 243.64], ["M9", 181.08, 247.64], ["M9", 181.08, 251.64],
+  ["M9", 25.254, 23.275], ["M9", 25.254, 25.275], ["M9", 25.254, 27.275], ["M9", 25.254, 29.275], ["M9", 25.254, 31.275], ["M9", 25.254, 33.275], ["M9", 25.254, 35.275], ["M9", 25.254, 37.275], ["M9", 25.254, 39.275],
+  ["M9", 75.254, 23.275], ["M9", 75.254, 25.275], ["M9", 75.254, 27.275], ["M9", 75.254, 29.275], ["M9", 75.254, 31.275], ["M9", 75.254, 33.275], ["M9", 75.254, 35.275], ["M9", 75.254, 37.275], ["M9", 75.254, 39.275],
+  ["M9", 125.254, 23.275], ["M9", 125.254, 25.275], ["M9", 125.254, 27.275], ["M9", 125.254, 29.275], ["M9", 125.254, 31.275], ["M9", 125.254, 33.275], ["M9", 125.254, 35.275], ["M9", 125.254, 37.275], ["M9", 125.254, 39.275],
+  ["M9", 175.254, 23.275], ["M9", 175.254, 25.275], ["M9", 175.254, 27.275], ["M9", 175.254, 29.275], ["M9", 175.254, 31.275], ["M9", 175.254, 33.275], ["M9", 175.254, 35.275], ["M9", 175.254, 37.275], ["M9", 175.254, 39.275],
+  ["M9", 25.254, 73.275], ["M9", 25.254, 75.275], ["M9", 25.254, 77.275], ["M9", 25.254, 79.275], ["M9", 25.254, 81.275], ["M9", 25.254, 83.275], ["M9", 25.254, 85.275], ["M9", 25.254, 87.275], ["M9", 25.254, 89.275],
+  ["M9", 75.254, 73.275], ["M9", 75.254, 75.275], ["M9", 75.254, 77.275], ["M9", 75.254, 79.275], ["M9", 75.254, 81.275], ["M9", 75.254, 83.275], ["M9", 75.254, 85.275], ["M9", 75.254, 87.275], ["M9", 75.254, 89.275],
+  ["M9", 125.254, 73.275], ["M9", 125.254, 75.275], ["M9", 125.254, 77.275], ["M9", 125.254, 79.275], ["M9", 125.254, 81.275], ["M9", 125.254, 83.275], ["M9", 125.254, 85.275], ["M9", 125.254, 87.275], ["M9", 125.254, 89.275],
+  ["M9", 175.254, 73.275], ["M9", 175.254, 75.275], ["M9", 175.254, 77.275], ["M9", 175.254, 79.275], ["M9", 175.254, 81.275], ["M9", 175.254, 83.275], ["M9", 175.254, 85.275], ["M9", 175.254, 87.275], ["M9", 175.254, 89.275],
+  ["M9", 25.254, 123.275], ["M9", 25.254, 125.275], ["M9", 25.254, 127.275], ["M9", 25.254, 129.275], ["M9", 25.254, 131.275], ["M9", 25.254, 133.275], ["M9", 25.254, 135.275], ["M9", 25.254, 137.275], ["M9", 25.254, 139.275],
+  ["M9", 75.254, 123.275], ["M9", 75.254, 125.275], ["M9", 75.254, 127.275], ["M9", 75.254, 129.275], ["M9", 75.254, 131.275], ["M9", 75.254, 133.275], ["M9", 75.254, 135.275], ["M9", 75.254, 137.275], ["M9", 75.254, 139.275],
+  ["M9", 125.254, 123.275], ["M9", 125.254, 125.275], ["M9", 125.254, 127.275], ["M9", 125.254, 129.275], ["M9", 125.254, 131.275], ["M9", 125.254, 133.275], ["M9", 125.254, 135.275], ["M9", 125.254, 137.275], ["M9", 125.254, 139.275],
+  ["M9", 175.254, 123.275], ["M9", 175.254, 125.275], ["M9", 175.254, 127.275], ["M9", 175.254, 129.275], ["M9", 175.254, 131.275], ["M9", 175.254, 133.275], ["M9", 175.254, 135.275], ["M9", 175.254, 137.275], ["M9", 175.254, 139.275],
+  ["M9", 25.254, 173.275], ["M9", 25.254, 175.275], ["M9", 25.254, 177.275], ["M9", 25.254, 179.275], ["M9", 25.254, 181.275], ["M9", 25.254, 183.275], ["M9", 25.254, 185.275], ["M9", 25.254, 187.275], ["M9", 25.254, 189.275],
+  ["M9", 75.254, 173.275], ["M9", 75.254, 175.275], ["M9", 75.254, 177.275], ["M9", 75.254, 179.275], ["M9", 75.254, 181.275], ["M9", 75.254, 183.275], ["M9", 75.254, 185.275], ["M9", 75.254, 187.275], ["M9", 75.254, 189.275],
+  ["M9", 125.254, 173.275], ["M9", 125.254, 175.275], ["M9", 125.254, 177.275], ["M9", 125.254, 179.275], ["M9", 125.254, 181.275], ["M9", 125.254, 183.275], ["M9", 125.254, 185.275], ["M9", 125.254, 187.275], ["M9", 125.254, 189.275],
+  ["M9", 175.254, 173.275], ["M9", 175.254, 175.275], ["M9", 175.254, 177.275], ["M9", 175.254, 179.275], ["M9", 175.254, 181.275], ["M9", 175.254, 183.275], ["M9", 175.254, 185.275], ["M9", 175.254, 187.275], ["M9", 175.254, 189.275],
+  ["M9", 25.254, 223.275], ["M9", 25.254, 225.275], ["M9", 25.254, 227.275], ["M9", 25.254, 229.275], ["M9", 25.254, 231.275], ["M9", 25.254, 233.275], ["M9", 25.254, 235.275], ["M9", 25.254, 237.275], ["M9", 25.254, 239.275],
+  ["M9", 75.254, 223.275], ["M9", 75.254, 225.275], ["M9", 75.254, 227.275], ["M9", 75.254, 229.275], ["M9", 75.254, 231.275], ["M9", 75.254, 233.275], ["M9", 75.254, 235.275], ["M9", 75.254, 237.275], ["M9", 75.254, 239.275],
+  ["M9", 125.254, 223.275], ["M9", 125.254, 225.275], ["M9", 125.254, 227.275], ["M9", 125.254, 229.275], ["M9", 125.254, 231.275], ["M9", 125.254, 233.275], ["M9", 125.254, 235.275], ["M9", 125.254, 237.275], ["M9", 125.254, 239.275],
+  ["M9", 175.254, 223.275], ["M9", 175.254, 225.275], ["M9", 175.254, 227.275], ["M9", 175.254, 229.275], ["M9", 175.254, 231.275], ["M9", 175.254, 233.275], ["M9", 175.254, 235.275], ["M9", 175.254, 237.275], ["M9", 175.254, 239.275],
+  ["M9", 25.254, 273.275], ["M9", 25.254, 275.275], ["M9", 25.254, 277.275], ["M9", 25.254, 279.275], ["M9", 25.254, 281.275], ["M9", 25.254, 283.275], ["M9", 25.254, 285.275],
+  ["M9", 75.254, 273.275], ["M9", 75.254, 275.275], ["M9", 75.254, 277.275], ["M9", 75.254, 279.275], ["M9", 75.254, 281.275], ["M9", 75.254, 283.275], ["M9", 75.254, 285.275],
+  ["M9", 125.254, 273.275], ["M9", 125.254, 275.275], ["M9", 125.254, 277.275], ["M9", 125.254, 279.275], ["M9", 125.254, 281.275], ["M9", 125.254, 283.275], ["M9", 125.254, 285.275],
+  ["M9", 175.254, 273.275], ["M9", 175.254, 275.275], ["M9", 175.254, 277.275], ["M9", 175.254, 279.275], ["M9", 175.254, 281.275], ["M9", 175.254, 283.275], ["M9", 175.254, 285.275],
 ]
 
 [[inserted]]
