@@ -428,6 +428,16 @@ The outline is fixed at RTL freeze by the same calculation on the synthesized sc
 Cells 30% above the estimate would give 188 x 264 um.
 The FIFO field needs 4 x 33.25 + 2 x 18 = 169 um east-west, which fits either outline.
 
+The first synthesis gave 97,913 cells at ``N_STEPS`` = 6 and 83,526 at 4, the value nearest the plan, which was chosen.
+The quantizer bank is about 39,000 of them, far above the estimate.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 64dcee4.
+The outline was then fixed from its synthesized scan netlist (14,164 um2 of cells with scan flops and 15,960 um2 of macros) at 52.0% utilization: the die is 205.308 x 287.550 um (59,036 um2), with the north-south side 1.40 times the east-west side.
+A later RTL change needs a reason from a report, a review or a failing test.
+
 North-south tracks
 ~~~~~~~~~~~~~~~~~~
 
@@ -508,7 +518,7 @@ Floorplan
 Regions
 ~~~~~~~
 
-The core is 180 um east-west by 252 um north-south (estimate until RTL freeze).
+The die is 205.308 um east-west by 287.550 um north-south, and the regions below scale with it.
 The data flow runs from the sample port in the southwest, through the datapath in the south region and the FIFO field, to the AXI master in the north band.
 
 ============== ============ ===============================================================================================
