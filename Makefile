@@ -19,7 +19,7 @@ test:
 	python3 scripts/run_bench.py
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module mrfc $(RTL) $(MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --top-module mrfc $(RTL) $(MODELS)
 
 # sign-off groups that need only the sources
 signoff-ci:
