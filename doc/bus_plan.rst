@@ -6,7 +6,7 @@ The pass-through has two stations and no other logic.
 The FIFO write and read buses are registered in the channel beside their macros, and every port bus meets a flop next to its pins.
 The datapath buses between units are the outputs of one unit's last stage and the inputs of the next unit's first stage.
 
-The figures below were measured on the routed layout of 2026-12-23 23:59 UTC, built from commit 4e1ca69 with uncommitted changes to the layout scripts.
+The figures below were measured on the routed layout of commit 3add9c7, the layout that the whole sign-off run of that commit passed.
 ``make bus-plan`` measures the current layout again and writes ``build/handoff/bus_plan.tsv``, whose first line names the layout and checkout.
 
 Buses and stations
@@ -49,33 +49,33 @@ Layers are the routed length of the nets on those paths, and those above 15% of 
 bus             stage        ends   span (um) setup SS    hold FF     main layers (share)
                                               (ps)        (ps)
 =============== ============ ====== ========= =========== =========== ===========================
-pass-through    entry        277    157       175.9       9.0         M5 49%, M3 23%, M7 21%
-pass-through    middle       277    117       687.7       17.9        M5 56%, M7 17%, M3 15%
-pass-through    exit         277    247       123.9       70.2        M5 48%, M7 30%, M3 16%
-FIFO 0 write    packer-skid  1024   139       584.6       20.1        M6 37%, M7 24%, M5 17%
-FIFO 0 write    skid-macro   1024   63        526.4 *     18.1 *      M3 24%, M4 22%, M6 20%
-FIFO 1 write    packer-skid  1024   233       482.5       39.6        M6 38%, M7 25%, M5 18%
-FIFO 1 write    skid-macro   1024   57        623.0 *     20.4 *      M3 25%, M4 25%, M5 17%
-FIFO 0 read     macro-pop    256    174       416.2 *     168.3 *     M5 30%, M6 24%, M7 16%
-FIFO 0 read     pop-axi      1280   100       640.2       33.6        M5 39%, M3 25%, M7 16%
-FIFO 1 read     macro-pop    256    158       541.8 *     130.0 *     M5 33%, M6 21%, M7 17%
-FIFO 1 read     pop-axi      1280   155       532.5       27.5        M5 37%, M3 20%, M7 15%
-AXI W data      hold-wdata   256    31        715.4       21.0        M3 41%, M5 34%, M2 16%
-AXI W data      port         256    34        176.7       27.9        M3 48%, M5 27%, M2 15%
-sample          port         320    31        332.0       20.6        M4 34%, M2 26%, M3 24%
-gather to Haar  blocks       168    32        340.2       16.3        M4 33%, M2 32%, M3 29%
-Haar to quant   groups       202    95        346.9       23.1        M4 31%, M5 24%, M3 19%
-quant to choose coded        199    77        487.9       19.3        M3 35%, M2 31%, M5 17%
-choose to pack  chosen       236    102       763.1       9.5         M3 33%, M2 22%, M4 19%
-cost SRAM       write        256    143       491.8 *     16.6 *      M6 36%, M4 24%, M5 17%
-cost SRAM       read         128    81        583.9 *     146.3 *     M5 42%, M3 20%, M7 19%
-size map        write        64     35        593.3 *     29.4 *      M4 56%, M2 21%
-size map        read         256    139       510.7 *     188.0 *     M6 50%, M4 23%
+pass-through    entry        277    13        235.5       19.5        M3 34%, M5 28%, M4 17%
+pass-through    middle       277    285       267.9       80.7        M5 50%, M7 33%
+pass-through    exit         277    10        272.8       32.1        M5 37%, M3 34%
+FIFO 0 write    packer-skid  1024   135       294.8       14.1        M6 39%, M5 18%, M7 16%
+FIFO 0 write    skid-macro   1024   51        526.5 *     18.9 *      M6 29%, M3 21%, M4 20%
+FIFO 1 write    packer-skid  1024   205       236.6       24.0        M6 37%, M5 18%, M7 17%
+FIFO 1 write    skid-macro   1024   51        627.7 *     26.3 *      M3 28%, M4 25%, M2 19%
+FIFO 0 read     macro-pop    256    151       412.3 *     158.3 *     M5 29%, M6 27%, M7 19%
+FIFO 0 read     pop-axi      1280   110       579.1       35.4        M5 39%, M7 24%, M3 23%
+FIFO 1 read     macro-pop    256    117       489.5 *     128.0 *     M6 30%, M5 24%, M4 15%
+FIFO 1 read     pop-axi      1280   166       513.0       36.7        M5 36%, M7 21%, M3 17%
+AXI W data      hold-wdata   256    36        713.2       21.1        M3 45%, M5 32%
+AXI W data      port         256    37        163.2       32.2        M3 49%, M5 30%
+sample          port         320    30        339.1       14.3        M4 33%, M2 27%, M3 24%
+gather to Haar  blocks       168    30        338.9       18.8        M2 34%, M4 33%, M3 31%
+Haar to quant   groups       202    98        367.6       22.7        M4 27%, M5 23%, M3 19%
+quant to choose coded        199    42        388.5       17.2        M3 36%, M2 28%, M4 21%
+choose to pack  chosen       236    108       723.3       9.6         M3 39%, M2 29%, M4 24%
+cost SRAM       write        256    145       508.7 *     40.8 *      M6 40%, M4 20%, M7 17%, M5 17%
+cost SRAM       read         128    37        610.8 *     133.6 *     M4 41%, M3 28%, M5 21%
+size map        write        64     24        551.5 *     67.1 *      M4 49%, M2 26%
+size map        read         256    164       484.7 *     153.2 *     M6 41%, M4 20%, M5 15%
 =============== ============ ====== ========= =========== =========== ===========================
 
 Figures marked * run into or out of an SRAM macro and are estimates, because the kit has only a typical Liberty view of the macros, which stands in at SS and FF.
 Every stage meets setup and hold at its corner.
-The smallest margins are hold on the pass-through entry (9.0 ps) and on the packer input (9.5 ps), and setup on the pass-through exit (123.9 ps).
+The smallest margins are hold on the packer input (9.6 ps) and on the FIFO 0 skid slots (14.1 ps), and setup on the FIFO 1 write span from the packer (236.6 ps).
 
 The long buses keep to the vertical layers M5 and M7, with M3 where they enter and leave their registers.
 The FIFO write buses turn east and west on M6 and M4 on their way from the packer into the channels, and the skid-to-macro spans reach the macros' M4 pins.
@@ -84,12 +84,10 @@ No signal uses M8 or M9.
 Pass-through stations in this layout
 ------------------------------------
 
-The stations are not where the plan puts them.
-The entry pins are at y 287.5 um and the exit pins at y 0, both over x 168 to 193 um.
-Station 1 flops lie between y 134 and 245 um (median 199 um), and station 2 flops between y 128 and 243 um (median 138 um).
-The entry and exit spans are therefore the long ones, up to 157 um and 247 um, and the middle span is short.
-All three spans still meet setup at SS with at least 123.9 ps, but the 20 um rule is not met, and the port spans would lose their margin first if the outside budgets grew.
-The stations must be placed by the floorplan next to their pins, and this table measured again.
+The entry pins are at y 287.5 um and the exit pins at y 0, both over x 164 to 193 um.
+The layout fences the 277 flops of each station into a strip beside its pins, so station 1 lies between y 279.7 and 285.9 um and station 2 between y 1.1 and 7.6 um.
+The entry and exit spans are 13 and 10 um, and the middle span of 285 um has the whole cycle, with 267.9 ps of setup slack at SS on M5 and M7.
+An earlier layout without the fences put both stations in the middle of the die, which left port spans of up to 247 um.
 
 Limits of the measurement
 -------------------------

@@ -11,7 +11,9 @@ run commit     stage          WNS       TNS      hold      overflow   DRC   area
 2   30701e1    placement      -14.8     -21.7    n/a       n/a        n/a   16,338     placement.rst
 3   eb2dde3    placement      +8.7      0        n/a       n/a        n/a   14,164     placement.rst
 4   24a8bef    sign-off       +50.3     0        +5.2      0          0     16,134     first_signoff.rst
+5   a30325e    sign-off       +43.7     0        +6.0      0          0     16,197     grid_and_stations.rst
 === ========== ============== ========= ======== ========= ========== ===== ========== ======================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
-Run 4 is the first routed layout in a whole sign-off run.
+Run 4 is the first routed layout in a whole sign-off run, which failed on static drop among others.
+Run 5 is the layout with the reworked grid and fenced pass-through stations, which gave SIGNOFF PASS.
