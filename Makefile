@@ -23,7 +23,7 @@ lint:
 
 # sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/mrfc.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/mrfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 
 early: $(PLACED_DEF)
 	signoff run signoff/mrfc.toml --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
