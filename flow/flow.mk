@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= rtl/mrfc_pkg.sv $(filter-out rtl/mrfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
