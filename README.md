@@ -15,7 +15,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 The whole sign-off run of commit a30325e gave **SIGNOFF PASS** (28 checks passed, 6 not applicable), and the project's own checks passed on the same layout.
 Every figure below comes from that run unless its row names another.
 The RTL was frozen at commit 64dcee4, and the outline is fixed at 205.308 x 287.550 um.
-`.ci/run` passed on a clean clone of commit c145fc6 in 19 minutes.
+`.ci/run` passed on a clean clone of commit c145fc6 in 19 minutes, and `make gds` in that clone then rebuilt a final DEF identical, byte for byte, to the signed-off one in under 3 minutes more.
 
 Closed: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the scan shift through all eight chains, the reset check, the SLVT share and the port-register skew.
 
