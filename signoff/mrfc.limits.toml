@@ -106,3 +106,9 @@ max = 2
 [[goal]]
 figure = "bench_min_passthrough_cycles"
 min = 2
+
+# outline fixed at RTL freeze: 205.308 x 287.550 um
+[[goal]]
+figure = "die_area_um2"
+min = 59036
+max = 59037
