@@ -43,3 +43,14 @@ xprop_command = $(netlist_sim) -f $(1) --top mrfc_xprop_tb
 # bus plan and hand-off views, one corner loaded in each session
 HANDOFF_THREADS ?= 4
 handoff_command = laypnr -threads $(HANDOFF_THREADS) -exit
+
+# commands that the checks and the flow run; the guard is there because the Makefile and flow.mk both include this file
+required_tools = signoff gatesyn laypnr eqcheck poppy verilator openroad
+
+ifndef tools_check_defined
+tools_check_defined = 1
+.PHONY: check-tools
+check-tools:
+	@missing=""; for command in $(required_tools); do command -v $$command >/dev/null 2>&1 || missing="$$missing $$command"; done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; echo "tools found: $(required_tools)"
+endif
