@@ -7,6 +7,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/picture.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 

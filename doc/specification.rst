@@ -408,50 +408,84 @@ A longer average response time at the highest cost fills the FIFO and lowers the
 Cells and die
 ~~~~~~~~~~~~~
 
-The cell area is an estimate of about 50,000 cells at ``N_STEPS`` = 6, with scan flops (0.36 um2 each) and the pass-through's 554 station flops included.
-It may be up to 30% low until the first synthesis.
-The macro areas are taken from their abstracts.
+The planned size is the synthesized count at ``N_STEPS`` = 4: 83,130 logic cells, or 83,764 with buffers and tie cells, of which 18,634 are registers.
+These figures come from the synthesis of the frozen RTL (commit 64dcee4) in the build of the signed-off layout (commit a30325e).
+The requirements estimate about 50,000 cells at ``N_STEPS`` = 6, but every allowed ``N_STEPS`` lies above that figure.
+The first synthesis (RTL of commit 7a604d2) gave 97,913 cells at 6 steps and 83,445 at 4, the nearest value, which was chosen.
+No logic was added or removed to move the count.
+The sign-off limit of 100,000 cells is a ceiling, not a plan.
 
-======================================= ========== ============
-item                                    count      area (um2)
-======================================= ========== ============
-cells with scan (estimate)              50,000     7,600
-``fakeram7_64x256``, 33.25 x 46.80 um   8          12,449
-``fakeram_256x64``, 16.72 x 42.00 um    4          2,809
-``fakeram7_256x32``, 8.36 x 42.00 um    2          702
-total                                              23,560
-======================================= ========== ============
+=================================== ============= ==================
+unit                                logic cells   buffers and ties
+=================================== ============= ==================
+``u_quant``                         38,787        480
+``u_rate``                          11,468        3
+``u_pack``                          6,777         31
+``u_axi``                           6,318         8
+``u_regs``                          4,533         2
+``u_haar``                          4,145         2
+``u_fifo0``                         3,462         3
+``u_fifo1``                         3,461         4
+``u_gather``                        1,600         1
+``u_choose``                        1,410         0
+``u_pass``                          1,110         0
+``u_map``                           24            0
+reset synchronizers, top level      35            86
+total                               83,130        620
+=================================== ============= ==================
+
+The quantizer bank is 47% of the logic.
+It contains five quantizers of 16 multipliers each: one trial quantizer for each of the four steps and a fifth (``u_recode``) that codes the chosen step again.
+The recoder takes the coefficients from a store of three tiles in the bank (12 entries of 192 bits, 2,304 flops).
+Each multiplier takes an 11-bit magnitude by the 17-bit reciprocal as two partial products, by bits 8 to 0 and by bits 16 to 9, which are registered in one stage and added in the next.
+A trial quantizer holds 524 flops and costs about 6,500 cells, the difference between 6 and 4 steps in the first synthesis (51,937 and 38,888 cells in ``u_quant``).
+
+The layout adds buffers, so the routed design of a30325e has 108,655 cells besides 9,250 tap cells and the fill.
+Of these, 82,252 carry a unit name, 14,345 are hold buffers, 10,789 are other repair and port buffers, 1,202 belong to the clock trees and 67 are top-level cells.
+
+The die follows from the synthesized netlist with every flop counted as its scan twin.
+Macro areas are taken from their abstracts.
+
+======================================= ========== ============ ====================
+item                                    count      area (um2)   estimate (um2)
+======================================= ========== ============ ====================
+cells with scan flops                   83,764     14,182       7,600 (50,000 cells)
+``fakeram7_64x256``, 33.25 x 46.80 um   8          12,449       12,449
+``fakeram_256x64``, 16.72 x 42.00 um    4          2,809        2,809
+``fakeram7_256x32``, 8.36 x 42.00 um    2          702          702
+total                                              30,142       23,560
+======================================= ========== ============ ====================
 
 Utilization counts all cell and macro area over the core.
-At 52% the core is 23,560 / 0.52 = 45,310 um2, and with the north-south side 1.4 times the east-west side this gives 179.9 x 251.9 um, rounded to 180 x 252 um.
-The outline is fixed at RTL freeze by the same calculation on the synthesized scan netlist.
-Cells 30% above the estimate would give 188 x 264 um.
-The FIFO field needs 4 x 33.25 + 2 x 18 = 169 um east-west, which fits either outline.
-
-The first synthesis gave 97,913 cells at ``N_STEPS`` = 6 and 83,526 at 4, the value nearest the plan, which was chosen.
-The quantizer bank is about 39,000 of them, far above the estimate.
+At 52% the core is 30,142 / 0.52 = 57,965 um2.
+With a margin of 1.08 um all round and the north-south side 1.4 times the east-west side, the core is 3,762 sites of 0.054 um by 1,057 rows of 0.27 um, 203.148 x 285.390 um.
+The die is 205.308 x 287.550 um (59,036 um2, north-south side 1.401 times the east-west side), and the floorplan reports 51.99%.
+The estimate had given 180 x 252 um.
+After routing the standard cells take 16,197 um2 and the tap cells 270 um2, 55.9% of the core.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit 64dcee4.
-The outline was then fixed from its synthesized scan netlist (14,164 um2 of cells with scan flops and 15,960 um2 of macros) at 52.0% utilization: the die is 205.308 x 287.550 um (59,036 um2), with the north-south side 1.40 times the east-west side.
+The RTL was frozen at commit 64dcee4, and the outline was then fixed from its synthesized scan netlist as derived above.
+The outline stays fixed whatever the netlist does later.
 A later RTL change needs a reason from a report, a review or a failing test.
 
 North-south tracks
 ~~~~~~~~~~~~~~~~~~
 
 The macros block M1 to M4, so over them the buses run on M5 and M7 only.
-The channels add M3.
-The track counts below are for the four FIFO columns (133 um) and the two channels (36 um), before power straps.
+The open strips add M3.
+These are channels A and B (18.0 um each), the strip between columns c1 and c2 (18.2 um) and the strips at the west and east edges of the core (8.0 um each).
+The four FIFO columns take 133 um and the strips the other 70.1 um of the 203.148 um core.
+The counts below are the vertical tracks of the routing grid in the layout of a30325e, before power straps.
 
 ========= ========= ===================== ======================
-layer     pitch     over the macros       in the channels
+layer     pitch     over the macros       in the open strips
 ========= ========= ===================== ======================
-M3        36 nm     blocked               1,000
-M5        48 nm     2,771                 750
-M7        64 nm     2,078                 563
-total               4,849                 2,313
+M3        36 nm     blocked               1,949
+M5        48 nm     2,772                 1,460
+M7        64 nm     2,077                 1,097
+total               4,849                 4,506
 ========= ========= ===================== ======================
 
 ============================================== ======== ==============================
@@ -464,8 +498,9 @@ control and configuration (estimate)           200      spread
 total                                          1,501
 ============================================== ======== ==============================
 
-The buses take 21% of the 7,162 tracks before straps, and about a quarter once the M5 and M7 straps are placed.
-The densest column is c3, which carries the pass-through and about half of plane 1's read bus, 405 wires over its 1,212 tracks (33%).
+The buses take 16% of the 9,355 tracks before straps.
+The M5 and M7 straps cover about 230 and 320 tracks (those within half a pitch of a strap), and the buses then take 17% of what is left.
+The densest column is c3, which carries the pass-through and about half of plane 1's read bus, 405 wires over its 1,212 tracks (33%), or 1,149 tracks (35%) beside its straps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -485,7 +520,7 @@ scan (shift)        10 ns    4.0 / 4.0 ns 5.97 ns       no limit
 =================== ======== ============ ============= ======================
 
 Every output is driven straight from a flop.
-The pass-through stations are held to 20 um so that the span between them, about 210 um of the 252 um side, has the whole cycle.
+The pass-through stations are held to 20 um so that the span between them, 285 um in the bus plan of a30325e, has the whole cycle.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -518,39 +553,53 @@ Floorplan
 Regions
 ~~~~~~~
 
-The die is 205.308 um east-west by 287.550 um north-south, and the regions below scale with it.
+The die is 205.308 um east-west by 287.550 um north-south.
 The data flow runs from the sample port in the southwest, through the datapath in the south region and the FIFO field, to the AXI master in the north band.
+The macros, the station fences and the pins are placed by the floorplan script, and the cells of each unit by the placer.
+The coordinates below are those of the layout of a30325e.
 
-============== ============ ===============================================================================================
-region         y (um)       contents
-============== ============ ===============================================================================================
-north band     207 to 252   AXI master and its port registers under the AXI pins (x 10 to 125), the two size-map SRAMs at the west end (MY), pass-through station 1 under the entry pins (x 135 to 175)
-FIFO field     102 to 204   two rows of four ``fakeram7_64x256``, columns c0 (MY), c1 (R0), c2 (MY), c3 (R0) from the west; channel A between c0 and c1 and channel B between c2 and c3, each 18 um wide and holding its plane's write skid, read multiplexers and read registers
-south region   0 to 100     from the west: gatherer and Haar stage beside the sample pins, quantizer bank, the rate-loop cluster (chooser and rate controller between the four cost SRAMs in two facing pairs), packer below the mouths of channels A and B, pass-through station 2 over the exit pins (x 135 to 175), register block at the east edge
-============== ============ ===============================================================================================
+============== ================ ===============================================================================================
+region         y (um)           contents
+============== ================ ===============================================================================================
+north band     239.6 to 287.55  the two size-map SRAMs at the west end (x 9.1 to 37.8, MY and R0 facing a 12 um channel), the AXI master under the AXI pins, pass-through station 1 fenced under the entry pins (x 164.3 to 194.8, y 279.7 to 286.5)
+FIFO field     140.7 to 239.6   two rows of four ``fakeram7_64x256`` 5.3 um apart, in columns c0 (x 9.1, MY), c1 (x 60.3, R0), c2 (x 111.7, MY) and c3 (x 163.0, R0), with channel A (x 42.3 to 60.3) and channel B (x 145.0 to 163.0), which hold their plane's write skid, read multiplexers and read registers
+south region   0 to 140.7       the four cost SRAMs in two facing pairs (x 61.6 to 78.3 MY and 98.3 to 115.1 R0, at y 6.0 and 53.5), the gatherer and Haar stage beside the sample pins, the quantizer bank, chooser, rate controller and register block, pass-through station 2 fenced over the exit pins (x 164.3 to 194.8, y 1.1 to 7.8)
+============== ================ ===============================================================================================
 
 Plane 0's FIFO is in columns c0 and c1 around channel A, and plane 1's in c2 and c3 around channel B.
 In R0 the macros have their pins on the west edge, on M4. They are placed R0 or MY only so that the pins face a channel or the logic they serve.
-The rate loop (chooser, rate controller and cost SRAMs) is placed as one cluster, and no path of the loop leaves it.
+The die is 36.3 um wider than the FIFO field, and the floorplan script shares the excess between the edges (9.1 um each) and the strip between c1 and c2 (18.2 um).
+
+The cells of the routed layout lie as follows (runs/units.png).
+The gatherer and the Haar stage are at the west edge beside the sample pins.
+The quantizer bank fills most of the south region around the cost SRAMs, and the chooser lies along its north side and beside the rate controller.
+The rate controller is east of the cost SRAMs, between them and the register block, which lies at the east edge beside the AHB-Lite pins.
+The packer is in channel A, the strip between c1 and c2 and the bottom of the FIFO field.
+Each FIFO's logic lies mostly in its own channel, and the AXI master is in the north band with part of its logic in channel B and beside the register block.
 
 Pass-through
 ~~~~~~~~~~~~
 
 The pass-through runs straight from its north pins to its south pins over column c3 on M5 and M7, so no span passes a macro halo sideways.
-Station 1 is placed within 20 um of the entry pins and station 2 within 20 um of the exit pins.
+Station 1 is fenced within 20 um of the entry pins and station 2 within 20 um of the exit pins.
 The FIFO write buses rise from the packer into channels A and B, and the read buses continue north over each plane's macros to the AXI master.
 
 Pins
 ~~~~
 
-======= =====================================================================
+North and south pins are on M5, west and east pins on M4.
+
+======= ==========================================================================================
 edge    pins
-======= =====================================================================
-north   AXI4 write master (x 10 to 125), pass-through entry (x 135 to 175)
-south   pass-through exit (x 135 to 175)
-west    sample input, ``clk`` (y 100), ``rst_n``
-east    AHB-Lite, ``irq``, scan and test controls, ``fclk``, ``frst_n``
-======= =====================================================================
+======= ==========================================================================================
+north   AXI4 write master (x 39.9 to 164.3), pass-through entry (x 166.3 to 192.8)
+south   pass-through exit (x 166.3 to 192.8)
+west    sample input (y 2.0 to 87.2), ``rst_n`` (y 99.0), ``clk`` (y 100.0)
+east    AHB-Lite, ``irq``, scan and test controls, ``fclk`` and ``frst_n`` (y 2.0 to 136.5)
+======= ==========================================================================================
+
+The pass-through pins are on a 0.096 um pitch, centred on column c3, from the west in the order ``valid``, ``last``, ``resp``, ``id`` and ``data``, each from bit 0.
+Every exit pin lies straight below its entry pin.
 
 Power grid
 ~~~~~~~~~~
