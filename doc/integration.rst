@@ -1,30 +1,95 @@
 Martingale-RFC integration notes
 ================================
 
-``mrfc`` is a hard block of 180 x 252 um (estimate until RTL freeze) placed beside the video decoder.
-It takes reconstructed blocks from the loop filter on its west edge, writes compressed reference frames to the system cache from its north edge and is programmed over AHB-Lite on its east edge.
+``mrfc`` is a hard block of 205.308 x 287.550 um, placed beside the video decoder.
+Its outline was fixed at RTL freeze and does not change.
+The block takes reconstructed blocks from the loop filter on its west edge, writes compressed reference frames to the system cache from its north edge and is programmed over AHB-Lite on its east edge.
 The decoder's motion-compensation read-return bus enters on the north edge and leaves on the south edge two ``clk`` cycles later.
 The port lists, register map and port rules are in the interface description, and the floorplan is in the specification (Floorplan).
+
+Positions, chain lengths and timing figures in these notes were measured on the layout of commit a30325e, the layout that passed the whole sign-off run.
+The tables are kept by hand.
+``make handoff`` prints one line for each figure that they hold (the lines that start with ``abstract pins``, ``netlist chain``, ``liberty`` and ``spef``), so the tables can be compared with a new layout and updated from those lines.
 
 Edges and pins
 --------------
 
-======= ======================================================== =====================
-edge    interface                                                pins (x or y, um)
-======= ======================================================== =====================
-north   AXI4 write master to the system cache                    x 10 to 125
-north   pass-through entry from the memory system                x 135 to 175
-south   pass-through exit to the decoder                         x 135 to 175
-west    sample input from the loop filter, ``clk``, ``rst_n``    ``clk`` at y 100
-east    AHB-Lite, ``irq``, scan, ``fclk``, ``frst_n``
-======= ======================================================== =====================
+Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges.
+Positions are pin centers in block coordinates, with the origin at the southwest corner.
 
-The port delays that the block was closed against are given in the specification (Sizes and budgets, port budgets).
-They count from the mean clock arrival at the block's registers, which is under 300 ps after the ``clk`` pin.
+======= ================================================ ===== ====== ====================================
+edge    interface                                        layer pins   position (um)
+======= ================================================ ===== ====== ====================================
+north   AXI4 write master to the system cache            M5    370    x 39.852 to 164.268
+north   pass-through entry from the memory system        M5    277    x 166.332 to 192.828
+south   pass-through exit to the decoder                 M5    277    x 166.332 to 192.828
+west    sample input from the loop filter                M4    184    y 2.028 to 87.180
+west    ``rst_n``                                        M4    1      y 98.988
+west    ``clk``                                          M4    1      y 99.996
+east    AHB-Lite                                         M4    93     y 2.028 to 134.988
+east    scan (``scan_in``, ``scan_out``, ``scan_en``)    M4    17     y 69.804 to 136.524
+east    ``fclk``                                         M4    1      y 91.308
+east    ``frst_n``                                       M4    1      y 96.684
+east    ``test_mode``                                    M4    1      y 96.972
+east    ``irq``                                          M4    1      y 102.636
+======= ================================================ ===== ====== ====================================
 
-The pass-through pin order is given in the interface description and is the same at both edges, so the bus runs straight across the block.
-It is a proposal until the decoder's owner has agreed it, and it must be agreed before the outline is fixed at RTL freeze.
-The two register stages inside the block are part of the decoder's read-return path, and the decoder must count them as two cycles of latency.
+Every pin is 0.024 um wide and 0.084 um deep, against the die edge.
+The LEF abstract holds the position of every single pin.
+
+Pass-through
+------------
+
+``mc_out_*`` repeats ``mc_in_*`` exactly two ``clk`` cycles later, through two register stations inside the block that belong to the decoder's read-return path.
+The decoder must count them as two cycles of latency.
+The bus has no ready and no reset.
+
+The pins run from west to east in the order valid, last, response, ID and data, each field from bit 0 upwards.
+The exit pins lie straight below the entry pins, so the bus runs straight across the block on M5 and M7.
+Pin ``k`` of that order (``k`` from 0 to 276) is centered at x = 166.332 + 0.096 k um, at y 287.55 for the entry and at y 0 for the exit.
+The decoder's pins must match this order and these positions.
+
+=========== ======================== ========================= ============== ====================
+field       entry pins (north)       exit pins (south)         order ``k``    x (um)
+=========== ======================== ========================= ============== ====================
+valid       ``mc_in_valid``          ``mc_out_valid``          0              166.332
+last        ``mc_in_last``           ``mc_out_last``           1              166.428
+response    ``mc_in_resp[1:0]``      ``mc_out_resp[1:0]``      2 to 3         166.524 to 166.620
+ID          ``mc_in_id[16:0]``       ``mc_out_id[16:0]``       4 to 20        166.716 to 168.252
+data        ``mc_in_data[255:0]``    ``mc_out_data[255:0]``    21 to 276      168.348 to 192.828
+=========== ======================== ========================= ============== ====================
+
+Port budgets
+------------
+
+The block was closed against the port delays below, in every mode at SS and FF.
+Each delay counts from the mean clock arrival at the block's registers, and the SDC views name a register at that mean as the reference of each delay.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+Minimum delays are 0 for every interface.
+
+====================== ============================================================= ======== ========== ===========
+interface              ports                                                         clock    input max  output max
+====================== ============================================================= ======== ========== ===========
+sample input           ``smp_*`` in, ``smp_ready`` out                               ``clk``  350 ps     400 ps
+AXI4 write master      ``axi_awready``, ``axi_wready``, ``axi_b*`` in, the rest out   ``clk``  550 ps     550 ps
+pass-through entry     ``mc_in_*``                                                   ``clk``  500 ps
+pass-through exit      ``mc_out_*``                                                  ``clk``             450 ps
+AHB-Lite and ``irq``   ``ahb_*``, ``irq``                                            ``fclk`` 1.25 ns    1.25 ns
+scan in shift          ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``              ``clk``  4.0 ns     4.0 ns
+scan in shift          ``scan_in[7]``, ``scan_out[7]``                               ``fclk`` 4.0 ns     4.0 ns
+====================== ============================================================= ======== ========== ===========
+
+In the functional mode ``rst_n``, ``frst_n``, ``scan_in`` and ``scan_out`` are static and bounded to 1 ns without a hold check.
+The mean arrival at the registers and the clock arrival at the port registers are these:
+
+======== ======= ================== ========================
+clock    corner  mean arrival       port registers
+======== ======= ================== ========================
+``clk``  SS      284.2 ps           277.7 to 297.1 ps
+``clk``  FF      174.1 ps           168.4 to 180.3 ps
+``fclk`` SS      120.1 ps           118.7 to 121.4 ps
+``fclk`` FF      70.7 ps            69.1 to 72.3 ps
+======== ======= ================== ========================
 
 Clocks and resets
 -----------------
@@ -39,8 +104,40 @@ Software must therefore write ``CTRL.START`` only between loop-filter frames and
 The decoder must not send the first block of a frame before that write.
 The previous frame stays busy until its last write response has arrived, so back-to-back frames need a gap long enough to drain the FIFOs.
 
-In test mode ``test_mode`` is held at 1 for the whole session, ``scan_en`` is 1 while shifting, and both clocks run at 10 ns.
-The resets then act directly from their pins.
+Test
+----
+
+The block has full scan in eight chains.
+``test_mode`` is a static pin that selects the test session, and ``scan_en`` selects shifting within it.
+
+=============== ============= =================== ===================
+signal          function      test, shift         test, capture
+=============== ============= =================== ===================
+``test_mode``   0             1                   1
+``scan_en``     0             1                   0
+``clk``         1.0 GHz       10 ns               10 ns
+``fclk``        400 MHz       10 ns               10 ns
+=============== ============= =================== ===================
+
+In the test session the resets act directly from their pins, and every gated clock runs while ``scan_en`` is high.
+Only the functional and shift modes are timed.
+
+===== ================ ================= ========= ======= ==============
+chain input            output            clock     flops   at the output
+===== ================ ================= ========= ======= ==============
+0     ``scan_in[0]``   ``scan_out[0]``   ``clk``   2531    inverted
+1     ``scan_in[1]``   ``scan_out[1]``   ``clk``   2530    not inverted
+2     ``scan_in[2]``   ``scan_out[2]``   ``clk``   2530    not inverted
+3     ``scan_in[3]``   ``scan_out[3]``   ``clk``   2530    not inverted
+4     ``scan_in[4]``   ``scan_out[4]``   ``clk``   2530    not inverted
+5     ``scan_in[5]``   ``scan_out[5]``   ``clk``   2530    not inverted
+6     ``scan_in[6]``   ``scan_out[6]``   ``clk``   2530    not inverted
+7     ``scan_in[7]``   ``scan_out[7]``   ``fclk``  919     inverted
+===== ================ ================= ========= ======= ==============
+
+The scan flops have an inverting output, so a bit is inverted at each flop and at each inverter on the chain.
+The last column says whether a bit leaves the chain inverted from the value shifted in.
+The order of the flops in each chain is that of the routed netlist, from ``SI`` to ``QN``.
 
 Frame sequence
 --------------
@@ -72,32 +169,91 @@ A longer response time fills the packing FIFOs and lowers ``smp_ready``, and the
 Power
 -----
 
-The block has two supplies, ``VDD`` (0.7 V nominal) and ``VSS``, which are brought in on its M8 and M9 mesh.
-The chip's bumps over the block must fall on a 50 um pitch on the M9 straps, since the static drop of the block was judged with 16 um pads at those points.
+The block has two supplies, ``VDD`` and ``VSS``, which are brought in on its M8 and M9 straps.
+The LEF abstract gives every M8 and M9 strap as a pin shape of its rail.
+Each rail has its own bumps on a 50 um grid, and the ``VSS`` grid is offset by 25 um from the ``VDD`` grid in both directions.
+The static drop of the block was judged with each bump feeding its own rail's M9 strap under a 16 um pad, at points 2 um apart, so the chip's bumps over the block must fall on these positions:
+
+====== ========== ======================================== ====================== ================================== ============
+rail   bumps      bump columns, x (um)                     M9 strap fed, x (um)   bump rows, y (um)                  feed points
+====== ========== ======================================== ====================== ================================== ============
+VDD    30         2.65, 52.65, 102.65, 152.65, 202.65      4.280, 53.254,         6.275, 56.275, 106.275, 156.275,   260
+                                                           103.254, 153.254,      206.275, 256.275
+                                                           202.228
+VSS    24         27.65, 77.65, 127.65, 177.65             25.254, 75.254,        31.275, 81.275, 131.275, 181.275,  208
+                                                           125.254, 175.254       231.275, 281.275
+====== ========== ======================================== ====================== ================================== ============
+
+The fed strap is the rail's own M9 strap under the pad, up to 1.6 um from the bump's center, because the straps of the outer columns lie inside the core.
+A pad that crosses the die edge feeds only the points inside the die.
+
 The block's limit is 3% per rail from those points to its cells at SS.
-The drop in the package and in the chip grid above the bumps adds to it and belongs to the chip's own share.
-The macros are estimated at 52 mW in all (82.5 mA at 0.63 V).
+The drop in the package and in the chip grid above the bumps adds to it and belongs to the chip's own share of the limit.
+
+Two figures are given for the SRAM macros.
+The requirements estimate 4 mW for each 256x64 or 64x256 macro and 2 mW for each 256x32 macro, 52 mW for the 14 macros, and the static drop is to be judged with them.
+The sign-off limits add these estimates to each macro instance (``macro_mw`` under ``[power]``), on top of what the macros' Liberty views give at the workload's activity.
+The sign-off run of a30325e therefore reports 91.5 mW in the macros, and its static drop was judged with that sum, which is 39.5 mW above the requirements' basis.
+
+================================================== ========== ==============================================
+figure (sign-off run of a30325e, SS, workload)     value      source
+================================================== ========== ==============================================
+macros, the requirements' estimates                52.0 mW    8 x 4 mW, 4 x 4 mW and 2 x 2 mW
+macros, their Liberty views at the workload        39.5 mW    power report, sum of the 14 instances
+macros, as the drop analysis counts them           91.5 mW    sum of both
+block in all                                       115.8 mW   power report
+static drop on ``VDD``                             2.36 %     14.9 mV, limit 3 % (18.9 mV)
+static drop on ``VSS``                             2.44 %     15.3 mV, limit 3 % (18.9 mV)
+================================================== ========== ==============================================
+
+Every power figure rests on the typical-only views of the macros and is an estimate.
 
 Layers
 ------
 
 Signals use M1 to M7 over the whole block, and M8 and M9 carry power only.
+The LEF abstract blocks M1 to M7 over the whole die and leaves M8 and M9 free outside the supply straps.
 Chip-level signals cannot cross the block and must route around it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database of the block.
+``make handoff`` builds every view from the routed database of the block into ``build/handoff``, checks each one and prints the result of each check.
+``make check-handoff-faults`` damages a copy of each view and expects its check to fail with the fault's message.
 
-=============== =============================================================================
-view            contents
-=============== =============================================================================
-GDS             the block with its SRAM macros merged
-LEF             abstract with pins, M1 to M7 obstructions and the M8 and M9 supply shapes
-Liberty         one view for each corner (SS, TT, FF) in func mode
-netlist         the routed Verilog netlist with scan chains, SRAMs as instances
-SPEF            parasitics for each corner
-SDC             the block's constraints for func and shift
-=============== =============================================================================
+=========================== ========================================================== ==========================================================
+view                        contents                                                   check
+=========================== ========================================================== ==========================================================
+``mrfc.gds``                the layout with the standard cells and the 14 macro        one top cell ``mrfc`` of the die's size, and each macro
+                            cells merged                                               cell filled and placed as often as in the DEF
+``mrfc.v``                  the routed netlist, flat, with the eight scan chains,      ports as in the DEF, the scan ports, and each chain
+                            SRAMs as instances, without fill and tap cells             traced from ``scan_in`` to ``scan_out`` in its stitched
+                                                                                       order
+``mrfc_SS.spef``,           the parasitics extracted from the routed layout            every net with a load has parasitics
+``mrfc_TT.spef``,
+``mrfc_FF.spef``
+``mrfc_func.sdc``,          the block's constraints of each mode as the timer          plain SDC commands and object queries alone, read alone
+``mrfc_shift.sdc``          expands them, with no ``source`` and no procedure          on the netlist without an error, both clocks at the
+                                                                                       mode's periods, ``test_mode`` and ``scan_en`` held as the
+                                                                                       mode requires
+``mrfc_SS.lib``,            a timing model of the block in the functional mode, one    every port of the DEF with its direction, arcs from both
+``mrfc_TT.lib``,            corner each                                                clocks, and the corner's voltage and temperature
+``mrfc_FF.lib``
+``mrfc.lef``                the abstract: signal pins on their layers and positions,   pins as in the DEF, obstructions on M1 to M7 and none on
+                            obstructions on M1 to M7, and the M8 and M9 straps as      M8 and M9, both rails on M8 and M9, and every feed point
+                            supply pins                                                of the drop analysis on an M9 strap of its rail
+``bus_plan.tsv``            the bus plan table (see the bus plan)                      every bus of the plan with its stages, setup at SS and
+                                                                                       hold at FF
+=========================== ========================================================== ==========================================================
 
-The SRAM macros have typical Liberty only, so every timing figure through them, including the Liberty views' arcs that pass an SRAM, is an estimate.
+The kit has no drawn layout of its fakeram macros.
+Each macro cell of the GDS therefore holds the outline, pin shapes and labels of the macro's LEF, on the layer map's outline (235/0), pin (40/251) and label (40/2) layers, and the memory's own layout must be put in its place.
+The extraction rules of the kit have one corner, so the three SPEF files hold the same parasitics.
+The SDC views time the block alone, and each port delay in them refers to the clock pin of one of the block's registers, so the chip's own constraints should take the port budgets above rather than these files.
+
+The Liberty views are written one corner in each session, from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the driver of the clock port into every arc.
+They leave out the timing exceptions that end at a port (the static bound to ``scan_out``).
+The kit has only a typical Liberty view of the SRAM macros, which stands in at SS and FF, so every arc that starts or ends at an SRAM is an estimate.
+On the a30325e layout no port arc does, because every port meets a register next to its pins.
+``make handoff`` counts such arcs in the ``liberty`` line of each corner.
+Timing figures inside the block that pass an SRAM, such as those marked in the bus plan, are estimates for the same reason.

@@ -20,5 +20,17 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_db $final/mrfc.odb
+# the routed database, or a netlist alone where a view is to be read without the layout
+if {[info exists ::env(VIEW_NETLIST)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_verilog $::env(VIEW_NETLIST)
+  link_design mrfc
+} else {
+  read_db $final/mrfc.odb
+}
 set ::clock_tree_built 1
