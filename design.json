@@ -80,7 +80,9 @@
       "+test=fabric_reset",
       "+test=resets +seed=3",
       "+test=errors",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=wide",
+      "+test=tall"
     ]
   },
   "spec": "doc/specification.rst",

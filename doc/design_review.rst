@@ -133,3 +133,43 @@ The last column names the testbench run or the sign-off check that covers it.
      - medium
      - None in the block. The bound applies only at the highest cost (about 270 cycles at 25 bytes a tile), so it is stated to the integrator.
      - workload, slave response time at the bound
+   * - R25
+     - Both planes 480 tiles wide. With the cost SRAM chosen by the plane alone, column 256 + j reads and writes the entry of column j, so the weights of columns 256 to 479 come from other tiles of the row above. No row of 64 tiles or fewer reaches the second macro of a plane.
+     - high
+     - Column bit 8 selects one of the plane's two macros, on read and on write, and the low eight bits address it.
+     - wide (weights that differ on both sides of column 256, in both planes)
+   * - R26
+     - A 480-tile row at 99 bytes a tile is 47,520 bytes, 1,485 words and 1,485 units of 32 bytes. A 10-bit word or unit count wraps at 1,024, and the bytes remaining stay 32,768 too high, which with 1,920 tiles left raises every share by about 17 bytes.
+     - high
+     - Row byte sums are 16 bits wide and word and unit counts 11 bits.
+     - wide (the first row of each plane at 99 bytes a tile, and a whole frame in which such a row is a large part of the budget)
+   * - R27
+     - 480 tiles at 99 bytes give a weight sum of 47,520, so ``e`` = 15 and ``W * RW`` needs bit 8 of ``W``. A 15-bit sum, a top-bit search over 13 bits or an 8-bit width in the product passes every row of 64 tiles, whose sum is at most 6,336.
+     - high
+     - Weight sums of 16 bits, the top bit sought over all of them, and ``W`` at its full 9 bits in ``WR``.
+     - wide
+   * - R28
+     - A full-size frame holds ``T`` = 1,965,120 tiles and ``R`` = 4,094 rows. A 20-bit ``T`` more than doubles ``RT`` and every share, and an 11-bit ``R`` leaves ``31R`` 63,488 bytes short. Neither shows below 1,048,576 tiles and 2,048 rows, and a share at its limit hides both.
+     - high
+     - ``T`` is 21 bits and ``R`` 12 bits wide.
+     - wide (``T`` at full size, shares below their limit), tall (``R`` = 4,094 in a whole frame at a fitted budget)
+   * - R29
+     - Planes of 2,047 rows. A gatherer that keeps ten bits of a plane's height ends plane 0 after 1,023 rows, and the row order after one plane runs out, the row numbers above 1,023 and the size maps at ``MAPBASE_p + 1024 * y`` up to ``y`` = 2,046 are not reached by rows of 8 or fewer.
+     - high
+     - Row counts and row numbers are 11 bits wide throughout.
+     - tall
+   * - R30
+     - 480 map entries fill 240 words of a size-map macro and take 30 beats. A word address of five bits passes every row of 64 tiles or fewer and overwrites the first 32 words.
+     - high
+     - Map word addresses are 8 bits and beat counts 5 bits wide.
+     - wide
+   * - R31
+     - A budget just above 2^31. The spare bytes need a 32-bit multiplicand and a sign at bit 33. A 31-bit multiplicand passes every run whose budget is below 2^31 or whose shares are at their limit, and here it leaves ``S`` near zero, so that the targets fall to a few bytes.
+     - high
+     - ``S`` is formed in 34 bits and multiplied in 32.
+     - wide (budget 2^31 plus the minimum), packer, stalls and tall (largest budget)
+   * - R32
+     - A whole frame of two 480 x 2047 planes takes minutes, so ``RT`` for ``T`` from 1,965,120 down to the last rows, ``S * RT`` over its whole range and the table entries that no run's weight sum selects are never simulated.
+     - medium
+     - None in the testbench. The rate divider and multiplier are left to unit-level proofs over their full input ranges, and the 512 table entries to a check against ``floor(2^26 / (n + 1))``.
+     - unit proofs of ``mrfc_rate_divide`` and ``mrfc_rate_multiply``; the table check is not written

@@ -45,7 +45,8 @@ for plusargs in bench["plusargs"]:
         output = (expired.stdout or b"").decode(errors="replace") + "\ntime-out\n"
         code = -1
     open(os.path.join(build, name + ".log"), "w").write(output)
-    lines = [line for line in output.splitlines() if line.strip()]
+    # the simulator's own report lines, which start with "- ", follow the verdict
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
     good = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
     figures = [line.strip() for line in lines if line.startswith("FIGURE")]
     print("%-28s %s  %5.1f s  %s" % (name, "pass" if good else "FAIL", time.time() - start, " ".join(figures)))

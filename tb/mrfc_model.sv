@@ -3,6 +3,11 @@ package mrfc_model;
   localparam int STEPS = mrfc_pkg::N_STEPS;
   localparam longint ADDR_MASK = (64'd1 << 40) - 1;
 
+  // FNV-1a over 64-bit values
+  function automatic longint unsigned hash_mix(longint unsigned h, longint unsigned value);
+    return (h ^ value) * 64'h0000_0100_0000_01b3;
+  endfunction
+
   class frame_settings;
     int width[2];
     int height[2];
@@ -61,6 +66,20 @@ package mrfc_model;
       return 1;
     endfunction
 
+    function longint unsigned hash();
+      longint unsigned h = hash_mix(64'hcbf2_9ce4_8422_2325, 64'(width[0]) << 32 | 64'(width[1]));
+      h = hash_mix(h, 64'(height[0]) << 32 | 64'(height[1]));
+      h = hash_mix(h, 64'(ratio) << 32 | 64'(refstep));
+      h = hash_mix(h, budget);
+      for (int p = 0; p < 2; p++) begin
+        h = hash_mix(h, base[p]);
+        h = hash_mix(h, stride[p]);
+        h = hash_mix(h, mapbase[p]);
+      end
+      for (int k = 0; k < 8; k++) h = hash_mix(h, 64'(recip[k]));
+      return h;
+    endfunction
+
     function frame_settings copy();
       frame_settings other = new();
       other.width = width;
@@ -101,6 +120,11 @@ package mrfc_model;
     logic [255:0] image[longint];
     int image_id[longint];
     longint image_row[longint];
+
+    longint unsigned block_hash;
+
+    // rows to model, from the first; fewer than the frame for a frame that is cut short
+    int rows_to_run = -1;
 
     longint bytes_used;
     int floor_tiles;
@@ -147,6 +171,16 @@ package mrfc_model;
 
     function int blocks();
       return 4 * cfg.tiles();
+    endfunction
+
+    function int rows_run();
+      return rows_to_run < 0 || rows_to_run > row_plane.size() ? row_plane.size() : rows_to_run;
+    endfunction
+
+    function int blocks_run();
+      int count = 0;
+      for (int r = 0; r < rows_run(); r++) count += 4 * cfg.width[row_plane[r]];
+      return count;
     endfunction
 
     static function void lift(int a, int b, output int s, output int d);
@@ -289,7 +323,11 @@ package mrfc_model;
       bit seen_plane[2];
       int tile = 0;
 
-      check(block.size() == blocks(), $sformatf("frame needs %0d blocks, got %0d", blocks(), block.size()));
+      check(block.size() == blocks_run(), $sformatf("frame needs %0d blocks, got %0d", blocks_run(), block.size()));
+      block_hash = 64'hcbf2_9ce4_8422_2325;
+      foreach (block[i]) begin
+        for (int part = 0; part < 3; part++) block_hash = hash_mix(block_hash, 64'(block[i] >> (64 * part)));
+      end
       remaining_bytes = cfg.budget;
       remaining_tiles = cfg.tiles();
       remaining_rows = cfg.rows();
@@ -301,7 +339,7 @@ package mrfc_model;
       image_id.delete();
       image_row.delete();
 
-      foreach (row_plane[r]) begin
+      for (int r = 0; r < rows_run(); r++) begin
         int p = row_plane[r];
         int width = cfg.width[p];
         longint spare;
@@ -436,6 +474,16 @@ package mrfc_model;
 
       check(bytes_used <= cfg.budget, "frame exceeds its budget");
       check(bytes_used == cfg.budget - remaining_bytes, "bytes used differs from the budget spent");
+    endfunction
+
+    // settings, blocks and expected image, to compare the stimulus of two simulators
+    function string hashes();
+      longint unsigned h = 64'hcbf2_9ce4_8422_2325;
+      foreach (image[key]) begin
+        h = hash_mix(h, key);
+        for (int part = 0; part < 4; part++) h = hash_mix(h, image[key][64 * part +: 64]);
+      end
+      return $sformatf("settings %h blocks %h image %h", cfg.hash(), block_hash, h);
     endfunction
 
     function void store(longint address, logic [255:0] word, int id, int row);

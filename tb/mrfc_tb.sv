@@ -39,8 +39,10 @@ module mrfc_tb;
   typedef enum int {MIXED, NOISY, SMALL, FLAT_THEN_TEXTURED, COLUMNS, CONTRAST} frame_style_t;
 
   // clocks and resets
-  logic clk;
-  logic fclk;
+  // Both clocks start low in their declarations. Set by a statement at time 0, a four-state
+  // simulator sees a falling edge from X there, which runs every negedge process once more.
+  logic clk = 1'b0;
+  logic fclk = 1'b0;
   logic rst_n;
   logic frst_n;
   real clk_period;
@@ -181,6 +183,7 @@ module mrfc_tb;
   int turn_max_run;
   real tile_cycles;
   bit tile_cycles_measured;
+  bit print_hash;
 
   function automatic void fail(string message);
     errors++;
@@ -190,13 +193,11 @@ module mrfc_tb;
   // fclk runs 0.08% fast, so that 40 ns always holds 16 of its edges
   // and its phase against clk drifts through every offset
   initial begin
-    clk = 0;
     #0.001;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin
-    fclk = 0;
     #0.001;
     #(real'((seed * 377 + 123) % 2498) / 1000.0);
     forever #(fclk_period / 2.0) fclk = ~fclk;
@@ -207,12 +208,14 @@ module mrfc_tb;
 
   // Port checks are armed once the first core reset has been applied and released.
   // These flags take their value from the declaration, ahead of every process at time 0.
+  // The pass-through driver reads ports_armed on the same edge, so it is set without
+  // blocking, or the order of the two processes would decide when its stimulus starts.
   bit core_reset_seen = 1'b0;
   bit ports_armed = 1'b0;
 
   always @(negedge clk) begin
     if (rst_n === 1'b0) core_reset_seen = 1;
-    else if (rst_n === 1'b1 && core_reset_seen) ports_armed = 1;
+    else if (rst_n === 1'b1 && core_reset_seen) ports_armed <= 1;
   end
 
   initial begin
@@ -367,7 +370,8 @@ module mrfc_tb;
   always @(negedge clk) begin
     if (source_rng == null) source_rng = new(64'(seed) + 11);
 
-    if (source_taking) begin
+    // a noise block left offered by the scrambled start has no queue entry
+    if (source_taking && source_queue.size() > 0) begin
       automatic sample_t taken = source_queue.pop_front();
       accepted_blocks++;
       if (taken.first) row_first_cycle[int'(taken.row)] = cycle;
@@ -634,30 +638,95 @@ module mrfc_tb;
       int y = order.row_y[r];
       for (int j = 0; j < cfg.width[p]; j++) begin
         logic [159:0] tile[4];
+        texture_t texture;
+        int level;
+        int detail;
+
+        // Draw every value in its own statement, because simulators evaluate the
+        // arguments of one call in different orders and would then differ in stimulus.
         case (style)
-          NOISY: make_tile(rng, NOISE, rng.range(400, 600), rng.range(350, 500), tile);
+          NOISY: begin
+            texture = NOISE;
+            level = rng.range(400, 600);
+            detail = rng.range(350, 500);
+          end
           SMALL: begin
-            if (rng.chance(50)) make_tile(rng, FLAT, rng.range(0, 7), 0, tile);
-            else make_tile(rng, NOISE, rng.range(2, 6), 1, tile);
+            texture = rng.chance(50) ? FLAT : NOISE;
+            level = texture == FLAT ? rng.range(0, 7) : rng.range(2, 6);
+            detail = texture == FLAT ? 0 : 1;
           end
           FLAT_THEN_TEXTURED: begin
-            if (2 * y < cfg.height[p]) make_tile(rng, FLAT, 3, 0, tile);
-            else make_tile(rng, NOISE, 512, 450, tile);
+            texture = 2 * y < cfg.height[p] ? FLAT : NOISE;
+            level = texture == FLAT ? 3 : 512;
+            detail = texture == FLAT ? 0 : 450;
           end
           COLUMNS: begin
-            if (2 * j < cfg.width[p]) make_tile(rng, NOISE, 96, 5, tile);
-            else if (j % 2 == 0) make_tile(rng, NOISE, 512, 320, tile);
-            else make_tile(rng, BARS, 512, rng.range(380, 511), tile);
+            texture = 2 * j < cfg.width[p] || j % 2 == 0 ? NOISE : BARS;
+            level = 2 * j < cfg.width[p] ? 96 : 512;
+            detail = 2 * j < cfg.width[p] ? 5 : j % 2 == 0 ? 320 : rng.range(380, 511);
           end
           CONTRAST: begin
             case (rng.range(0, 2))
-              0: make_tile(rng, EDGE, rng.range(480, 540), rng.range(380, 511), tile);
-              1: make_tile(rng, BARS, 512, rng.range(300, 511), tile);
-              default: make_tile(rng, NOISE, 512, rng.range(300, 511), tile);
+              0: begin
+                texture = EDGE;
+                level = rng.range(480, 540);
+                detail = rng.range(380, 511);
+              end
+              1: begin
+                texture = BARS;
+                level = 512;
+                detail = rng.range(300, 511);
+              end
+              default: begin
+                texture = NOISE;
+                level = 512;
+                detail = rng.range(300, 511);
+              end
             endcase
           end
-          default: make_tile(rng, texture_t'(rng.range(0, 3)), rng.range(0, 1023),
-                             (j % 8) * rng.range(0, 60), tile);
+          default: begin
+            texture = texture_t'(rng.range(0, 3));
+            level = rng.range(0, 1023);
+            detail = (j % 8) * rng.range(0, 60);
+          end
+        endcase
+        make_tile(rng, texture, level, detail, tile);
+        for (int b = 0; b < 4; b++) blocks.push_back(tile[b]);
+      end
+    end
+  endfunction
+
+  // The first rows of a full-size frame. The first row of each plane is all full-swing checkerboards,
+  // which cost 99 bytes at every step above 32800, so that it is the longest row stream.
+  // Later rows mix flat, noisy, edge and checkerboard tiles in random columns, so that the weights
+  // of the row above differ on both sides of column 256.
+  function automatic void first_rows_blocks(frame_settings cfg, int rows, random_source rng,
+                                            ref logic [159:0] blocks[$]);
+    frame_model order = new(cfg);
+    blocks.delete();
+    for (int r = 0; r < rows; r++) begin
+      int p = order.row_plane[r];
+      for (int j = 0; j < cfg.width[p]; j++) begin
+        logic [159:0] tile[4];
+        int kind;
+        int level;
+        int detail;
+
+        kind = order.row_y[r] == 0 ? 4 : rng.range(0, 4);
+        level = rng.range(0, 1023);
+        detail = rng.range(0, 511);
+        case (kind)
+          0: make_tile(rng, FLAT, level, 0, tile);
+          1: make_tile(rng, NOISE, level, detail / 16, tile);
+          2: make_tile(rng, NOISE, 512, detail, tile);
+          3: make_tile(rng, EDGE, 512, detail, tile);
+          default: begin
+            for (int b = 0; b < 4; b++) begin
+              for (int line = 0; line < 4; line++) begin
+                for (int c = 0; c < 4; c++) tile[b][40 * line + 10 * c +: 10] = (line + c) % 2 == 0 ? 10'd1023 : 10'd0;
+              end
+            end
+          end
         endcase
         for (int b = 0; b < 4; b++) blocks.push_back(tile[b]);
       end
@@ -681,7 +750,7 @@ module mrfc_tb;
   function automatic void frame_samples(frame_model model, logic [159:0] blocks[$], ref sample_t samples[$]);
     int index = 0;
     samples.delete();
-    foreach (model.row_plane[r]) begin
+    for (int r = 0; r < model.rows_run(); r++) begin
       int p = model.row_plane[r];
       int width = model.cfg.width[p];
       for (int j = 0; j < width; j++) begin
@@ -869,6 +938,7 @@ module mrfc_tb;
       logic [31:0] turn;
 
       check_memory(model);
+      if (print_hash) $display("hash %s: %s", what, model.hashes());
       if (model.errors > 0) fail($sformatf("%s: reference model reported %0d errors", what, model.errors));
       reg_read(BYTES_USED, value);
       if (longint'(value) != model.bytes_used) fail($sformatf("%s: BYTES_USED %0d, expected %0d", what, value, model.bytes_used));
@@ -880,6 +950,45 @@ module mrfc_tb;
       $display("frame %s: %0d tiles, %0d bytes of %0d, %0d floor codes, turnaround %0d, %0d bursts",
                what, model.cfg.tiles(), model.bytes_used, model.cfg.budget, model.floor_tiles, turn[7:0], burst_log.size());
       frames_checked++;
+    endtask
+
+    // A frame cut short after its first rows. Every word of those rows must be in memory as the
+    // model gives it and written once, and nothing else may be written, before and after the core
+    // reset that ends the frame.
+    static task check_partial_frame(frame_model model, string what, int limit);
+      int waited = 0;
+      int repeated = 0;
+      int words;
+      int writes = 0;
+      int writes_after = 0;
+
+      while ((memory.size() < model.image.size() || axi_outstanding > 0) && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      clocks(2000);
+      check_memory(model);
+      foreach (memory_writes[key]) begin
+        writes += memory_writes[key];
+        if (memory_writes[key] != 1) repeated++;
+      end
+      if (repeated > 0) fail($sformatf("%s: %0d words written more than once", what, repeated));
+      if (print_hash) $display("hash %s: %s", what, model.hashes());
+      if (model.errors > 0) fail($sformatf("%s: reference model reported %0d errors", what, model.errors));
+      reg_expect(STATUS, 32'h1, 32'h3, {what, ": BUSY while the next row is awaited"});
+      $display("frame %s: %0d of %0d rows, %0d tiles, %0d bytes, %0d floor codes, %0d bursts",
+               what, model.rows_run(), model.cfg.rows(), model.tile_bytes.size(), model.bytes_used,
+               model.floor_tiles, burst_log.size());
+      frames_checked++;
+
+      words = memory.size();
+      #0.37;
+      pulse_core_reset(40.0);
+      clocks(200);
+      foreach (memory_writes[key]) writes_after += memory_writes[key];
+      if (memory.size() != words || writes_after != writes) fail($sformatf("%s: written during or after the core reset", what));
+      reg_expect(STATUS, 32'h0, 32'h3, {what, ": STATUS after the core reset"});
+      reg_expect(IRQ_STATUS, 32'h0, 32'h1, {what, ": FRAME_DONE after the core reset"});
     endtask
 
     // irq against IRQ_STATUS and IRQ_ENABLE
@@ -1066,7 +1175,9 @@ module mrfc_tb;
       model.run(blocks);
       unchanged = new(cfg);
       unchanged.run(blocks);
-      foreach (model.image[key]) if (model.image[key] !== unchanged.image[key]) differs = 1;
+      foreach (model.image[key]) begin
+        if (!unchanged.image.exists(key) || model.image[key] !== unchanged.image[key]) differs = 1;
+      end
       if (!differs) fail("the reference-step change does not show in memory");
       frame_samples(model, blocks, samples);
       foreach (row_end[r]) row_end[r] = 4 * cfg.width[0] * (r + 1);
@@ -1482,9 +1593,18 @@ module mrfc_tb;
       pass_density = 30;
 
       for (int frame = 0; frame < 2; frame++) begin
-        cfg[frame] = default_settings(rng.range(16, 40), rng.range(1, 4), rng.range(16, 40), rng.range(0, 3), rng.range(1, 3));
+        int width0, height0, width1, height1, ratio, spare, odd;
+
+        width0 = rng.range(16, 40);
+        height0 = rng.range(1, 4);
+        width1 = rng.range(16, 40);
+        height1 = rng.range(0, 3);
+        ratio = rng.range(1, 3);
+        spare = rng.range(0, 90);
+        odd = rng.range(0, 31);
+        cfg[frame] = default_settings(width0, height0, width1, height1, ratio);
         if (cfg[frame].height[1] == 0) cfg[frame].width[1] = 0;
-        cfg[frame].budget = cfg[frame].minimum_budget() + rng.range(0, 90) * cfg[frame].tiles() + rng.range(0, 31);
+        cfg[frame].budget = cfg[frame].minimum_budget() + spare * cfg[frame].tiles() + odd;
         draw_steps(cfg[frame], step_style_t'(rng.range(0, 2)));
       end
 
@@ -1494,6 +1614,84 @@ module mrfc_tb;
         run_frame(cfg[frame], frame_style_t'(rng.range(0, 5)), $sformatf("random %0d", frame), model,
                   frame == 0 ? cfg[1] : null);
       end
+    endtask
+
+    // one whole frame of given blocks, for frames too large for the limits of run_frame
+    static task run_blocks(frame_settings cfg, logic [159:0] blocks[$], string what, int limit);
+      frame_model model = new(cfg);
+      sample_t samples[$];
+
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
+      program_frame(cfg);
+      clear_status();
+      start_frame();
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+      wait_source_empty(limit);
+      wait_frame_done(20000);
+      check_frame(model, what);
+    endtask
+
+    // The first rows of a full-size frame, both planes 480 tiles wide and 2047 rows high, which a
+    // whole frame could not reach in the time of a run. The frame is ended by a core reset.
+    // Two whole frames of 480-tile rows follow. In the first the rows of 99-byte tiles are a large
+    // part of the budget, and the second has a budget just above 2^31, so that the spare bytes
+    // need every bit of the multiplier.
+    static task run_wide();
+      frame_settings cfg = default_settings(480, 2047, 480, 2047, 1);
+      frame_settings short_cfg = default_settings(480, 3, 480, 2, 2);
+      frame_settings high_cfg = default_settings(480, 2, 480, 1, 1);
+      frame_model model;
+      logic [159:0] blocks[$];
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 101);
+      int rows = 24;
+
+      power_on_reset();
+      draw_steps(cfg, CLOSE_STEPS);
+      cfg.budget = cfg.minimum_budget() + 100 * cfg.tiles();
+      first_rows_blocks(cfg, rows, rng, blocks);
+      model = new(cfg);
+      model.rows_to_run = rows;
+      model.run(blocks);
+      if (model.row_bytes[0] != 99 * 480 || model.row_bytes[1] != 99 * 480) fail("the first rows are not the longest row streams");
+      frame_samples(model, blocks, samples);
+      program_frame(cfg);
+      clear_status();
+      start_frame();
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+      wait_source_empty(100000);
+      check_partial_frame(model, "widest rows", 100000);
+
+      draw_steps(short_cfg, CLOSE_STEPS);
+      short_cfg.budget = short_cfg.minimum_budget() + 100 * short_cfg.tiles();
+      first_rows_blocks(short_cfg, short_cfg.rows(), rng, blocks);
+      run_blocks(short_cfg, blocks, "widest rows, whole frame", 100000);
+
+      draw_steps(high_cfg, SPREAD_STEPS);
+      high_cfg.budget = (64'd1 << 31) + high_cfg.minimum_budget() + 64'(rng.range(0, 4095));
+      first_rows_blocks(high_cfg, high_cfg.rows(), rng, blocks);
+      run_blocks(high_cfg, blocks, "widest rows, budget above 2^31", 100000);
+    endtask
+
+    // The tallest planes at the narrowest width as whole frames, first at the largest budget and
+    // then at a budget that puts the targets among the costs.
+    static task run_tall();
+      frame_settings cfg = default_settings(16, 2047, 16, 2047, 2);
+      frame_settings fitted;
+      logic [159:0] blocks[$];
+      random_source rng = new(64'(seed) * 103);
+
+      power_on_reset();
+      draw_steps(cfg, SPREAD_STEPS);
+      cfg.budget = 64'hffff_ffff;
+      frame_blocks(cfg, MIXED, rng, blocks);
+      run_blocks(cfg, blocks, "tallest planes, largest budget", 1000000);
+
+      fitted = cfg.copy();
+      place_frame(fitted);
+      fitted.budget = fit_budget(fitted, blocks, STEPS / 2);
+      run_blocks(fitted, blocks, "tallest planes, fitted budget", 1000000);
     endtask
 
     static task finish_run();
@@ -1534,6 +1732,7 @@ module mrfc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     if (!$value$plusargs("fclk_ns=%f", fclk_period)) fclk_period = 2.498;
+    print_hash = $test$plusargs("hash");
     errors = 0;
     frames_checked = 0;
     turn_max_run = 0;
@@ -1556,6 +1755,8 @@ module mrfc_tb;
       "resets": bench::run_resets();
       "errors": bench::run_errors();
       "random": bench::run_random();
+      "wide": bench::run_wide();
+      "tall": bench::run_tall();
       default: fail({"unknown test ", test_name});
     endcase
     bench::finish_run();
