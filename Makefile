@@ -32,7 +32,7 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
-ci: lint signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults
+ci: lint check-recip-table signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults
 
 # every result from a clean checkout, the sign-off command and the project's own checks
 signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults
