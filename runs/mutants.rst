@@ -32,8 +32,74 @@ Three survivors appear to change no output, by the following reasoning, which no
 - ``u_haar.tag_mid`` condition inverted: the tag is then taken a cycle earlier, when it still belongs to the same tile.
 - ``u_axi.out_load`` stuck at 1: the W payload changes only while ``axi_wvalid`` is low, which the interface allows.
 
-Four survivors are reachable but not reached by any run, and stand as weaknesses of the bench:
+The other four were taken up by new stimulus in ``test=budget`` and a closer look at the crossing.
+Each was shown by a copy of the RTL with the mutation written in by hand, built with the bench.
+The unmutated RTL passes ``test=budget`` with these frames.
 
-- ``u_regs.core_running_last`` with the fabric reset stuck at 1: it needs a frame end to arrive while the synchronized run flag is still high, and no run orders the crossings that way.
-- bit 16 of one coefficient lane's high partial product in a trial quantizer: it needs a coefficient of about 820 or more in that lane as the only wide field of its group.
-- a carry-save bit of the row-sum adder and a carry bit of the sequential multiplier in the rate controller: each moves a target by less than 2^-8 of a byte, which shows only when a share lies exactly on a cost boundary.
+=============================================================== ======================== ==============================
+survivor                                                        outcome                  failing run on the mutant copy
+=============================================================== ======================== ==============================
+bit 16 of a lane's high partial product, trial quantizer step 2 caught, each of 16 lanes ``test=budget``
+bit 7 of ``b & c``, level 1 of the share adder                  caught                   ``test=budget``
+bit 19 of ``sum & carry``, sequential multiplier                caught                   ``test=budget``
+``u_regs.core_running_last`` held at 0                          not reachable            none
+=============================================================== ======================== ==============================
+
+Lone wide coefficients
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial quantizer forms ``m`` from two partial products, and bit 16 of the upper one is bit 9 of ``m``.
+It decides the width of a group only when one field is 11 bits wide and no other field of the group is.
+The new frame has one row of 16 tiles at reciprocals 65536, 62000, 58000 and 29000.
+Tile ``j`` is flat at level 500 except for a pattern of zero mean that gives the single coefficient 904 at position ``j`` of group 1, so its costs are 45, 45, 45 and 41.
+The spare bytes are exactly 43 per tile, and the share lies 2^-16 below 43, so every target is 44 and step 3 is chosen.
+With the bit stuck at 0, position ``j`` gives 288 instead of 800 at step 2, the cost falls to 43, and the tile of that lane is coded at step 2 (map entry 0x022b where 0x0329 is expected).
+All 16 positions were mutated in turn, and each failed on its own tile.
+
+Shares on a cost boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Costs are odd, so a target that rises by one byte changes a choice only when it rises from an even value to the cost of a finer step, and one that falls by one byte only when it falls from such a cost.
+
+In the first row of a plane every weight is 1, the share adder sees ``base`` alone, and the stuck carry-save bit adds 256 to it.
+That moves the share only when ``base`` lies within 256 of the next multiple of 2^16.
+Spare bytes of exactly ``k`` per tile give ``base = k * 2^16 - 1``, and the lane frame above uses ``k = 43``.
+The mutant then gets a target of 45 and codes every tile at step 0 (map entry 0x002d for 0x0329).
+
+The lost carry of the sequential multiplier takes 2^20 from ``P`` each time that it occurs, which lowers ``base`` by 16.
+In a first row ``base`` lies about 2^16 / T above a multiple of 2^16, or just below one, so a lost carry moves a first-row share only in frames of about 4,000 tiles or more.
+The second row of a small frame carries it instead, through ``G``.
+A search of budgets over flat frames gave two rows of 48 tiles at levels 3 and 100, reciprocals 65536, 49152, 32768 and 16384, ``REFSTEP`` 0 and 1,138 spare bytes.
+The second row's ``G`` is 123,792 and its share ``G * 9 / 2^16`` is 17.00024, so its target of 19 equals the cost at step 0.
+The multiplier loses two carries for that row, ``G`` falls to 123,788, the target to 18, and the mutant codes the row at step 2 (map entry 0x0211 for 0x0013).
+
+The bench checks from the model that both frames still sit on their boundaries, so a later change of the cost or share arithmetic cannot leave them silently useless.
+
+Run flag of the register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_running_last`` held at 0 lets ``frame_running`` be set again in every ``fclk`` cycle in which the synchronized run flag is high.
+That differs from the RTL only if ``frame_done`` arrives while the flag is still high.
+The run flag falls one ``clk`` cycle before the status request that carries the frame end rises, and both cross through two-flop synchronizers on the same ``fclk`` edges, so the flag is low by the time the frame end arrives.
+A fabric reset does not change this, because the status channel drops the frame end while the fabric side is in reset instead of delaying it.
+Only a synchronizer that resolves late on silicon can reorder the two, and no simulation can do that.
+A sweep of ``frst_n`` releases around a frame end (below) gave the same ``BUSY`` reading at every offset on the RTL and on the mutant copy.
+
+Fabric reset at a frame end
+---------------------------
+
+The sweep that was written for ``core_running_last`` found a fault of the RTL.
+After a fabric reset, ``u_regs`` sets ``frame_running`` again when it sees the run flag high, and clears it only on ``frame_done``.
+The core side of the status channel stays aborted for about 10 ns after the fabric side leaves reset, and a falling run flag is seen in the ``fclk`` domain 2.5 to 5 ns late.
+A frame that ends shortly before the fabric side leaves reset, or in the 10 ns after, loses its ``frame_done``, while its run flag is still seen high when ``frame_running`` is set again.
+``STATUS.BUSY`` then stays high until the next core reset, and every later ``CTRL.START`` is refused.
+This contradicts the interface description (Clocks and resets), under which such a frame ends normally and only its ``FRAME_DONE`` and counters are lost.
+
+``test=resets`` now releases ``frst_n`` at 44 offsets around a frame end, whose time is fixed by holding the last row's responses for 300 cycles, and reads ``STATUS`` 300 cycles later.
+On the RTL of commit 6d3acc4 it fails, in Verilator and in the four-state simulator alike::
+
+   ERROR 58699.259 ns: BUSY stayed high after the frame end for 25 of 44 releases of frst_n, from -9.4 to 2.6 ns after the response hold
+
+The last response arrives 3 cycles after the hold ends.
+The run recovers with a core reset after each stuck offset, so its other checks still run.
+The RTL is unchanged, and the run stays failing until the register block is corrected.

@@ -115,6 +115,7 @@ package mrfc_model;
     int row_pad[$];
     longint row_spare[$];
     longint row_base_share[$];
+    longint row_gain[$];
 
     // expected memory, 32-byte words by address / 32, with the AXI ID that writes them
     logic [255:0] image[longint];
@@ -362,6 +363,7 @@ package mrfc_model;
 
         if (!seen_plane[p]) begin
           for (int j = 0; j < width; j++) share[j] = base_share >>> 16;
+          row_gain.push_back(0);
         end else begin
           int ref_step = row_refstep[r] >= STEPS ? STEPS - 1 : row_refstep[r];
           longint weight_sum = 0;
@@ -379,6 +381,7 @@ package mrfc_model;
           weight_recip = recip_table(int'(n - 512));
           width_recip = (longint'(width) * weight_recip) >> (e + 1);
           gain = (base_share * width_recip) >> 16;
+          row_gain.push_back(gain);
           for (int j = 0; j < width; j++) share[j] = (gain * longint'(above_cost[p][j][ref_step])) >> 16;
         end
 

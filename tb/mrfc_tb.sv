@@ -1026,6 +1026,87 @@ module mrfc_tb;
       check_frame(model, what);
     endtask
 
+    // A tile whose only coefficients are T = level in group 0 and 904 at position lane of group 1.
+    // Each pattern has zero mean over every lift that it feeds, so all other differences stay zero.
+    static function void lane_tile(int lane, int level, output logic [159:0] block[4]);
+      int delta = lane == 3 || lane >= 12 ? 226 : 452;
+      int sign;
+
+      for (int b = 0; b < 4; b++) begin
+        for (int r = 0; r < 4; r++) begin
+          for (int c = 0; c < 4; c++) begin
+            int quadrant = 2 * (r / 2) + c / 2;
+            case (lane)
+              0: sign = b < 2 ? 1 : -1;
+              1: sign = c < 2 ? 1 : -1;
+              2: sign = r < 2 ? 1 : -1;
+              3: sign = (r < 2) == (c < 2) ? 1 : -1;
+              default: begin
+                if (quadrant != (lane - 4) % 4) sign = 0;
+                else if (lane < 8) sign = c % 2 == 0 ? 1 : -1;
+                else if (lane < 12) sign = r % 2 == 0 ? 1 : -1;
+                else sign = r % 2 == c % 2 ? 1 : -1;
+              end
+            endcase
+            if (lane != 0 && b != 1) sign = 0;
+            block[b][40 * r + 10 * c +: 10] = 10'(level + delta * sign);
+          end
+        end
+      end
+    endfunction
+
+    // targets that lie exactly on cost boundaries
+    static task boundary_frames();
+      frame_settings lanes = default_settings(16, 1, 0, 0, 1);
+      frame_settings rows = default_settings(48, 2, 0, 0, 1);
+      frame_model model;
+      logic [159:0] blocks[$];
+      logic [159:0] tile[4];
+      random_source rng = new(64'(seed) * 99);
+
+      // One tile per coefficient position, each with a lone 904 that is 11 bits wide at step 2 only
+      // through bit 16 of its upper partial product. The spare bytes are exactly 43 per tile, so the
+      // share lies 2^-16 below 43 and the target of 44 sits one byte under the costs of steps 0 to 2.
+      lanes.recip = '{65536, 62000, 58000, 29000, 14500, 7250, 3625, 1812};
+      lanes.refstep = 0;
+      lanes.budget = lanes.minimum_budget() + 43 * lanes.tiles();
+      for (int lane = 0; lane < 16; lane++) begin
+        int coef[4][16];
+        int stray = 0;
+        lane_tile(lane, 500, tile);
+        frame_model::transform(tile, coef);
+        foreach (coef[g, i]) if (coef[g][i] != (g == 0 && i == 0 ? 500 : (g == 1 && i == lane ? 904 : 0))) stray++;
+        if (stray > 0) fail($sformatf("lane tile %0d has %0d coefficients off its pattern", lane, stray));
+        for (int b = 0; b < 4; b++) blocks.push_back(tile[b]);
+      end
+      run_blocks(lanes, blocks, "lone wide coefficients", 20000, model);
+      if (model.row_base_share[0] % 65536 < 65536 - 256) fail("the lane row's share is not just below a whole byte");
+      foreach (model.tile_target[i]) begin
+        if (model.tile_target[i] + 1 != model.tile_cost[i][2] || model.tile_target[i] + 1 != model.tile_cost[i][0] || model.tile_header[i] != 3) begin
+          fail($sformatf("lane tile %0d: target %0d, costs %0d and %0d at steps 0 and 2, step %0d chosen", i,
+                         model.tile_target[i], model.tile_cost[i][0], model.tile_cost[i][2], model.tile_header[i]));
+        end
+      end
+
+      // Flat tiles, a row at level 3 (cost 9 at step 0) and a row at level 100 (19, 19, 17, 15).
+      // A search of the budget found 1138 spare bytes, for which the second row's share G * 9 / 2^16
+      // lies 2^-12 above 17. Its target of 19 then equals its cost at step 0, and the product of the
+      // spare bytes and 1/T must be exact within 2^20 for step 0 to be chosen.
+      rows.recip = '{65536, 49152, 32768, 16384, 8192, 4096, 2048, 1024};
+      rows.refstep = 0;
+      rows.budget = rows.minimum_budget() + 1138;
+      blocks.delete();
+      for (int j = 0; j < 96; j++) begin
+        make_tile(rng, FLAT, j < 48 ? 3 : 100, 0, tile);
+        for (int b = 0; b < 4; b++) blocks.push_back(tile[b]);
+      end
+      run_blocks(rows, blocks, "second-row share on a cost boundary", 20000, model);
+      if ((model.row_gain[1] * model.tile_cost[0][0]) % 65536 >= 256) fail("the second row's share is not just above a whole byte");
+      if (model.tile_target[48] != model.tile_cost[48][0] || model.tile_header[48] != 0) begin
+        fail($sformatf("second row: target %0d, cost %0d at step 0, step %0d chosen", model.tile_target[48], model.tile_cost[48][0], model.tile_header[48]));
+      end
+    endtask
+
     // the core reset, with the system-cache port
     static task pulse_core_reset(real length);
       rst_n = 0;
@@ -1149,6 +1230,8 @@ module mrfc_tb;
       end
       $display("%0d floor codes in the textured half", bottom_floor);
       if (bottom_floor == 0) fail("the textured half has no floor code");
+
+      boundary_frames();
     endtask
 
     // reference-step changes between rows, written while the input waits before a row's last tile,
@@ -1323,6 +1406,48 @@ module mrfc_tb;
       run_frame(next_cfg, MIXED, "after the fabric resets", model);
     endtask
 
+    // frst_n released at each offset before a frame end, which follows the end of a response hold
+    // by a fixed number of cycles
+    static task fabric_release_sweep(frame_settings cfg, sample_t samples[$], frame_model model);
+      logic [31:0] status;
+      int stuck = 0;
+      real first_stuck = 0.0;
+      real last_stuck = 0.0;
+
+      for (int offset = 0; offset < 44; offset++) begin
+        real release_ns = 0.5 * real'(offset) - 15.9;
+        program_frame(cfg);
+        clear_status();
+        start_frame();
+        response_until = 0;
+        response_row_start = model.row_plane.size() - 1;
+        response_hold_cycles = 300;
+        foreach (samples[i]) source_queue.push_back(samples[i]);
+        while (response_until == 0) @(negedge clk);
+        while (cycle < response_until - 64'd60) @(negedge clk);
+        #(60.0 * clk_period + release_ns - 40.0);
+        pulse_fabric_reset(40.0);
+        clocks(300);
+        check_memory(model);
+        reg_read(STATUS, status);
+
+        // a core reset clears the run state, so the sweep can go on
+        if (status[0]) begin
+          $display("note %0t: BUSY high 300 cycles after frst_n rose %0.1f ns from the end of the hold", $realtime, release_ns);
+          if (stuck == 0) first_stuck = release_ns;
+          last_stuck = release_ns;
+          stuck++;
+          pulse_core_reset(40.0);
+          clocks(60);
+        end
+      end
+      response_row_start = -1;
+      if (stuck > 0) begin
+        fail($sformatf("BUSY stayed high after the frame end for %0d of 44 releases of frst_n, from %0.1f to %0.1f ns after the response hold",
+                       stuck, first_stuck, last_stuck));
+      end
+    endtask
+
     // resets from a random state and across the crossings of a frame start and a frame end
     static task run_resets();
       frame_settings cfg = default_settings(16, 2, 0, 0, 1);
@@ -1419,6 +1544,7 @@ module mrfc_tb;
         end
       end
 
+      fabric_release_sweep(cfg, samples, model);
       run_frame(cfg, MIXED, "after the reset sweeps", model);
     endtask
 
@@ -1616,11 +1742,12 @@ module mrfc_tb;
       end
     endtask
 
-    // one whole frame of given blocks, for frames too large for the limits of run_frame
-    static task run_blocks(frame_settings cfg, logic [159:0] blocks[$], string what, int limit);
-      frame_model model = new(cfg);
+    // one whole frame of blocks that a run has made itself, with a wait limit that suits its size
+    static task run_blocks(frame_settings cfg, logic [159:0] blocks[$], string what, int limit,
+                           output frame_model model);
       sample_t samples[$];
 
+      model = new(cfg);
       model.run(blocks);
       frame_samples(model, blocks, samples);
       program_frame(cfg);
@@ -1666,12 +1793,12 @@ module mrfc_tb;
       draw_steps(short_cfg, CLOSE_STEPS);
       short_cfg.budget = short_cfg.minimum_budget() + 100 * short_cfg.tiles();
       first_rows_blocks(short_cfg, short_cfg.rows(), rng, blocks);
-      run_blocks(short_cfg, blocks, "widest rows, whole frame", 100000);
+      run_blocks(short_cfg, blocks, "widest rows, whole frame", 100000, model);
 
       draw_steps(high_cfg, SPREAD_STEPS);
       high_cfg.budget = (64'd1 << 31) + high_cfg.minimum_budget() + 64'(rng.range(0, 4095));
       first_rows_blocks(high_cfg, high_cfg.rows(), rng, blocks);
-      run_blocks(high_cfg, blocks, "widest rows, budget above 2^31", 100000);
+      run_blocks(high_cfg, blocks, "widest rows, budget above 2^31", 100000, model);
     endtask
 
     // The tallest planes at the narrowest width as whole frames, first at the largest budget and
@@ -1679,6 +1806,7 @@ module mrfc_tb;
     static task run_tall();
       frame_settings cfg = default_settings(16, 2047, 16, 2047, 2);
       frame_settings fitted;
+      frame_model model;
       logic [159:0] blocks[$];
       random_source rng = new(64'(seed) * 103);
 
@@ -1686,12 +1814,12 @@ module mrfc_tb;
       draw_steps(cfg, SPREAD_STEPS);
       cfg.budget = 64'hffff_ffff;
       frame_blocks(cfg, MIXED, rng, blocks);
-      run_blocks(cfg, blocks, "tallest planes, largest budget", 1000000);
+      run_blocks(cfg, blocks, "tallest planes, largest budget", 1000000, model);
 
       fitted = cfg.copy();
       place_frame(fitted);
       fitted.budget = fit_budget(fitted, blocks, STEPS / 2);
-      run_blocks(fitted, blocks, "tallest planes, fitted budget", 1000000);
+      run_blocks(fitted, blocks, "tallest planes, fitted budget", 1000000, model);
     endtask
 
     static task finish_run();
