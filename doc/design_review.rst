@@ -173,3 +173,8 @@ The last column names the testbench run or the sign-off check that covers it.
      - medium
      - None in the testbench. The rate divider and multiplier are left to unit-level proofs over their full input ranges, and the 512 table entries to a check against ``floor(2^26 / (n + 1))``.
      - unit proofs of ``mrfc_rate_divide`` and ``mrfc_rate_multiply``; ``make check-recip-table`` for the table
+   * - R33
+     - ``frst_n`` released within about 10 ns of a frame end. The register block sets ``frame_running`` again from the run state, which is still seen high, while the frame's status is dropped because the core side still sees the fabric reset. ``STATUS.BUSY`` then stays high and every ``CTRL.START`` is refused until a core reset.
+     - high
+     - A frame found from the run state after a fabric reset also ends when the run state falls.
+     - resets (44 releases of ``frst_n``, 0.5 ns apart, around a frame end)

@@ -28,6 +28,7 @@ A reset of one domain leaves the other running.
   After the reset the sample port discards blocks until the next accepted ``CTRL.START``.
 - ``frst_n`` alone clears the registers and the interrupt.
   A running frame continues from its own copies of the settings and ends normally, but its ``FRAME_DONE`` and counters are lost if they arrive during the reset.
+  ``STATUS.BUSY`` of such a frame falls when the core's run state falls, and its ``FRAME_DONE`` can follow a few ``fclk`` cycles later or be lost.
 - The pass-through has no reset, so neither reset drops a read-return beat.
 
 No port accepts a transfer while the logic behind it is in reset: ``smp_ready`` is low, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the AHB slave holds every transfer that it has captured in wait states until its reset has released.

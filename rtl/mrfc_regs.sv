@@ -489,19 +489,27 @@ module mrfc_regs
 
   assign frame_done = status_take && status_events[0];
 
-  // A frame that runs on over a fabric reset is found from the run state.
+  // A frame that runs on over a fabric reset is found from the run state. Its status can be dropped while the
+  // core side still sees the fabric reset, so such a frame also ends when the run state falls.
   logic core_running_last;
+  logic frame_found;
 
   always_ff @(posedge fclk) begin
     if (fabric_reset || core_in_reset) begin
       core_running_last <= 1'b0;
       frame_running <= 1'b0;
+      frame_found <= 1'b0;
     end else begin
       core_running_last <= core_running;
-      if (start_done || (core_running && !core_running_last)) begin
+      if (start_done) begin
         frame_running <= 1'b1;
-      end else if (frame_done) begin
+        frame_found <= 1'b0;
+      end else if (core_running && !core_running_last && !frame_running) begin
+        frame_running <= 1'b1;
+        frame_found <= 1'b1;
+      end else if (frame_done || (frame_found && !core_running)) begin
         frame_running <= 1'b0;
+        frame_found <= 1'b0;
       end
     end
   end

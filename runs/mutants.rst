@@ -102,4 +102,7 @@ On the RTL of commit 6d3acc4 it fails, in Verilator and in the four-state simula
 
 The last response arrives 3 cycles after the hold ends.
 The run recovers with a core reset after each stuck offset, so its other checks still run.
-The RTL is unchanged, and the run stays failing until the register block is corrected.
+The register block was then corrected.
+A frame that is found from the run state after a fabric reset is now marked, and it also ends when the run state falls in the ``fclk`` domain, so it no longer waits for a ``frame_done`` that can be dropped.
+A frame started by ``CTRL.START`` still ends only on its ``frame_done``.
+After the correction all twelve runs pass, and ``BUSY`` falls at each of the 44 offsets.
