@@ -469,6 +469,7 @@ RTL freeze
 The RTL was frozen at commit 64dcee4, and the outline was then fixed from its synthesized scan netlist as derived above.
 The outline stays fixed whatever the netlist does later.
 A later RTL change needs a reason from a report, a review or a failing test.
+One change has been made since, in commit e96f5cd: the register block ends a frame that it found from the run state after a fabric reset when the run state falls, because ``test=resets`` showed ``BUSY`` stuck high after a release of ``frst_n`` near a frame end (review item R33).
 
 North-south tracks
 ~~~~~~~~~~~~~~~~~~
