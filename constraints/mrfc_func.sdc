@@ -1,9 +1,10 @@
 source constraints/clocks_func.sdc
 
-# functional mode, reset synchronizers in use
+# test_mode is a static configuration pin, low outside the test session and set before the clocks start, so the
+# reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
-# functional mode, scan muxes select data
+# functional mode is defined by scan_en low, so the scan muxes select data and the enable tree is timed in shift
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/boundary.sdc

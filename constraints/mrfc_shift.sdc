@@ -1,10 +1,8 @@
 source constraints/clocks_shift.sdc
 
-# test session, resets taken straight from the pins
+# test_mode is a static configuration pin of the test session, set before the clocks start, so it is held high here
+# and the resets come straight from the pins
 set_case_analysis 1 [get_ports test_mode]
-
-# shifting, scan muxes select the chain
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/boundary.sdc
 source constraints/derates.sdc
