@@ -14,14 +14,38 @@ define_scene SS -liberty [lmap lib $slow_libs {get_name $lib}]
 define_scene FF -liberty [concat [lmap lib $fast_libs {get_name $lib}] [lmap lib $macro_libs {get_name $lib}]]
 
 proc report_corners {stage} {
-  foreach name {SS FF} {
-    set scene [sta::find_scene $name]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
     set figures {}
     foreach side {max min} {
       lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
         [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
     }
     puts [format "$stage $name: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" {*}$figures]
+  }
+}
+
+# The routed design is timed in both sign-off modes, func in the scenes above and shift in two more. Parasitics reach
+# only the scenes that exist when they are read, so the scenes come first and the constraints after the parasitics.
+proc define_mode_scenes {} {
+  set_mode func
+  set_mode shift
+  define_scene SS_shift -mode shift -liberty [lmap lib $::slow_libs {get_name $lib}]
+  define_scene FF_shift -mode shift -liberty [concat [lmap lib $::fast_libs {get_name $lib}] [lmap lib $::macro_libs {get_name $lib}]]
+  set_mode func
+}
+
+proc read_mode_constraints {} {
+  read_sdc -mode func constraints/mrfc_func.sdc
+  read_sdc -mode shift constraints/mrfc_shift.sdc
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# one read for each scene, since a single read has left fast-corner hold several ps off with several corners loaded
+proc read_parasitics {spef} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
   }
 }
 

@@ -7,7 +7,7 @@ export FLOW_BUILD PLATFORM_DIR
 include tools/tools.mk
 
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_STAGES := floorplan scan_swap pdn scan_stitch place cts route
+LAYOUT_STAGES := floorplan scan_swap pdn scan_stitch place cts route eco
 
 .PHONY: synth floorplan place picture check-floorplan-faults check-flow-faults equiv FORCE
 
@@ -29,7 +29,8 @@ $(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl flow/s
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl flow/place.tcl $(FLOW_SDC)
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl flow/corners.tcl flow/cts.tcl $(FLOW_SDC)
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl flow/corners.tcl flow/route.tcl $(FLOW_SDC)
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl flow/corners.tcl flow/final.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.inputs flow/setup.tcl flow/corners.tcl flow/final.tcl $(FLOW_SDC)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.inputs flow/gds.py
 
 $(FLOW_BUILD)/synth/mrfc.v: $(FLOW_BUILD)/synth.inputs
@@ -46,6 +47,7 @@ $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan_stitch.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(FLOW_BUILD)/$(stage).odb: $(FLOW_BUILD)/$(stage).inputs))
 
@@ -87,10 +89,11 @@ equiv: $(FLOW_BUILD)/place.odb
 	EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
 	$(equiv_command)
 
-.PHONY: cts route final gds clock-report signoff-slack signoff-full
+.PHONY: cts route eco final gds clock-report signoff-slack signoff-full
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final/mrfc.def
 gds: $(FLOW_BUILD)/final/mrfc.gds
 
@@ -98,8 +101,8 @@ PYTHON_EXE ?= python3
 FINAL_DEF = $(FLOW_BUILD)/final/mrfc.def
 FINAL_GDS = $(FLOW_BUILD)/final/mrfc.gds
 
-# the final stage writes the database, DEF, netlist and SPEF of the routed design
-$(FINAL_DEF): $(FLOW_BUILD)/final.inputs $(FLOW_BUILD)/route.odb
+# the final stage writes the database, DEF, netlist and SPEF of the repaired design
+$(FINAL_DEF): $(FLOW_BUILD)/final.inputs $(FLOW_BUILD)/eco.odb
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	$(layout_command) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }; \
