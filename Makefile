@@ -10,6 +10,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 -include flow/picture.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include formal/formal.mk
 
 .PHONY: all test lint ci signoff-ci early check-floorplan signoff
 
@@ -32,7 +33,7 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
-ci: lint check-recip-table signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults
+ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults
 
 # every result from a clean checkout, the sign-off command and the project's own checks
-signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults
+signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults formal-faults formal-mutants

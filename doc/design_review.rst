@@ -172,7 +172,7 @@ The last column names the testbench run or the sign-off check that covers it.
      - A whole frame of two 480 x 2047 planes takes minutes, so ``RT`` for ``T`` from 1,965,120 down to the last rows, ``S * RT`` over its whole range and the table entries that no run's weight sum selects are never simulated.
      - medium
      - None in the testbench. The rate divider and multiplier are left to unit-level proofs over their full input ranges, and the 512 table entries to a check against ``floor(2^26 / (n + 1))``.
-     - unit proofs of ``mrfc_rate_divide`` and ``mrfc_rate_multiply``; ``make check-recip-table`` for the table
+     - unit proofs of ``mrfc_rate_divide`` and ``mrfc_rate_multiply``; ``make formal`` for the table
    * - R33
      - ``frst_n`` released within about 10 ns of a frame end. The register block sets ``frame_running`` again from the run state, which is still seen high, while the frame's status is dropped because the core side still sees the fabric reset. ``STATUS.BUSY`` then stays high and every ``CTRL.START`` is refused until a core reset.
      - high

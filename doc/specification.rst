@@ -164,9 +164,11 @@ At the start of each row (plane ``p``, width ``W``):
 
 1. Spare bytes ``S = max(0, B - 2T - 31R)``.
 2. ``RT = floor((2^32 - 1) / T)``, computed during the row before.
+   ``T`` lies between 16 and ``2 * 480 * 2047`` (1,965,120), so it fits in 21 bits and ``RT`` in 28 bits.
 3. Base share ``base = min(floor(S * RT / 2^16), 2^24 - 1)``, the spare bytes per tile in units of 2^-16.
 4. In the first row of each plane, every tile's share is ``floor(base / 2^16)``.
 5. Otherwise the weights ``w_j`` are the costs at the reference step of the row above (the previous row of plane ``p``), and ``SW`` is their sum (at least ``3W``).
+   A cost is at most 99 bytes, so ``SW`` is at most ``99W`` (47,520), fits in 16 bits, and ``e`` below lies between 5 and 15.
    Let ``e = floor(log2(SW))``, and ``n = SW << (9 - e)`` for ``e <= 9`` or ``n = SW >> (e - 9)`` for ``e > 9``, so that ``512 <= n <= 1023``.
    The table entry is ``RW = floor(2^26 / (n + 1))``, one of 512 entries indexed by ``n - 512``.
    Then ``WR = floor(W * RW / 2^(e + 1))``, ``G = floor(base * WR / 2^16)``, and tile ``j`` has share ``floor(G * w_j / 2^16)``.

@@ -26,11 +26,24 @@ What changed in the bench:
 Survivors
 ---------
 
-Three survivors appear to change no output, by the following reasoning, which no proof has checked:
+Three survivors appeared to change no output, by the following reasoning:
 
 - ``u_pack.open_load`` stuck at 1: the open word is reloaded only with its own value whenever the enable would have been low.
 - ``u_haar.tag_mid`` condition inverted: the tag is then taken a cycle earlier, when it still belongs to the same tile.
 - ``u_axi.out_load`` stuck at 1: the W payload changes only while ``axi_wvalid`` is low, which the interface allows.
+
+Each is now proved by ``make formal-mutants``: the mutated unit and the unmutated one, from the same reset state, give the same outputs in every cycle (formal/README.rst).
+The pack and AXI proofs take the units' own embedded assertions as assumptions on their inputs, the Haar proof the order of blocks within a tile that the gatherer gives, and for ``u_axi`` the W payload is compared only while ``axi_wvalid`` is high.
+
+========================================== ============================ ============
+survivor                                   outcome                      time
+========================================== ============================ ============
+``u_pack.open_load`` stuck at 1            equivalent at every output   2 min 41 s
+``u_haar.tag_mid`` condition inverted      equivalent at every output   10 s
+``u_axi.out_load`` stuck at 1              equivalent while valid       38 s
+========================================== ============================ ============
+
+The times are those of one run on the RTL of commit 6d3acc4, which these units have kept since.
 
 The other four were taken up by new stimulus in ``test=budget`` and a closer look at the crossing.
 Each was shown by a copy of the RTL with the mutation written in by hand, built with the bench.

@@ -84,12 +84,3 @@ check-vt-faults: $(FINAL_DEF)
 	! $(call vt_check,$(FINAL_NETLIST),$(CHECKS_BUILD)/vt_faults/truncated.odb,$(CHECKS_BUILD)/vt_faults/database.log)
 	! grep -q "^utilization" $(CHECKS_BUILD)/vt_faults/database.log
 	tail -2 $(CHECKS_BUILD)/vt_faults/database.log
-
-# the reciprocal table against the specification's formula, and once against a table with a wrong last entry
-.PHONY: check-recip-table
-check-recip-table:
-	python3 scripts/check_recip_table.py rtl/mrfc_recip_table.sv
-	mkdir -p $(CHECKS_BUILD)
-	sed -f tests/cases/recip_table_fault.sed rtl/mrfc_recip_table.sv > $(CHECKS_BUILD)/recip_table_fault.sv
-	! python3 scripts/check_recip_table.py $(CHECKS_BUILD)/recip_table_fault.sv > $(CHECKS_BUILD)/recip_table_fault.log
-	grep -q "MISS: entry 511 is" $(CHECKS_BUILD)/recip_table_fault.log
