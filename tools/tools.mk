@@ -45,7 +45,7 @@ HANDOFF_THREADS ?= 4
 handoff_command = laypnr -threads $(HANDOFF_THREADS) -exit
 
 # commands that the checks and the flow run; the guard is there because the Makefile and flow.mk both include this file
-required_tools = signoff gatesyn laypnr eqcheck poppy verilator openroad
+required_tools = signoff gatesyn laypnr eqcheck poppy verilator openroad sby yosys yosys-abc z3
 
 ifndef tools_check_defined
 tools_check_defined = 1
