@@ -4,6 +4,11 @@ source constraints/clocks_shift.sdc
 # and the resets come straight from the pins
 set_case_analysis 1 [get_ports test_mode]
 
+# scan_en is high at every shift edge and falls only for the capture pulse, which no mode times. As an input it
+# would reach the fclk flops from clk as a crossing, whose 1 ns bound its 4.0 ns budget cannot meet, so the layout
+# times and repairs its tree instead, against clk at 1.0 GHz with no input delay (constraints/scan_flow.sdc).
+set_case_analysis 1 [get_ports scan_en]
+
 source constraints/boundary.sdc
 source constraints/derates.sdc
 

@@ -103,8 +103,8 @@ reason = "scan flops are swapped and stitched into eight chains in the layout fl
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "frst_n", "smp_*", "axi_*", "mc_in_*", "ahb_*"]
-reason = "in shift the resets come straight from the pins and the functional inputs only load the chains; the scan inputs and scan_en are timed against the shift clocks"
+from = ["rst_n", "frst_n", "smp_*", "axi_*", "mc_in_*", "ahb_*", "scan_in*"]
+reason = "in shift the resets come straight from the pins and the functional inputs only load the chains, whose paths scan timing bounds"
 
 [[crossing]]
 scheme = "reset"
