@@ -79,34 +79,45 @@ Scan enable in shift
 --------------------
 
 Both sign-off modes held ``scan_en`` by case analysis, so its tree to the scan flops and clock gates was timed and slew-checked only by the flow's constraints.
-The shift mode now times it as an input with the 4.0 ns budget against clk and, with ``-add_delay``, against fclk, since chain 7 runs on fclk.
-Launches on the other clock are false paths, to keep them out of the 1 ns crossing bound.
-The func mode keeps the case analysis, because functional mode is defined by ``scan_en`` low, and ``test_mode`` stays held in both modes as a static pin set before the clocks start.
-In shift, the enable tree is the worst hold path at SS (+17.3 ps in the flow's extraction) and passes setup with over 5 ns.
+The shift mode was changed to time it as an input with the 4.0 ns budget against clk and, with ``-add_delay``, against fclk, since chain 7 runs on fclk, with the launches on the other clock as false paths.
+On that layout the enable tree was the worst hold path at SS (+18.8 ps) and passed setup with over 5 ns.
+
+The whole sign-off run of commit 2684f7e then failed its constrained check::
+
+   FAIL  constrained  18 of 19 items passed
+         fail crossings/shift: clk to fclk: no bound on the paths to u_regs.base0_high[0]$_SDFFE_PP0P_/SE, ... and 920 more;
+              fclk to clk: no bound on the paths to u_axi.axi_awaddr[0]$_SDFFE_PP0P_/SE, ... and 17781 more
+
+A launch of ``scan_en`` against one clock that ends at a flop of the other is a crossing, and sign-off requires every crossing to keep a bound of ``set_max_delay -ignore_clock_latency``, which a false path removes.
+The longest allowed bound is the specification's 1 ns, and the 4.0 ns input budget alone exceeds it, so no bound can hold these paths.
+Commit c694e0e therefore holds ``scan_en`` at 1 in shift again, with the written reason in ``constraints/mrfc_shift.sdc``: it is high at every shift edge and falls only for the capture pulse, which no mode of the specification times.
+Its tree stays timed and repaired by the flow's constraints, which clock it against clk at 1.0 GHz with no input delay, and the sign-off electrical check still holds its capacitance and fanout.
+The layout of c694e0e is identical to that of 2684f7e (same final DEF), because the flow's own constraints did not change.
 
 Results
 -------
 
-Sign-off figures, from ``signoff run signoff/mrfc.toml --only slack,electrical,clocks``:
+Sign-off figures, from ``signoff run signoff/mrfc.toml --only slack,electrical,clocks`` for the first three columns and from the whole run of commit 2684f7e for the last:
 
-=========================== ================= =================== ===================
-figure                      a30325e           ECO at 10 ps        ECO at 12 ps
-=========================== ================= =================== ===================
-setup at SS                 +43.7 ps          +43.7 ps            +43.7 ps
-hold at FF                  +6.0 ps           +9.0 ps             +9.1 ps
-hold at SS                  +16.9 ps          +17.1 ps            +18.8 ps
-hold buffers added          n/a               70                  424
-slack, electrical, clocks   pass              pass                pass
-=========================== ================= =================== ===================
+=========================== ============= ============= ============= =====================
+figure                      a30325e       ECO at 10 ps  ECO at 12 ps  2684f7e, whole run
+=========================== ============= ============= ============= =====================
+setup at SS                 +43.7 ps      +43.7 ps      +43.7 ps      +29.9 ps
+hold at FF                  +6.0 ps       +9.0 ps       +9.1 ps       +9.4 ps
+hold at SS                  +16.9 ps      +17.1 ps      +18.8 ps      +15.7 ps
+hold buffers added by ECO   n/a           70            424           500
+slack, electrical, clocks   pass          pass          pass          pass
+=========================== ============= ============= ============= =====================
 
-The last two columns are layouts of the working tree after commit f94e2d9.
+The middle two columns are layouts of the working tree after commit f94e2d9, on the RTL of a30325e.
+The last is the layout of the register-block correction (commit e96f5cd), on which synthesis and placement came out differently, so setup at SS fell to +29.9 ps on other quantizer paths.
+Its ECO stage inserted 500 hold buffers and rerouted 1,000 nets.
+That run failed only on consequences of the timed enable: the crossing above, a shift crossing entry for ``scan_in*`` that then matched nothing, and the record of the exception figures that it moved.
+Its hold at SS was +15.7 ps in both modes.
 
 What was not checked
 --------------------
 
 The flow's extraction still differs from sign-off's by up to 3 ps on the scan links, and which setting causes it was not found.
-
-Only the slack, electrical and clocks groups of sign-off ran on the repaired layout.
-The sdc, exceptions and constrained groups, which check the comments and reach of the new false paths on ``scan_en``, were not run.
-DRC, LVS, antennas, static drop, equivalence and the gate-level simulations were not run on it, and the router's own check and ``check_antennas`` are the only evidence for its routing.
+The ECO stage does not reach the route stage's 10 ps hold margin at sign-off (+9.4 ps on the layout of c694e0e).
 Figures on paths that touch the SRAMs rest on their typical-only views and are estimates.
