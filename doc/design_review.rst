@@ -178,3 +178,13 @@ The last column names the testbench run or the sign-off check that covers it.
      - high
      - A frame found from the run state after a fabric reset also ends when the run state falls.
      - resets (44 releases of ``frst_n``, 0.5 ns apart, around a frame end)
+   * - R34
+     - Both sign-off modes hold ``scan_en`` by case analysis, so its tree to about 18,600 scan-enable pins is timed only by the layout's constraints. Timed as an input in shift, a launch against one clock reaches the other clock's flops as a crossing, and its 4.0 ns budget cannot meet the 1 ns bound that every crossing must keep.
+     - medium
+     - None in the block. The shift mode keeps the case analysis with its written reason (the enable is high at every shift edge and falls only for the capture pulse, which no mode times), and the layout times and repairs the tree against clk at 1.0 GHz with no input delay.
+     - layout constraints (scan_flow), sign-off electrical check (capacitance and fanout of the tree)
+   * - R35
+     - Hold at FF is closed with a 10 ps margin on global-route parasitics, but the extracted clock tree is about 26 ps faster at FF, which takes 5 to 6 ps from every scan link between gated branches. Sign-off read +6.0 ps.
+     - medium
+     - A post-route ECO stage repairs the extracted design in both modes at SS and FF and reroutes the changed nets.
+     - sign-off slack (hold +9.4 ps at FF on the layout of c694e0e)
