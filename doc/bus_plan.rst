@@ -6,7 +6,7 @@ The pass-through has two stations and no other logic.
 The FIFO write and read buses are registered in the channel beside their macros, and every port bus meets a flop next to its pins.
 The datapath buses between units are the outputs of one unit's last stage and the inputs of the next unit's first stage.
 
-The figures below were measured on the routed layout of commit 3add9c7, the layout that the whole sign-off run of that commit passed.
+The figures below were measured on the release layout, the routed layout of commit c694e0e.
 ``make bus-plan`` measures the current layout again and writes ``build/handoff/bus_plan.tsv``, whose first line names the layout and checkout.
 
 Buses and stations
@@ -45,48 +45,48 @@ Setup is taken at SS and hold at FF, each corner in a session of its own with th
 The span is the longest distance, along x plus y, from a start to its end over the worst path of every end.
 Layers are the routed length of the nets on those paths, and those above 15% of the stage's length are listed.
 
-=============== ============ ====== ========= =========== =========== ===========================
+=============== ============ ====== ========= =========== =========== ================================
 bus             stage        ends   span (um) setup SS    hold FF     main layers (share)
                                               (ps)        (ps)
-=============== ============ ====== ========= =========== =========== ===========================
-pass-through    entry        277    13        235.5       19.5        M3 34%, M5 28%, M4 17%
-pass-through    middle       277    285       267.9       80.7        M5 50%, M7 33%
-pass-through    exit         277    10        272.8       32.1        M5 37%, M3 34%
-FIFO 0 write    packer-skid  1024   135       294.8       14.1        M6 39%, M5 18%, M7 16%
-FIFO 0 write    skid-macro   1024   51        526.5 *     18.9 *      M6 29%, M3 21%, M4 20%
-FIFO 1 write    packer-skid  1024   205       236.6       24.0        M6 37%, M5 18%, M7 17%
-FIFO 1 write    skid-macro   1024   51        627.7 *     26.3 *      M3 28%, M4 25%, M2 19%
-FIFO 0 read     macro-pop    256    151       412.3 *     158.3 *     M5 29%, M6 27%, M7 19%
-FIFO 0 read     pop-axi      1280   110       579.1       35.4        M5 39%, M7 24%, M3 23%
-FIFO 1 read     macro-pop    256    117       489.5 *     128.0 *     M6 30%, M5 24%, M4 15%
-FIFO 1 read     pop-axi      1280   166       513.0       36.7        M5 36%, M7 21%, M3 17%
-AXI W data      hold-wdata   256    36        713.2       21.1        M3 45%, M5 32%
-AXI W data      port         256    37        163.2       32.2        M3 49%, M5 30%
-sample          port         320    30        339.1       14.3        M4 33%, M2 27%, M3 24%
-gather to Haar  blocks       168    30        338.9       18.8        M2 34%, M4 33%, M3 31%
-Haar to quant   groups       202    98        367.6       22.7        M4 27%, M5 23%, M3 19%
-quant to choose coded        199    42        388.5       17.2        M3 36%, M2 28%, M4 21%
-choose to pack  chosen       236    108       723.3       9.6         M3 39%, M2 29%, M4 24%
-cost SRAM       write        256    145       508.7 *     40.8 *      M6 40%, M4 20%, M7 17%, M5 17%
-cost SRAM       read         128    37        610.8 *     133.6 *     M4 41%, M3 28%, M5 21%
-size map        write        64     24        551.5 *     67.1 *      M4 49%, M2 26%
-size map        read         256    164       484.7 *     153.2 *     M6 41%, M4 20%, M5 15%
-=============== ============ ====== ========= =========== =========== ===========================
+=============== ============ ====== ========= =========== =========== ================================
+pass-through    entry        277    11        206.2       13.9        M3 33%, M5 28%, M4 18%
+pass-through    middle       277    285       498.4       68.2        M7 45%, M5 43%
+pass-through    exit         277    17        275.7       33.3        M3 36%, M5 33%, M4 15%
+FIFO 0 write    packer-skid  1024   163       583.4       15.2        M6 39%, M7 27%, M5 18%
+FIFO 0 write    skid-macro   1024   94        582.2 *     16.0 *      M3 22%, M4 21%, M6 21%, M5 19%
+FIFO 1 write    packer-skid  1024   240       522.6       22.5        M6 39%, M7 26%, M5 19%
+FIFO 1 write    skid-macro   1024   58        573.7 *     25.4 *      M3 28%, M4 26%, M2 19%, M5 16%
+FIFO 0 read     macro-pop    256    138       440.3 *     143.7 *     M6 33%, M5 22%
+FIFO 0 read     pop-axi      1280   119       591.0       39.9        M5 40%, M7 29%, M3 20%
+FIFO 1 read     macro-pop    256    144       564.6 *     122.4 *     M5 28%, M6 23%, M3 17%, M4 15%
+FIFO 1 read     pop-axi      1280   189       522.9       41.3        M5 34%, M7 23%
+AXI W data      hold-wdata   256    40        720.1       22.0        M5 42%, M3 39%
+AXI W data      port         256    30        163.1       33.0        M3 53%, M5 21%, M2 19%
+sample          port         320    36        336.6       11.4        M3 33%, M2 27%, M4 25%
+gather to Haar  blocks       168    52        341.8       17.1        M3 38%, M2 32%, M4 24%
+Haar to quant   groups       202    84        275.6       12.7        M5 43%, M3 27%
+quant to choose coded        199    71        506.8       12.4        M3 27%, M2 26%, M4 24%
+choose to pack  chosen       236    97        753.3       12.5        M2 27%, M3 26%, M4 25%
+cost SRAM       write        256    111       561.3 *     38.9 *      M6 28%, M4 24%, M5 19%, M7 17%
+cost SRAM       read         128    89        569.7 *     153.9 *     M4 28%, M5 23%, M3 17%, M6 16%
+size map        write        64     23        636.8 *     15.6 *      M2 47%, M4 32%, M3 16%
+size map        read         256    170       435.5 *     215.6 *     M6 38%, M4 21%, M5 18%
+=============== ============ ====== ========= =========== =========== ================================
 
 Figures marked * run into or out of an SRAM macro and are estimates, because the kit has only a typical Liberty view of the macros, which stands in at SS and FF.
 Every stage meets setup and hold at its corner.
-The smallest margins are hold on the packer input (9.6 ps) and on the FIFO 0 skid slots (14.1 ps), and setup on the FIFO 1 write span from the packer (236.6 ps).
+The smallest margins are hold on the sample port flops (11.4 ps) and on the chooser and packer inputs (12.4 and 12.5 ps), and setup on the AXI W data port stage (163.1 ps) and the pass-through entry (206.2 ps).
 
 The long buses keep to the vertical layers M5 and M7, with M3 where they enter and leave their registers.
-The FIFO write buses turn east and west on M6 and M4 on their way from the packer into the channels, and the skid-to-macro spans reach the macros' M4 pins.
+The FIFO write buses turn east and west on M6 on their way from the packer into the channels, and the skid-to-macro spans reach the macros' M4 pins on M3 and M4.
 No signal uses M8 or M9.
 
-Pass-through stations in this layout
-------------------------------------
+Pass-through stations in the release layout
+-------------------------------------------
 
-The entry pins are at y 287.5 um and the exit pins at y 0, both over x 164 to 193 um.
+The entry pins are at y 287.5 um and the exit pins at y 0, both over x 166.3 to 192.8 um.
 The layout fences the 277 flops of each station into a strip beside its pins, so station 1 lies between y 279.7 and 285.9 um and station 2 between y 1.1 and 7.6 um.
-The entry and exit spans are 13 and 10 um, and the middle span of 285 um has the whole cycle, with 267.9 ps of setup slack at SS on M5 and M7.
+The entry and exit spans are 11 and 17 um, and the middle span of 285 um has the whole cycle, with 498.4 ps of setup slack at SS on M7 and M5.
 An earlier layout without the fences put both stations in the middle of the die, which left port spans of up to 247 um.
 
 Limits of the measurement

@@ -7,7 +7,8 @@ The block takes reconstructed blocks from the loop filter on its west edge, writ
 The decoder's motion-compensation read-return bus enters on the north edge and leaves on the south edge two ``clk`` cycles later.
 The port lists, register map and port rules are in the interface description, and the floorplan is in the specification (Floorplan).
 
-Positions, chain lengths and timing figures in these notes were measured on the layout of commit a30325e, the layout that passed the whole sign-off run.
+Positions, chain lengths and timing figures in these notes were measured on the release layout, the layout of commit c694e0e.
+The power and drop figures come from the whole sign-off run of that layout.
 The tables are kept by hand.
 ``make handoff`` prints one line for each figure that they hold (the lines that start with ``abstract pins``, ``netlist chain``, ``liberty`` and ``spef``), so the tables can be compared with a new layout and updated from those lines.
 
@@ -16,6 +17,11 @@ Edges and pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges.
 Positions are pin centers in block coordinates, with the origin at the southwest corner.
+The floorplan fixes the pass-through pins, ``clk`` and ``rst_n`` at exact positions.
+Every other pin is placed by the pin placer within a fixed range of its edge: the AXI pins within x 39.80 to 164.31 on the north edge, the sample pins within y 2.0 to 136.55 on the west edge, and the AHB-Lite, ``irq``, scan, ``test_mode``, ``fclk`` and ``frst_n`` pins within y 2.0 to 136.55 on the east edge.
+The edges and ranges do not change, but the order and position of the pins within a range follow the netlist and can change with every layout.
+Between the layouts of a30325e and c694e0e, 638 of the 1,224 signal pins moved within their ranges.
+The positions below are those of the layout of c694e0e, and the LEF abstract of the release is the reference for every pin.
 
 ======= ================================================ ===== ====== ====================================
 edge    interface                                        layer pins   position (um)
@@ -23,19 +29,18 @@ edge    interface                                        layer pins   position (
 north   AXI4 write master to the system cache            M5    370    x 39.852 to 164.268
 north   pass-through entry from the memory system        M5    277    x 166.332 to 192.828
 south   pass-through exit to the decoder                 M5    277    x 166.332 to 192.828
-west    sample input from the loop filter                M4    184    y 2.028 to 87.180
+west    sample input from the loop filter                M4    184    y 2.028 to 89.484
 west    ``rst_n``                                        M4    1      y 98.988
 west    ``clk``                                          M4    1      y 99.996
 east    AHB-Lite                                         M4    93     y 2.028 to 134.988
 east    scan (``scan_in``, ``scan_out``, ``scan_en``)    M4    17     y 69.804 to 136.524
-east    ``fclk``                                         M4    1      y 91.308
-east    ``frst_n``                                       M4    1      y 96.684
-east    ``test_mode``                                    M4    1      y 96.972
-east    ``irq``                                          M4    1      y 102.636
+east    ``fclk``                                         M4    1      y 94.380
+east    ``frst_n``                                       M4    1      y 94.956
+east    ``test_mode``                                    M4    1      y 95.244
+east    ``irq``                                          M4    1      y 102.252
 ======= ================================================ ===== ====== ====================================
 
 Every pin is 0.024 um wide and 0.084 um deep, against the die edge.
-The LEF abstract holds the position of every single pin.
 
 Pass-through
 ------------
@@ -46,7 +51,7 @@ The bus has no ready and no reset.
 
 The pins run from west to east in the order valid, last, response, ID and data, each field from bit 0 upwards.
 The exit pins lie straight below the entry pins, so the bus runs straight across the block on M5 and M7.
-Pin ``k`` of that order (``k`` from 0 to 276) is centered at x = 166.332 + 0.096 k um, at y 287.55 for the entry and at y 0 for the exit.
+Pin ``k`` of that order (``k`` from 0 to 276) is centered at x = 166.332 + 0.096 k um, on the north edge for the entry and on the south edge for the exit.
 The decoder's pins must match this order and these positions.
 
 =========== ======================== ========================= ============== ====================
@@ -75,20 +80,26 @@ AXI4 write master      ``axi_awready``, ``axi_wready``, ``axi_b*`` in, the rest 
 pass-through entry     ``mc_in_*``                                                   ``clk``  500 ps
 pass-through exit      ``mc_out_*``                                                  ``clk``             450 ps
 AHB-Lite and ``irq``   ``ahb_*``, ``irq``                                            ``fclk`` 1.25 ns    1.25 ns
-scan in shift          ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``              ``clk``  4.0 ns     4.0 ns
+scan in shift          ``scan_in[6:0]``, ``scan_out[6:0]``                           ``clk``  4.0 ns     4.0 ns
 scan in shift          ``scan_in[7]``, ``scan_out[7]``                               ``fclk`` 4.0 ns     4.0 ns
 ====================== ============================================================= ======== ========== ===========
 
 In the functional mode ``rst_n``, ``frst_n``, ``scan_in`` and ``scan_out`` are static and bounded to 1 ns without a hold check.
+
+``scan_en`` has no port budget.
+It changes only between shift and capture, which no mode times, so it is held at 1 by case analysis in the shift mode and at 0 in the functional mode.
+The layout's own constraints time its buffer tree against ``clk`` with no input delay, and the layout of c694e0e meets that at SS with 270.9 ps of setup slack.
+A change of ``scan_en`` must therefore reach the pin at least one ``clk`` period (1 ns) before the next clock edge, counted like the port delays from the mean clock arrival at the registers.
+
 The mean arrival at the registers and the clock arrival at the port registers are these:
 
 ======== ======= ================== ========================
 clock    corner  mean arrival       port registers
 ======== ======= ================== ========================
-``clk``  SS      284.2 ps           277.7 to 297.1 ps
-``clk``  FF      174.1 ps           168.4 to 180.3 ps
-``fclk`` SS      120.1 ps           118.7 to 121.4 ps
-``fclk`` FF      70.7 ps            69.1 to 72.3 ps
+``clk``  SS      292.7 ps           280.6 to 307.1 ps
+``clk``  FF      180.9 ps           171.2 to 194.1 ps
+``fclk`` SS      116.0 ps           114.2 to 116.8 ps
+``fclk`` FF      68.8 ps            67.0 to 69.8 ps
 ======== ======= ================== ========================
 
 Clocks and resets
@@ -132,7 +143,7 @@ chain input            output            clock     flops   at the output
 4     ``scan_in[4]``   ``scan_out[4]``   ``clk``   2530    not inverted
 5     ``scan_in[5]``   ``scan_out[5]``   ``clk``   2530    not inverted
 6     ``scan_in[6]``   ``scan_out[6]``   ``clk``   2530    not inverted
-7     ``scan_in[7]``   ``scan_out[7]``   ``fclk``  919     inverted
+7     ``scan_in[7]``   ``scan_out[7]``   ``fclk``  920     not inverted
 ===== ================ ================= ========= ======= ==============
 
 The scan flops have an inverting output, so a bit is inverted at each flop and at each inverter on the chain.
@@ -193,17 +204,17 @@ The drop in the package and in the chip grid above the bumps adds to it and belo
 Two figures are given for the SRAM macros.
 The requirements estimate 4 mW for each 256x64 or 64x256 macro and 2 mW for each 256x32 macro, 52 mW for the 14 macros, and the static drop is to be judged with them.
 The sign-off limits add these estimates to each macro instance (``macro_mw`` under ``[power]``), on top of what the macros' Liberty views give at the workload's activity.
-The sign-off run of a30325e therefore reports 91.5 mW in the macros, and its static drop was judged with that sum, which is 39.5 mW above the requirements' basis.
+The sign-off run of the layout of c694e0e therefore reports 91.5 mW in the macros, and its static drop was judged with that sum, which is 39.5 mW above the requirements' basis.
 
 ================================================== ========== ==============================================
-figure (sign-off run of a30325e, SS, workload)     value      source
+figure (layout of c694e0e, SS, workload)           value      source
 ================================================== ========== ==============================================
 macros, the requirements' estimates                52.0 mW    8 x 4 mW, 4 x 4 mW and 2 x 2 mW
 macros, their Liberty views at the workload        39.5 mW    power report, sum of the 14 instances
 macros, as the drop analysis counts them           91.5 mW    sum of both
 block in all                                       115.8 mW   power report
-static drop on ``VDD``                             2.36 %     14.9 mV, limit 3 % (18.9 mV)
-static drop on ``VSS``                             2.44 %     15.3 mV, limit 3 % (18.9 mV)
+static drop on ``VDD``                             2.39 %     15.0 mV, limit 3 % (18.9 mV)
+static drop on ``VSS``                             2.47 %     15.6 mV, limit 3 % (18.9 mV)
 ================================================== ========== ==============================================
 
 Every power figure rests on the typical-only views of the macros and is an estimate.
@@ -234,8 +245,8 @@ view                        contents                                            
 ``mrfc_FF.spef``
 ``mrfc_func.sdc``,          the block's constraints of each mode as the timer          plain SDC commands and object queries alone, read alone
 ``mrfc_shift.sdc``          expands them, with no ``source`` and no procedure          on the netlist without an error, both clocks at the
-                                                                                       mode's periods, ``test_mode`` and ``scan_en`` held as the
-                                                                                       mode requires
+                                                                                       mode's periods, ``test_mode`` held as the mode requires,
+                                                                                       and ``scan_en`` held at 0 in the functional mode
 ``mrfc_SS.lib``,            a timing model of the block in the functional mode, one    every port of the DEF with its direction, arcs from both
 ``mrfc_TT.lib``,            corner each                                                clocks, and the corner's voltage and temperature
 ``mrfc_FF.lib``
@@ -254,6 +265,6 @@ The SDC views time the block alone, and each port delay in them refers to the cl
 The Liberty views are written one corner in each session, from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the driver of the clock port into every arc.
 They leave out the timing exceptions that end at a port (the static bound to ``scan_out``).
 The kit has only a typical Liberty view of the SRAM macros, which stands in at SS and FF, so every arc that starts or ends at an SRAM is an estimate.
-On the a30325e layout no port arc does, because every port meets a register next to its pins.
+On the layout of c694e0e no port arc does, because every port meets a register next to its pins.
 ``make handoff`` counts such arcs in the ``liberty`` line of each corner.
 Timing figures inside the block that pass an SRAM, such as those marked in the bus plan, are estimates for the same reason.

@@ -410,30 +410,32 @@ A longer average response time at the highest cost fills the FIFO and lowers the
 Cells and die
 ~~~~~~~~~~~~~
 
-The planned size is the synthesized count at ``N_STEPS`` = 4: 83,130 logic cells, or 83,764 with buffers and tie cells, of which 18,634 are registers.
-These figures come from the synthesis of the frozen RTL (commit 64dcee4) in the build of the signed-off layout (commit a30325e).
+The planned size is the count of the first synthesis at ``N_STEPS`` = 4.
 The requirements estimate about 50,000 cells at ``N_STEPS`` = 6, but every allowed ``N_STEPS`` lies above that figure.
 The first synthesis (RTL of commit 7a604d2) gave 97,913 cells at 6 steps and 83,445 at 4, the nearest value, which was chosen.
 No logic was added or removed to move the count.
 The sign-off limit of 100,000 cells is a ceiling, not a plan.
 
+The synthesis of the release (commit c694e0e) has 83,222 logic cells, or 83,658 with buffers and tie cells, of which 18,635 are registers, besides the 14 macros.
+They are divided among the units as follows:
+
 =================================== ============= ==================
 unit                                logic cells   buffers and ties
 =================================== ============= ==================
-``u_quant``                         38,787        480
-``u_rate``                          11,468        3
-``u_pack``                          6,777         31
-``u_axi``                           6,318         8
-``u_regs``                          4,533         2
-``u_haar``                          4,145         2
-``u_fifo0``                         3,462         3
-``u_fifo1``                         3,461         4
-``u_gather``                        1,600         1
-``u_choose``                        1,410         0
+``u_quant``                         38,883        296
+``u_rate``                          11,512        5
+``u_pack``                          6,714         33
+``u_axi``                           6,336         7
+``u_regs``                          4,526         2
+``u_haar``                          4,149         0
+``u_fifo0``                         3,472         3
+``u_fifo1``                         3,465         3
+``u_gather``                        1,590         2
+``u_choose``                        1,414         0
 ``u_pass``                          1,110         0
 ``u_map``                           24            0
-reset synchronizers, top level      35            86
-total                               83,130        620
+reset synchronizers, top level      27            85
+total                               83,222        436
 =================================== ============= ==================
 
 The quantizer bank is 47% of the logic.
@@ -442,28 +444,29 @@ The recoder takes the coefficients from a store of three tiles in the bank (12 e
 Each multiplier takes an 11-bit magnitude by the 17-bit reciprocal as two partial products, by bits 8 to 0 and by bits 16 to 9, which are registered in one stage and added in the next.
 A trial quantizer holds 524 flops and costs about 6,500 cells, the difference between 6 and 4 steps in the first synthesis (51,937 and 38,888 cells in ``u_quant``).
 
-The layout adds buffers, so the routed design of a30325e has 108,655 cells besides 9,250 tap cells and the fill.
-Of these, 82,252 carry a unit name, 14,345 are hold buffers, 10,789 are other repair and port buffers, 1,202 belong to the clock trees and 67 are top-level cells.
+The layout adds buffers, so the routed design of c694e0e has 108,039 cells besides the 14 macros, 9,250 tap cells and the fill.
+Of these, 82,701 carry a unit name, 14,236 are hold buffers, 9,818 are other repair and port buffers, 1,216 belong to the clock trees and 68 are top-level cells.
 
 The die follows from the synthesized netlist with every flop counted as its scan twin.
-Macro areas are taken from their abstracts.
+Macro areas are taken from their abstracts, and the cell row is that of the release netlist.
 
 ======================================= ========== ============ ====================
 item                                    count      area (um2)   estimate (um2)
 ======================================= ========== ============ ====================
-cells with scan flops                   83,764     14,182       7,600 (50,000 cells)
+cells with scan flops                   83,658     14,171       7,600 (50,000 cells)
 ``fakeram7_64x256``, 33.25 x 46.80 um   8          12,449       12,449
 ``fakeram_256x64``, 16.72 x 42.00 um    4          2,809        2,809
 ``fakeram7_256x32``, 8.36 x 42.00 um    2          702          702
-total                                              30,142       23,560
+total                                              30,131       23,560
 ======================================= ========== ============ ====================
 
 Utilization counts all cell and macro area over the core.
-At 52% the core is 30,142 / 0.52 = 57,965 um2.
-With a margin of 1.08 um all round and the north-south side 1.4 times the east-west side, the core is 3,762 sites of 0.054 um by 1,057 rows of 0.27 um, 203.148 x 285.390 um.
-The die is 205.308 x 287.550 um (59,036 um2, north-south side 1.401 times the east-west side), and the floorplan reports 51.99%.
+At 52% the release netlist would need a core of 30,131 / 0.52 = 57,945 um2.
+The outline was fixed at RTL freeze by the same calculation on the frozen netlist.
+With a margin of 1.08 um all round and the north-south side 1.4 times the east-west side, the core is 3,762 sites of 0.054 um by 1,057 rows of 0.27 um, 203.148 x 285.390 um (57,976 um2).
+The die is 205.308 x 287.550 um (59,036 um2, north-south side 1.401 times the east-west side), and the floorplan of the release reports 51.97%.
 The estimate had given 180 x 252 um.
-After routing the standard cells take 16,197 um2 and the tap cells 270 um2, 55.9% of the core.
+After routing the standard cells of the layout of c694e0e take 16,212 um2 and the tap cells 270 um2, which with the macros fill 56.0% of the core.
 
 RTL freeze
 ~~~~~~~~~~
@@ -480,7 +483,7 @@ The macros block M1 to M4, so over them the buses run on M5 and M7 only.
 The open strips add M3.
 These are channels A and B (18.0 um each), the strip between columns c1 and c2 (18.2 um) and the strips at the west and east edges of the core (8.0 um each).
 The four FIFO columns take 133 um and the strips the other 70.1 um of the 203.148 um core.
-The counts below are the vertical tracks of the routing grid in the layout of a30325e, before power straps.
+The counts below are the vertical tracks of the routing grid in the layout of c694e0e, before power straps.
 
 ========= ========= ===================== ======================
 layer     pitch     over the macros       in the open strips
@@ -522,8 +525,12 @@ AHB-Lite, ``irq``   fclk     1.25 ns      1.22 ns       30 um
 scan (shift)        10 ns    4.0 / 4.0 ns 5.97 ns       no limit
 =================== ======== ============ ============= ======================
 
+The scan row covers ``scan_in`` and ``scan_out``.
+``scan_en`` has no budget, because it is held by case analysis in both modes (1 in shift, 0 in func).
+The layout's own constraints time its tree against ``clk`` with no input delay, so that it settles within one ``clk`` period.
+
 Every output is driven straight from a flop.
-The pass-through stations are held to 20 um so that the span between them, 285 um in the bus plan of a30325e, has the whole cycle.
+The pass-through stations are held to 20 um so that the span between them, 285 um in the bus plan of the layout of c694e0e, has the whole cycle.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -558,8 +565,8 @@ Regions
 
 The die is 205.308 um east-west by 287.550 um north-south.
 The data flow runs from the sample port in the southwest, through the datapath in the south region and the FIFO field, to the AXI master in the north band.
-The macros, the station fences and the pins are placed by the floorplan script, and the cells of each unit by the placer.
-The coordinates below are those of the layout of a30325e.
+The macros, the station fences and the pin ranges are set by the floorplan script, and the cells of each unit are placed by the placer.
+The coordinates below are those of the layout of c694e0e.
 
 ============== ================ ===============================================================================================
 region         y (um)           contents
@@ -573,11 +580,11 @@ Plane 0's FIFO is in columns c0 and c1 around channel A, and plane 1's in c2 and
 In R0 the macros have their pins on the west edge, on M4. They are placed R0 or MY only so that the pins face a channel or the logic they serve.
 The die is 36.3 um wider than the FIFO field, and the floorplan script shares the excess between the edges (9.1 um each) and the strip between c1 and c2 (18.2 um).
 
-The cells of the routed layout lie as follows (runs/units.png).
-The gatherer and the Haar stage are at the west edge beside the sample pins.
+The cells of the routed layout of c694e0e lie as follows (runs/units.png).
+The gatherer is at the west edge beside the sample pins, and the Haar stage runs along the south edge from the southwest corner.
 The quantizer bank fills most of the south region around the cost SRAMs, and the chooser lies along its north side and beside the rate controller.
 The rate controller is east of the cost SRAMs, between them and the register block, which lies at the east edge beside the AHB-Lite pins.
-The packer is in channel A, the strip between c1 and c2 and the bottom of the FIFO field.
+The packer is in channel A and the strip between c1 and c2, from the bottom of the FIFO field up into the north band.
 Each FIFO's logic lies mostly in its own channel, and the AXI master is in the north band with part of its logic in channel B and beside the register block.
 
 Pass-through
@@ -591,13 +598,16 @@ Pins
 ~~~~
 
 North and south pins are on M5, west and east pins on M4.
+The floorplan script places the pass-through pins, ``clk`` and ``rst_n`` exactly.
+The other pins are placed by the pin placer within fixed ranges: the AXI pins within x 39.80 to 164.31 on the north edge, and the pins of the west and east edges within y 2.0 to 136.55, below the FIFO field.
+Their order within a range follows the netlist and can change from one layout to the next, so the positions below are those of the layout of c694e0e.
 
 ======= ==========================================================================================
 edge    pins
 ======= ==========================================================================================
 north   AXI4 write master (x 39.9 to 164.3), pass-through entry (x 166.3 to 192.8)
 south   pass-through exit (x 166.3 to 192.8)
-west    sample input (y 2.0 to 87.2), ``rst_n`` (y 99.0), ``clk`` (y 100.0)
+west    sample input (y 2.0 to 89.5), ``rst_n`` (y 99.0), ``clk`` (y 100.0)
 east    AHB-Lite, ``irq``, scan and test controls, ``fclk`` and ``frst_n`` (y 2.0 to 136.5)
 ======= ==========================================================================================
 
