@@ -4,7 +4,7 @@ source constraints/clocks_func.sdc
 # reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
-# functional mode is defined by scan_en low, so the scan muxes select data and the enable tree is timed in shift
+# functional mode is defined by scan_en low, so the scan muxes select data; the layout times the enable tree
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/boundary.sdc
