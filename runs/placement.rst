@@ -26,9 +26,10 @@ Nothing was routed in these runs.
 Placement by unit
 -----------------
 
-``runs/units.png`` (``make picture-units``) shows the routed layout of a30325e with the cells of each unit in their own colour and the SRAM macros outlined and named.
+``runs/units.png`` (``make picture-units``) shows the release layout, that of commit c694e0e, with the cells of each unit in their own colour and the SRAM macros outlined and named.
 The placement follows the data flow from the southwest to the north edge.
-The gatherer and the Haar stage sit beside the sample pins, the quantizer bank fills the south region around the cost SRAMs, and the chooser lies along its north side.
-The packer rises into channel A and the strip between columns c1 and c2, each FIFO's logic stays mostly in its own channel, the AXI master's beat registers sit under its pins and the pass-through stations stay inside their fences at the north and south edges.
-The rate controller lies east of the cost SRAMs rather than between them, toward the register block that holds the core copies of the frame settings, and so do the AXI master's address logic and the gatherer's counters.
-The 14,345 hold buffers, in grey, are spread over the south region and the channels.
+The gatherer sits beside the sample pins, the Haar stage runs along the south edge, the quantizer bank fills the south region around the cost SRAMs, and the chooser lies along its northeast side.
+The packer rises into channel A and the strip between columns c1 and c2 and reaches the north band, each FIFO's logic stays mostly in its own channel, the AXI master's beat registers sit under its pins and the pass-through stations stay inside their fences at the north and south edges.
+The rate controller lies east of the cost SRAMs rather than between them, toward the register block that holds the core copies of the frame settings.
+Hold buffers and other repair cells, in grey, are spread over the south region and the channels.
+The picture of the layout of a30325e showed the same arrangement.
