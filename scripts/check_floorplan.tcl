@@ -175,7 +175,7 @@ if {$stage eq "place"} {
   }
   pass "[llength [$block getBTerms]] ports checked for their edges"
 
-  # scan chains, traced through buffers from scan_in to scan_out
+  # scan chains, traced through buffers and inverters from scan_in to scan_out
   proc next_loads {net} {
     set found {}
     foreach term [$net getITerms] {
@@ -184,7 +184,7 @@ if {$stage eq "place"} {
       }
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
         set out [$inst findITerm Y]
         if {[$out getNet] ne "NULL"} {
           lappend found {*}[next_loads [$out getNet]]
