@@ -5,13 +5,13 @@ mrfc,bench_turnaround_cycles,8
 mrfc,cell_area_um2,16197.4
 mrfc,core_area_um2,57976.4
 mrfc,die_area_um2,59036.3
-mrfc,excepted_endpoints,5148
+mrfc,excepted_endpoints,5152
 mrfc,exceptions,20
-mrfc,hold_slack_ns,0.005955
+mrfc,hold_slack_ns,0.00943
 mrfc,max_delays_ns,1
 mrfc,period_ns,1
 mrfc,power_mw,115.783
-mrfc,setup_slack_ns,0.043734
+mrfc,setup_slack_ns,0.029948
 mrfc,synth_cells,83750
-mrfc,timed_endpoints,80866
+mrfc,timed_endpoints,80870
 mrfc,wire_length_um,999108
