@@ -58,6 +58,9 @@ bit 19 of ``sum & carry``, sequential multiplier                caught          
 ``u_regs.core_running_last`` held at 0                          not reachable            none
 =============================================================== ======================== ==============================
 
+In the sign-off run of the release (runs/release.rst) the mutant check caught 29 of the 30 mutants of the general draw and 17 of the 20 of the control draw.
+The survivors were ``u_pack.open_load``, ``u_haar.tag_mid`` and ``u_axi.out_load``, which are proved equivalent, and ``u_regs.core_running_last``, which no simulation can reach.
+
 Lone wide coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
 
