@@ -1,0 +1,78 @@
+Release 1.0 runs
+================
+
+Each release run starts from a clone of the commit into an empty folder, with an empty build folder, and runs ``make signoff`` on 8 threads: the flow from synthesis to GDS, the whole sign-off run, the project's own checks, the hand-off views with their fault cases and the formal proofs with theirs.
+
+First run, commit c694e0e
+-------------------------
+
+``make signoff`` took 2,791 s (46.5 minutes) and stopped in the sign-off run, whose verdict was SIGNOFF FAIL on the record alone::
+
+   FAIL  record       17 of 18 items passed, 0 s
+         fail excepted_endpoints: 5152, recorded as 5148 (within 0.02)
+   SIGNOFF FAIL mrfc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record of runs/signoff.csv came from the layout of a30325e, and the register-block correction of commit e96f5cd adds four flops to the endpoints that the exceptions cover.
+The record holds that count exactly, so the slack, exceptions, sdc and constrained groups were run again on the same layout with ``--record`` (24 minutes), and the renewed record was committed in 48db217.
+Every other check of the run passed, and the flow took 304 s of the 2,791 (synthesis 13 s, clock tree 72 s, routing 40 s, ECO 39 s, GDS 94 s).
+
+Release run, commit 163e798
+---------------------------
+
+``make signoff`` took 2,774 s (46.2 minutes) and exited 0.
+The flow took 217 s of it (clock tree 44 s, routing 24 s, ECO 32 s, GDS 71 s), the sign-off run 2,197 s, and the project's own checks, hand-off views, fault cases and mutant proofs the rest.
+The final DEF has the same sha256 (58f86139...) as the layout of c694e0e.
+
+::
+
+   PASS  slack        42 of 42 items passed, 989 s
+   PASS  ir           2 of 2 items passed, 1381 s
+   PASS  drc          3 of 3 items passed, 1482 s
+   PASS  mutants      2 of 2 items passed, 1488 s
+   PASS  clocks       16 of 16 items passed, 1916 s
+   PASS  constrained  19 of 19 items passed, 1917 s
+   PASS  routing      6 of 6 items passed, 2197 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same run::
+
+   SCAN PASS
+   XPROP PASS
+   slvt: 9081 of 108039 standard cells (8.41%), limit 32%, 0 fill, tap and decap cells left out
+   clock report: every port register lies within 30.0 ps of its clock's mean at SS and FF
+   every view check failed on its damaged copy
+   rate_divide wrong: FAIL
+   pack_open_load_model: Networks are equivalent.  Time =   122.05 sec
+
+================================ =================== ===================
+figure                           a30325e             release
+================================ =================== ===================
+setup at SS                      +43.7 ps            +29.9 ps
+hold at FF                       +6.0 ps             +9.4 ps
+static drop, VDD and VSS         2.36%, 2.44%        2.39%, 2.47%
+power at SS                      115.8 mW            115.8 mW
+synthesized cells                83,750              83,658
+placed cells                     108,655             108,039
+cell area                        16,197 um2          16,212 um2
+mutants, general and control     26 of 30, 17 of 20  29 of 30, 17 of 20
+coverage, lines and branches     100%, 100%          100%, 100%
+testbench runs                   10                  12
+================================ =================== ===================
+
+The setup slack fell because synthesis and placement of the corrected register block came out differently; the worst paths are still the quantizer's partial products (runs/worst_paths.rst).
+The hold slack rose with the ECO stage (runs/eco.rst).
+
+Release bars
+------------
+
+``signoff run signoff/mrfc.toml --release`` then ran in the same clone and took 1,958 s (32.6 minutes)::
+
+   PASS  drc          3 of 3 items passed, 813 s
+   PASS  routing      6 of 6 items passed, 1943 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release, with nothing pending.
+The DRC deck ran on 122 of the die's 609 windows here too.
+.ci/run also passed on a clean clone of 163e798 with an empty HOME, in 1,319 s while the release run shared the machine.

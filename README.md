@@ -10,41 +10,55 @@ It is built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The whole sign-off run of commit a30325e gave **SIGNOFF PASS** (28 checks passed, 6 not applicable), and the project's own checks passed on the same layout.
-Every figure below comes from that run unless its row names another.
-The RTL was frozen at commit 64dcee4, and the outline is fixed at 205.308 x 287.550 um.
-`.ci/run` passed on a clean clone of commit c145fc6 in 19 minutes, and `make gds` in that clone then rebuilt a final DEF identical, byte for byte, to the signed-off one in under 3 minutes more.
+Release 1.0 is commit 163e798.
+Its layout is the one that commit c694e0e first built: the commits between them change documents, a check script, a comment in the constraints and the sign-off record, and the flow rebuilds the same final DEF (sha256 58f86139...).
+The RTL was frozen at commit 64dcee4 and changed once since, in commit e96f5cd, for a fault that the testbench found (review item R33).
+The outline is fixed at 205.308 x 287.550 um.
 
-Closed: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the scan shift through all eight chains, the reset check, the SLVT share and the port-register skew.
+In a clone of 163e798 into an empty folder with an empty build folder, `make signoff` ran end to end in 2,774 s (46.2 minutes) and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with every project check passing.
+`signoff run signoff/mrfc.toml --release` then gave **SIGNOFF PASS** as a release in 1,958 s, and signoff/pending is empty.
+`.ci/run` passed on a clean clone of the same commit.
+The runs are recorded in [runs/release.rst](runs/release.rst).
 
-Open:
+Every figure in this README comes from the clean-clone `make signoff` of the release unless its row names another run.
 
-- Seven mutants survive: three appear to change no output, and four are reachable but not reached by any run ([runs/mutants.rst](runs/mutants.rst)).
-- The DRC deck samples 122 of the die's 609 windows, as the sign-off command does for a die of this size.
-- Timing through the SRAMs rests on their typical-only Liberty views with a 10% derate, so those figures are estimates.
-- No ECO has been needed, so the flow has no ECO stage yet.
+Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs); the formal proofs of the rate arithmetic run in CI and passed there.
+
+Open, none of which stands in `signoff/pending`:
+
+- One mutant survives that no simulation can reach: `u_regs.core_running_last` with the fabric reset stuck at 1 changes an output only if a frame end overtakes the run flag in the synchronizers, which takes a late-resolving synchronizer ([runs/mutants.rst](runs/mutants.rst)). Three more survivors are proved equivalent to the design by `make formal-mutants`, under the input rules that formal/README.rst lists.
+- The carry-save adder of the rate controller is proved at a width of 4 bits only, and the multiplier against the sum of its partial products rather than the product operator (formal/README.rst).
+- Hold at FF is +9.4 ps, under the 10 ps that the route stage aims for, because the flow's extraction reads the scan links up to 3 ps higher than sign-off's ([runs/eco.rst](runs/eco.rst)).
+- `scan_en` is held by case analysis in both sign-off modes, with the written reason in its constraints, and its tree is timed only by the layout's own constraints (review item R34).
+- Timing, power and drop figures that involve the SRAMs rest on their typical-only views and are estimates, and the hand-off GDS holds the macros as outlines, pins and labels only, because the kit has no layout of them.
+- The DRC deck runs on 122 of the die's 609 windows, as the sign-off command samples a die of this size.
+- Pins other than the pass-through, `clk` and `rst_n` are placed by the pin placer within fixed ranges of their edges, so their order within a range follows the netlist (doc/integration.rst).
+
+The hand-off views are built by `make handoff` into `build/handoff` from the routed database, and `make check-handoff-faults` shows that each view's check fails on a damaged copy.
+The integration notes list each view and what it holds.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty | setup +43.7 ps (SS), hold +6.0 ps (FF) | sign-off, a30325e |
-| fabric clock, scan shift | 400 MHz; 100 MHz in shift | met in both modes; shift setup +289.5 ps | sign-off, a30325e |
-| port budgets | sample 350/400 ps, AXI 550/550, pass-through 500 in and 450 out, AHB 1.25 ns | met (sdc, slack) | sign-off, a30325e |
-| pass-through latency | exactly 2 cycles | 2 in every beat of every run | bench, a30325e |
-| rate-loop turnaround | at most 10 cycles | 8 | bench, a30325e |
-| throughput | 4 cycles a tile inside rows | 4.000 | bench, a30325e |
-| outline | north-south 1.4 times east-west, 52% at RTL freeze | 205.308 x 287.550 um, 52.0% at the floorplan, 55.9% routed | floorplan, sign-off |
+| core clock | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty | setup +29.9 ps (SS), hold +9.4 ps (FF) | sign-off |
+| fabric clock, scan shift | 400 MHz; 100 MHz in shift | met in both modes; shift setup +381.7 ps | sign-off |
+| port budgets | sample 350/400 ps, AXI 550/550, pass-through 500 in and 450 out, AHB 1.25 ns | met (sdc, slack) | sign-off |
+| pass-through latency | exactly 2 cycles | 2 in every beat of every run | bench |
+| rate-loop turnaround | at most 10 cycles | 8 | bench |
+| throughput | 4 cycles a tile inside rows | 4.000 | bench |
+| outline | north-south 1.4 times east-west, 52% at RTL freeze | 205.308 x 287.550 um (59,036 um2), 51.97% at the floorplan, 56.0% routed | floorplan, sign-off goals |
 | layers | signals on M1 to M7 | signals routed on M2 to M7, M8 and M9 power only | sign-off routing |
-| SLVT share | at most 32% | 6.78% of 108,655 cells | `make check-vt`, a30325e |
-| static IR drop | at most 3% per rail at SS | VDD 2.36%, VSS 2.44% | sign-off, a30325e |
-| port-register skew | within 30 ps of the mean | +15.7 ps worst (clk, SS after the tree), +12.9 ps on the final layout | `make clock-report`, a30325e |
-| clock insertion | under 300 ps | 288 ps (clk, SS, final layout) | sign-off, a30325e |
-| scan | 8 chains, 0 to 6 on clk, 7 on fclk | 7 x 2,530 and 919 flops, all shift correctly | `make check-scan`, a30325e |
-| cells | planned 83,130 logic cells at 4 trial steps (the first estimate was about 50,000; ceiling 100,000) | 83,750 synthesized, 108,655 placed | sign-off, a30325e |
-| power | | 115.8 mW at SS, 91.5 mW of it in the macros | sign-off, a30325e |
+| SLVT share | at most 32% | 8.41% of 108,039 cells | `make check-vt` |
+| static IR drop | at most 3% per rail at SS | VDD 2.39%, VSS 2.47% | sign-off |
+| port-register skew | within 30 ps of the mean | +12.5 ps worst after the tree, +14.4 ps on the final layout (clk, SS) | `make clock-report` |
+| clock insertion | under 300 ps | 296.7 ps (clk, SS, final layout) | sign-off |
+| scan | 8 chains, 0 to 6 on clk, 7 on fclk | 2,531, 6 x 2,530 and 920 flops, all shift correctly | `make check-scan` |
+| cells | planned 83,445 at 4 trial steps from the first synthesis (first estimate about 50,000; ceiling 100,000) | 83,658 synthesized, 108,039 placed | sign-off |
+| power | | 115.8 mW at SS, 91.5 mW of it in the macros (their Liberty power and the 52 mW estimate added on top) | sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of the mutant draws | 100% and 100%; 29 of 30 and 17 of 20 | sign-off |
 
 ## Building
 
@@ -53,12 +67,14 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lint, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make test` | the testbench's runs in Verilator |
-| `make place`, `make cts`, `make route`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when its inputs change |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when the content of its inputs changes; `eco` repairs the routed design on extracted parasitics |
+| `make formal`, `make formal-faults`, `make formal-mutants` | the proofs of the rate arithmetic, the runs that must fail, and the equivalence of three surviving mutants |
 | `make checks`, `make clock-report` | the project's own checks: scan shift through all chains, no unknown control output after reset, SLVT share, port-register skew |
-| `make bus-plan`, `make handoff` | the bus plan table, and GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in build/handoff |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks |
+| `make bus-plan`, `make handoff`, `make check-handoff-faults` | the bus plan table, and GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in build/handoff, each with its check, and each check against a damaged copy |
+| `make picture-units` | the layout picture by unit, runs/units.png |
+| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, hand-off views and proofs |
 
 `build/` holds every result and is not committed.
 The runs that decided something are listed in [runs/runs.rst](runs/runs.rst).
