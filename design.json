@@ -75,14 +75,14 @@
       "+test=packer",
       "+test=stalls",
       "+test=budget",
-      "+test=refstep",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=resets +seed=3",
       "+test=errors",
       "+test=random +seed=7",
       "+test=wide",
-      "+test=tall"
+      "+test=tall",
+      "+test=tall_plane1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,7 +62,7 @@ The last column names the testbench run or the sign-off check that covers it.
      - The reference step moves at a row boundary from a step costing about 100 bytes a tile to one costing 25. Weights over the stale sum put every tile of the next row at a quarter of its target.
      - medium
      - One row sum per step and plane, and the reciprocal of the selected one.
-     - refstep
+     - budget (its reference-step frame)
    * - R11
      - A hand-built trunk with clock gates on every stage gives 84 ps of skew over 72 gates, against 25 ps from the tree builder and a limit of 30 ps at port registers.
      - medium
@@ -152,12 +152,12 @@ The last column names the testbench run or the sign-off check that covers it.
      - A full-size frame holds ``T`` = 1,965,120 tiles and ``R`` = 4,094 rows. A 20-bit ``T`` more than doubles ``RT`` and every share, and an 11-bit ``R`` leaves ``31R`` 63,488 bytes short. Neither shows below 1,048,576 tiles and 2,048 rows, and a share at its limit hides both.
      - high
      - ``T`` is 21 bits and ``R`` 12 bits wide.
-     - wide (``T`` at full size, shares below their limit), tall (``R`` = 4,094 in a whole frame at a fitted budget)
+     - wide (``T`` at full size, shares below their limit), tall (``R`` = 4,094 at a fitted budget, in the first 48 rows of a frame of two 2,047-row planes)
    * - R29
      - Planes of 2,047 rows. A gatherer that keeps ten bits of a plane's height ends plane 0 after 1,023 rows, and the row order after one plane runs out, the row numbers above 1,023 and the size maps at ``MAPBASE_p + 1024 * y`` up to ``y`` = 2,046 are not reached by rows of 8 or fewer.
      - high
      - Row counts and row numbers are 11 bits wide throughout.
-     - tall
+     - tall (plane 0 to row 2,046 after plane 1 has run out), tall_plane1 (plane 1 to row 2,046 after plane 0 has run out)
    * - R30
      - 480 map entries fill 240 words of a size-map macro and take 30 beats. A word address of five bits passes every row of 64 tiles or fewer and overwrites the first 32 words.
      - high
@@ -167,7 +167,7 @@ The last column names the testbench run or the sign-off check that covers it.
      - A budget just above 2^31. The spare bytes need a 32-bit multiplicand and a sign at bit 33. A 31-bit multiplicand passes every run whose budget is below 2^31 or whose shares are at their limit, and here it leaves ``S`` near zero, so that the targets fall to a few bytes.
      - high
      - ``S`` is formed in 34 bits and multiplied in 32.
-     - wide (budget 2^31 plus the minimum), packer, stalls and tall (largest budget)
+     - wide (budget 2^31 plus the minimum), packer, stalls, tall (largest budget, whole frame) and tall_plane1 (largest budget, first rows)
    * - R32
      - A whole frame of two 480 x 2047 planes takes minutes, so ``RT`` for ``T`` from 1,965,120 down to the last rows, ``S * RT`` over its whole range and the table entries that no run's weight sum selects are never simulated.
      - medium
@@ -188,3 +188,8 @@ The last column names the testbench run or the sign-off check that covers it.
      - medium
      - A post-route ECO stage repairs the extracted design in both modes at SS and FF and reroutes the changed nets.
      - sign-off slack (hold +9.4 ps at FF on the layout of c694e0e)
+   * - R36
+     - Two whole frames of two 16 x 2047 planes (131,008 tiles, 558 us) in one run. On the final netlist each start took 299 to 311 s of wall time on the machine of the Release 1.0 run and about 1,174 s on a second machine of the same kind, against a gate-level time-out of 20 minutes, so the verdict of the release depended on the machine's speed and load.
+     - high
+     - The tall geometry is split over two runs. Each starts a frame of two 2,047-row planes and checks its first 48 rows before a core reset ends it, and then runs one whole frame in which one plane reaches row 2,046 after the other, 3 rows high, has run out. Each run now processes 33,568 tiles.
+     - tall, tall_plane1 (gate-level wall time of every run in the release record)

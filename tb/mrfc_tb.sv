@@ -1801,25 +1801,56 @@ module mrfc_tb;
       run_blocks(high_cfg, blocks, "widest rows, budget above 2^31", 100000, model);
     endtask
 
-    // The tallest planes at the narrowest width as whole frames, first at the largest budget and
-    // then at a budget that puts the targets among the costs.
-    static task run_tall();
+    // The first rows of a frame of two 16 x 2047 planes, ended by a core reset. The frame holds
+    // R = 4,094 rows and T = 65,504 tiles, which a whole frame could not run in the time of a run.
+    static task tallest_planes_start(longint budget, string what);
       frame_settings cfg = default_settings(16, 2047, 16, 2047, 2);
-      frame_settings fitted;
       frame_model model;
       logic [159:0] blocks[$];
-      random_source rng = new(64'(seed) * 103);
+      sample_t samples[$];
+      random_source rng = new(64'(seed) * 107 + 64'(budget));
 
-      power_on_reset();
       draw_steps(cfg, SPREAD_STEPS);
-      cfg.budget = 64'hffff_ffff;
       frame_blocks(cfg, MIXED, rng, blocks);
-      run_blocks(cfg, blocks, "tallest planes, largest budget", 1000000, model);
+      cfg.budget = budget < 0 ? fit_budget(cfg, blocks, STEPS / 2) : budget;
+      model = new(cfg);
+      model.rows_to_run = 48;
+      blocks = blocks[0:model.blocks_run() - 1];
+      model.run(blocks);
+      frame_samples(model, blocks, samples);
+      program_frame(cfg);
+      clear_status();
+      start_frame();
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+      wait_source_empty(100000);
+      check_partial_frame(model, what, 100000);
+    endtask
 
-      fitted = cfg.copy();
-      place_frame(fitted);
-      fitted.budget = fit_budget(fitted, blocks, STEPS / 2);
-      run_blocks(fitted, blocks, "tallest planes, fitted budget", 1000000, model);
+    // One whole frame with a plane of 2047 rows, whose rows above 1023 and size maps up to
+    // y = 2046 follow one after another once the short plane has run out.
+    static task tall_plane_frame(frame_settings cfg, bit fitted, string what);
+      frame_model model;
+      logic [159:0] blocks[$];
+      random_source rng = new(64'(seed) * 103 + 64'(cfg.height[1]));
+
+      draw_steps(cfg, SPREAD_STEPS);
+      frame_blocks(cfg, MIXED, rng, blocks);
+      cfg.budget = fitted ? fit_budget(cfg, blocks, STEPS / 2) : 64'hffff_ffff;
+      run_blocks(cfg, blocks, what, 1000000, model);
+    endtask
+
+    // both planes 2047 rows high at a fitted budget, then plane 0 to its last row at the largest budget
+    static task run_tall();
+      power_on_reset();
+      tallest_planes_start(-1, "tallest planes, fitted budget, first rows");
+      tall_plane_frame(default_settings(16, 2047, 16, 3, 2), 0, "plane 0 of 2047 rows, largest budget");
+    endtask
+
+    // both planes 2047 rows high at the largest budget, then plane 1 to its last row at a fitted budget
+    static task run_tall_plane1();
+      power_on_reset();
+      tallest_planes_start(64'hffff_ffff, "tallest planes, largest budget, first rows");
+      tall_plane_frame(default_settings(16, 3, 16, 2047, 1), 1, "plane 1 of 2047 rows, fitted budget");
     endtask
 
     static task finish_run();
@@ -1876,7 +1907,10 @@ module mrfc_tb;
       "workload": bench::run_workload();
       "packer": bench::run_packer();
       "stalls": bench::run_stalls();
-      "budget": bench::run_budget();
+      "budget": begin
+        bench::run_budget();
+        bench::run_refstep();
+      end
       "refstep": bench::run_refstep();
       "core_reset": bench::run_core_reset();
       "fabric_reset": bench::run_fabric_reset();
@@ -1885,6 +1919,7 @@ module mrfc_tb;
       "random": bench::run_random();
       "wide": bench::run_wide();
       "tall": bench::run_tall();
+      "tall_plane1": bench::run_tall_plane1();
       default: fail({"unknown test ", test_name});
     endcase
     bench::finish_run();
