@@ -11,6 +11,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include formal/formal.mk
+-include scripts/release.mk
 
 .PHONY: all test lint ci signoff-ci early check-floorplan signoff
 
@@ -33,7 +34,9 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
-ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults
+ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
+  check-release-netlist check-release-faults
 
 # every result from a clean checkout, the sign-off command and the project's own checks
-signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults formal-faults formal-mutants
+signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults formal-faults formal-mutants \
+  check-release-netlist check-release-layout
