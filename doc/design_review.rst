@@ -167,7 +167,7 @@ The last column names the testbench run or the sign-off check that covers it.
      - A budget just above 2^31. The spare bytes need a 32-bit multiplicand and a sign at bit 33. A 31-bit multiplicand passes every run whose budget is below 2^31 or whose shares are at their limit, and here it leaves ``S`` near zero, so that the targets fall to a few bytes.
      - high
      - ``S`` is formed in 34 bits and multiplied in 32.
-     - wide (budget 2^31 plus the minimum), packer, stalls, tall (largest budget, whole frame) and tall_plane1 (largest budget, first rows)
+     - wide (budget 2^31 plus the minimum, the only frame that fails with a 31-bit multiplicand)
    * - R32
      - A whole frame of two 480 x 2047 planes takes minutes, so ``RT`` for ``T`` from 1,965,120 down to the last rows, ``S * RT`` over its whole range and the table entries that no run's weight sum selects are never simulated.
      - medium

@@ -9,7 +9,10 @@ SCAN_RECORD = $(FLOW_BUILD)/scan_chains.tsv
 SLVT_LIMIT = 32
 CHECK_SECONDS = 300
 
+BENCH_FAULTS_JOBS ?= 4
+
 .PHONY: checks check-scan check-scan-faults check-xprop check-xprop-faults check-vt check-vt-faults
+.PHONY: check-bench-faults check-bench-faults-escape
 
 checks: check-scan check-xprop check-vt
 
@@ -84,3 +87,15 @@ check-vt-faults: $(FINAL_DEF)
 	! $(call vt_check,$(FINAL_NETLIST),$(CHECKS_BUILD)/vt_faults/truncated.odb,$(CHECKS_BUILD)/vt_faults/database.log)
 	! grep -q "^utilization" $(CHECKS_BUILD)/vt_faults/database.log
 	tail -2 $(CHECKS_BUILD)/vt_faults/database.log
+
+# every geometry fault of the design review must fail at least one testbench run
+check-bench-faults:
+	python3 scripts/bench_faults.py -j $(BENCH_FAULTS_JOBS) tests/cases/geometry_faults/*.sed
+
+# a narrowing that no run can see must be reported as escaped, and the check must fail
+check-bench-faults-escape:
+	mkdir -p build/bench_faults
+	set -o pipefail; ! python3 scripts/bench_faults.py -j $(BENCH_FAULTS_JOBS) --out build/bench_faults/escape \
+	  tests/cases/geometry_harmless/rate_reserve_top.sed | tee build/bench_faults/escape.log
+	grep -q "^unfaulted .* every run passes$$" build/bench_faults/escape.log
+	grep -q "^rate_reserve_top .* ESCAPED$$" build/bench_faults/escape.log

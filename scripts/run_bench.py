@@ -7,53 +7,99 @@ import sys
 import time
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-os.chdir(root)
-design = json.load(open("design.json"))
-bench = design["bench"]
-build = os.path.join("build", "bench")
-os.makedirs(build, exist_ok=True)
 
-period = design["clocks"][0]["period_ns"]
-models = sorted(os.path.join("sim", name) for name in os.listdir("sim") if name.endswith(".sv"))
-sources = design["files"] + models + bench["files"]
 
-command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--top-module", bench["top"], "-Mdir", build, "-o", "bench",
-           "-j", "4", "--x-assign", "unique", "--x-initial", "unique"]
-command += ["+incdir+" + path for path in bench.get("inc", [])]
-if bench.get("timescale"):
-    command += ["--timescale", bench["timescale"]]
-command += sources
-log = open(os.path.join(build, "build.log"), "w")
-if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT) != 0:
-    print("bench build failed, see " + os.path.join(build, "build.log"))
-    print("0 passed, 1 failed")
-    sys.exit(1)
+def load_design():
+    return json.load(open(os.path.join(root, "design.json")))
 
-passed = 0
-failed = 0
-for plusargs in bench["plusargs"]:
+
+def time_limit(design):
+    return design["bench"].get("seconds", 40) * 3
+
+
+def build(design, folder, rtl="rtl", threads=4):
+    """Build the bench into folder, taking the design's files from rtl; return the log name, or None on success."""
+    bench = design["bench"]
+    os.makedirs(folder, exist_ok=True)
+    models = sorted(os.path.join("sim", name) for name in os.listdir(os.path.join(root, "sim")) if name.endswith(".sv"))
+    design_files = [os.path.join(rtl, name[4:]) if name.startswith("rtl/") else name for name in design["files"]]
+
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", bench["top"], "-Mdir", folder, "-o", "bench",
+               "-j", str(threads), "--x-assign", "unique", "--x-initial", "unique"]
+    command += ["+incdir+" + path for path in bench.get("inc", [])]
+    if bench.get("timescale"):
+        command += ["--timescale", bench["timescale"]]
+    command += design_files + models + bench["files"]
+    log_name = os.path.join(folder, "build.log")
+    with open(log_name, "w") as log:
+        status = subprocess.call(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
+    return None if status == 0 else log_name
+
+
+def run(folder, plusargs, period, seconds):
+    """Run one entry of the plusargs list; return (failure or None, figures, seconds)."""
     name = plusargs.replace("+", "").replace(" ", ",")
-    arguments = plusargs.split() + ["+period_ns=%s" % period]
+    arguments = plusargs.split() + ["+period_ns=%g" % period]
     start = time.time()
     try:
-        result = subprocess.run([os.path.join(build, "bench")] + arguments,
-                                capture_output=True, text=True, timeout=bench.get("seconds", 40) * 3)
+        result = subprocess.run([os.path.join(folder, "bench")] + arguments, cwd=root,
+                                capture_output=True, text=True, timeout=seconds)
         output = result.stdout + result.stderr
         code = result.returncode
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode(errors="replace") + "\ntime-out\n"
-        code = -1
-    open(os.path.join(build, name + ".log"), "w").write(output)
+        code = None
+    elapsed = time.time() - start
+    open(os.path.join(folder, name + ".log"), "w").write(output)
+
     # the simulator's own report lines, which start with "- ", follow the verdict
     lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
-    good = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
     figures = [line.strip() for line in lines if line.startswith("FIGURE")]
-    print("%-28s %s  %5.1f s  %s" % (name, "pass" if good else "FAIL", time.time() - start, " ".join(figures)))
-    if good:
-        passed += 1
+    if code is None:
+        failure = "time-out"
+    elif code < 0:
+        failure = "crash (signal %d)" % -code
+    elif "BENCH FAIL" in output:
+        failure = "BENCH FAIL"
+    elif "Assertion failed" in output:
+        failure = "assertion"
+    elif "%Error" in output or "%Fatal" in output:
+        failure = "$error"
+    elif code != 0:
+        failure = "exit status %d" % code
+    elif not lines or lines[-1].strip() != "BENCH PASS":
+        failure = "no verdict"
     else:
-        failed += 1
+        failure = None
+    return failure, figures, elapsed
 
-print("%d passed, %d failed" % (passed, failed))
-sys.exit(0 if failed == 0 else 1)
+
+def main():
+    design = load_design()
+    bench = design["bench"]
+    folder = os.path.join("build", "bench")
+    log_name = build(design, os.path.join(root, folder))
+    if log_name:
+        print("bench build failed, see " + os.path.relpath(log_name, root))
+        print("0 passed, 1 failed")
+        return 1
+
+    period = design["clocks"][0]["period_ns"]
+    passed = 0
+    failed = 0
+    for plusargs in bench["plusargs"]:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        failure, figures, elapsed = run(os.path.join(root, folder), plusargs, period, time_limit(design))
+        print("%-28s %s  %5.1f s  %s" % (name, "FAIL" if failure else "pass", elapsed, " ".join(figures)))
+        if failure:
+            failed += 1
+        else:
+            passed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
