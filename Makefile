@@ -35,8 +35,9 @@ check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
-  check-release-netlist check-release-faults
+  check-pins check-pins-faults check-release-netlist check-release-faults check-bench-faults \
+  check-bench-faults-escape
 
 # every result from a clean checkout, the sign-off command and the project's own checks
 signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults formal-faults formal-mutants \
-  check-release-netlist check-release-layout
+  check-pins-final check-release-netlist check-release-layout

@@ -193,3 +193,8 @@ The last column names the testbench run or the sign-off check that covers it.
      - high
      - The tall geometry is split over two runs. Each starts a frame of two 2,047-row planes and checks its first 48 rows before a core reset ends it, and then runs one whole frame in which one plane reaches row 2,046 after the other, 3 rows high, has run out. Each run now processes 33,568 tiles.
      - tall, tall_plane1 (gate-level wall time of every run in the release record)
+   * - R37
+     - The 668 pins outside the pass-through, ``clk`` and ``rst_n`` were placed within ranges in the netlist's order, so 638 of them moved between two layouts of the same ports, while the integrator holds the abstract of Release 1.0.
+     - high
+     - Every pin is placed from the pin file taken from the final layout of Release 1.0, and a check compares each layout's pins with that file.
+     - pin check on the placed and the final layout

@@ -17,11 +17,8 @@ Edges and pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges.
 Positions are pin centers in block coordinates, with the origin at the southwest corner.
-The floorplan fixes the pass-through pins, ``clk`` and ``rst_n`` at exact positions.
-Every other pin is placed by the pin placer within a fixed range of its edge: the AXI pins within x 39.80 to 164.31 on the north edge, the sample pins within y 2.0 to 136.55 on the west edge, and the AHB-Lite, ``irq``, scan, ``test_mode``, ``fclk`` and ``frst_n`` pins within y 2.0 to 136.55 on the east edge.
-The edges and ranges do not change, but the order and position of the pins within a range follow the netlist and can change with every layout.
-Between the layouts of a30325e and c694e0e, 638 of the 1,224 signal pins moved within their ranges.
-The positions below are those of the layout of c694e0e, and the LEF abstract of the release is the reference for every pin.
+The pin assignment of the abstract is ``flow/pins.csv``, which holds the layer, shape and position of every pin of the final layout of Release 1.0 (commit 163e798).
+The floorplan fixes every signal pin where that file puts it, so the positions below hold for every later layout.
 
 ======= ================================================ ===== ====== ====================================
 edge    interface                                        layer pins   position (um)

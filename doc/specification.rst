@@ -598,9 +598,8 @@ Pins
 ~~~~
 
 North and south pins are on M5, west and east pins on M4.
-The floorplan script places the pass-through pins, ``clk`` and ``rst_n`` exactly.
-The other pins are placed by the pin placer within fixed ranges: the AXI pins within x 39.80 to 164.31 on the north edge, and the pins of the west and east edges within y 2.0 to 136.55, below the FIFO field.
-Their order within a range follows the netlist and can change from one layout to the next, so the positions below are those of the layout of c694e0e.
+The floorplan script fixes every signal pin at the layer, shape and position that the pin file ``flow/pins.csv`` gives.
+That file is generated from the final layout of Release 1.0 (commit 163e798), so the order and positions below stay as released whatever the netlist does.
 
 ======= ==========================================================================================
 edge    pins

@@ -116,7 +116,6 @@ set map_channel 12.0
 set map_y [expr {$die_height - $margin - 1.0 - $map_height}]
 place_at [lindex $maps 0] $edge $map_y MY
 place_at [lindex $maps 1] [expr {$edge + $map_width + $map_channel}] $map_y R0
-set map_east [expr {$edge + 2 * $map_width + $map_channel}]
 
 # cost SRAMs: two facing pairs with the chooser and rate controller between them
 set cost_channel 20.0
@@ -141,39 +140,51 @@ set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# pass-through pins from west to east: valid, last, response, ID, data, each from bit 0, the exit straight below the entry
-set fields {valid last resp\[0\] resp\[1\]}
-for {set i 0} {$i < 17} {incr i} {
-  lappend fields id\[$i\]
+# Every signal pin is fixed where the abstract of Release 1.0 has it, because the integrator builds on that
+# abstract. The pin file is generated from the final layout of that release, so the pass-through keeps its order.
+set pin_file flow/pins.csv
+set columns {name use layer x y orientation edge shapes}
+set channel [open $pin_file]
+while {[gets $channel line] >= 0 && [string match "#*" $line]} {}
+if {$line ne [join $columns ,]} {
+  error "$pin_file has no column line [join $columns ,]"
 }
-for {set i 0} {$i < 256} {incr i} {
-  lappend fields data\[$i\]
+set listed {}
+while {[gets $channel line] >= 0} {
+  set fields [split $line ,]
+  if {[llength $fields] != [llength $columns]} {
+    error "$pin_file: line of [llength $fields] fields, not [llength $columns]: $line"
+  }
+  lassign $fields name use layer x y orientation edge shapes
+  if {$use in {power ground}} {
+    continue
+  }
+  if {[dict exists $listed $name]} {
+    error "$pin_file lists pin $name twice"
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "$pin_file names pin $name, which the design does not have"
+  }
+  if {$orientation ne "N" || [llength [split $shapes ";"]] != 1} {
+    error "$pin_file gives pin $name turned or in several rectangles, which the floorplan does not place"
+  }
+  lassign $shapes x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {$x + ($x0 + $x1) / 2.0}] [expr {$y + ($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  dict set listed $name {}
 }
-set pin_pitch 0.096
-set c3_center [expr {[lindex $column_x 3] + $fifo_width / 2}]
-set pass_west [expr {$c3_center - $pin_pitch * [llength $fields] / 2}]
-if {$pass_west + $pin_pitch * [llength $fields] > $die_width - 1.0} {
-  set pass_west [expr {$die_width - 1.0 - $pin_pitch * [llength $fields]}]
-}
-set x [snap $pass_west 0.048 0.012]
-foreach field $fields {
-  place_pin -pin_name mc_in_$field -layer M5 -location [list $x $die_height] -force_to_die_boundary
-  place_pin -pin_name mc_out_$field -layer M5 -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + $pin_pitch}]
-}
+close $channel
 
-# clock and reset pins of the core at the west edge, at the top of the south region
-set clock_y [snap [expr {min(100.0, $field_bottom - 2.0)}] 0.048 0.012]
-place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$clock_y - 1.0}]] -force_to_die_boundary
-
-# the other pins by interface and edge
-set south_top [expr {$field_bottom - 4.0}]
-set_io_pin_constraint -pin_names [get_ports {axi_*}] \
-  -region top:[format %.2f [expr {$map_east + 2.0}]]-[format %.2f [expr {$pass_west - 2.0}]]
-set_io_pin_constraint -pin_names [get_ports {smp_*}] -region left:2-[format %.2f $south_top]
-set_io_pin_constraint -pin_names [get_ports {ahb_* irq scan_* test_mode fclk frst_n}] \
-  -region right:2-[format %.2f $south_top]
-place_pins -hor_layers M4 -ver_layers M5
+set missing {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && ![dict exists $listed [$term getName]]} {
+    lappend missing [$term getName]
+  }
+}
+if {[llength $missing]} {
+  error "$pin_file misses [llength $missing] pins of the design: [lrange $missing 0 9]"
+}
+puts "pins: [dict size $listed] placed from $pin_file"
 
 save_stage floorplan

@@ -22,7 +22,7 @@ $(FLOW_BUILD)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
-$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow/setup.tcl flow/floorplan.tcl flow/pins.csv $(FLOW_SDC)
 $(FLOW_BUILD)/scan_swap.inputs: $(FLOW_BUILD)/floorplan.inputs flow/setup.tcl flow/scan_swap.tcl
 $(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/scan_swap.inputs flow/setup.tcl flow/pdn.tcl
 $(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl flow/scan_stitch.tcl $(FLOW_SDC)
@@ -89,7 +89,7 @@ equiv: $(FLOW_BUILD)/place.odb
 	EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
 	$(equiv_command)
 
-.PHONY: cts route eco final gds clock-report signoff-slack signoff-full
+.PHONY: cts route eco final gds clock-report signoff-slack signoff-full pin-file check-pins check-pins-final check-pins-faults
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -112,6 +112,39 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds.inputs $(FINAL_DEF)
 	@start=$$(date +%s); \
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/gds.time
+
+# the pin file again from PIN_DEF, with PIN_LAYOUT naming that layout in its header
+PIN_FILE = flow/pins.csv
+PIN_FAULTS = $(FLOW_BUILD)/pin_faults
+
+pin-file:
+	@test -n "$(PIN_DEF)" -a -n "$(PIN_LAYOUT)" || { echo "pin-file needs PIN_DEF and PIN_LAYOUT"; exit 1; }
+	python3 scripts/pin_file.py --layout "$(PIN_LAYOUT)" $(PIN_DEF) $(PIN_FILE)
+
+# pins do not move after the floorplan, so the placed layout is checked in CI and the final one at sign-off
+check-pins: $(PLACED_DEF)
+	python3 scripts/check_pins.py $(PLACED_DEF) $(PIN_FILE)
+
+check-pins-final: $(FINAL_DEF)
+	python3 scripts/check_pins.py $(FINAL_DEF) $(PIN_FILE)
+
+# the check must fail on each damaged copy with the fault's own line and no other miss
+define pin_fault
+! python3 scripts/check_pins.py $(PIN_FAULTS)/$(1).def $(PIN_FILE) > $(PIN_FAULTS)/$(1).log
+grep -E "$(2)" $(PIN_FAULTS)/$(1).log
+test $$(grep -c "^MISS" $(PIN_FAULTS)/$(1).log) -le 1
+endef
+
+check-pins-faults: $(PLACED_DEF) tests/cases/pin_faults.py
+	rm -rf $(PIN_FAULTS)
+	python3 tests/cases/pin_faults.py $(PLACED_DEF) $(PIN_FAULTS)
+	$(call pin_fault,moved,^MISS: pin axi_awvalid is at \([0-9.]+[^ ]* [0-9.]+\)[^ ]* not \([0-9.]+[^ ]* [0-9.]+\)$$)
+	$(call pin_fault,removed,^MISS: pin smp_valid of the pin file is missing from the DEF$$)
+	$(call pin_fault,extra,^MISS: pin irq_spare of the DEF is not in the pin file$$)
+	$(call pin_fault,layer,^MISS: pin scan_en is on M6[^ ]* not M4$$)
+	$(call pin_fault,no_pins,no PINS section$$)
+	! python3 scripts/check_pins.py $(PLACED_DEF) $(PIN_FAULTS)/missing.csv > $(PIN_FAULTS)/no_file.log
+	grep "^check_pins: cannot compare" $(PIN_FAULTS)/no_file.log
 
 # skew of the port registers against the mean arrival, after the tree and on the routed design
 clock-report: $(FLOW_BUILD)/cts.odb $(FINAL_DEF)
