@@ -6,7 +6,7 @@ The pass-through has two stations and no other logic.
 The FIFO write and read buses are registered in the channel beside their macros, and every port bus meets a flop next to its pins.
 The datapath buses between units are the outputs of one unit's last stage and the inputs of the next unit's first stage.
 
-The figures below were measured on the release layout, the routed layout of commit c694e0e.
+The figures below were measured on the release layout, the routed layout of commit c694e0e, which Releases 1.0 and 1.0.1 share.
 ``make bus-plan`` measures the current layout again and writes ``build/handoff/bus_plan.tsv``, whose first line names the layout and checkout.
 
 Buses and stations

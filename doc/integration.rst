@@ -7,7 +7,7 @@ The block takes reconstructed blocks from the loop filter on its west edge, writ
 The decoder's motion-compensation read-return bus enters on the north edge and leaves on the south edge two ``clk`` cycles later.
 The port lists, register map and port rules are in the interface description, and the floorplan is in the specification (Floorplan).
 
-Positions, chain lengths and timing figures in these notes were measured on the release layout, the layout of commit c694e0e.
+Positions, chain lengths and timing figures in these notes were measured on the release layout, the layout of commit c694e0e, which Releases 1.0 and 1.0.1 share (1.0.1 only marks every pin as fixed).
 The power and drop figures come from the whole sign-off run of that layout.
 The tables are kept by hand.
 ``make handoff`` prints one line for each figure that they hold (the lines that start with ``abstract pins``, ``netlist chain``, ``liberty`` and ``spef``), so the tables can be compared with a new layout and updated from those lines.

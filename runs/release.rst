@@ -1,10 +1,78 @@
-Release 1.0 runs
-================
+Release runs
+============
 
 Each release run starts from a clone of the commit into an empty folder, with an empty build folder, and runs ``make signoff`` on 8 threads: the flow from synthesis to GDS, the whole sign-off run, the project's own checks, the hand-off views with their fault cases and the formal proofs with theirs.
+Every time below was taken on one machine with 15 cores and 48 GiB and holds for that machine alone.
+
+Release 1.0.1, commit 6b41148
+-----------------------------
+
+Release 1.0 passed its clean-clone ``make signoff`` on the machine of its run, but on a second machine of the same kind the gate-level run of ``test=tall`` on the final netlist took 1,173.8 s a start, two starts found no verdict within the 20-minute time-out, and the sign-off failed in gatesim.
+The run held two whole frames of two 16 x 2047 planes.
+Commit 2145669 splits it into ``test=tall`` and ``test=tall_plane1``, which check the first 48 rows of such a frame and then one whole frame in which one plane reaches row 2,046 (review item R36).
+Commit 6b41148 fixes every pin from ``flow/pins.csv`` (review item R37), and commit 0f8cca7 adds the check of the released hashes.
+
+``make signoff`` took 3,309 s (55.2 minutes) and exited 0.
+The flow took 270 s of it (clock tree 52 s, routing 31 s, ECO 37 s, GDS 93 s) and the sign-off run about 2,540 s.
+``.ci/run`` shared the machine from the 35th minute, after the gate-level runs had ended, so the later groups and the project's checks ran slower than alone.
+The sign-off's verdict::
+
+   PASS  mutants      2 of 2 items passed, 731 s
+   PASS  slack        42 of 42 items passed, 1030 s
+   PASS  gatesim      24 of 24 items passed, 1083 s
+   PASS  drc          3 of 3 items passed, 1555 s
+   PASS  ir           2 of 2 items passed, 1562 s
+   PASS  clocks       16 of 16 items passed, 2063 s
+   PASS  routing      6 of 6 items passed, 2534 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same run::
+
+   SCAN PASS
+   XPROP PASS
+   slvt: 9081 of 108039 standard cells (8.41%), limit 32%, 0 fill, tap and decap cells left out
+   clock report: every port register lies within 30.0 ps of its clock's mean at SS and FF
+   every view check failed on its damaged copy
+   check_pins: the 1226 pins of build/flow/final/mrfc.def are as in flow/pins.csv
+   synth/mrfc.v: OK
+   final/mrfc.def: OK
+
+The longest gate-level run was ``test=tall_plane1`` on the final netlist at 82.4 s, 7% of the time-out, against 310.8 s for ``test=tall`` in the run of Release 1.0 (runs/run_times.rst gives every run).
+
+The synthesized netlist has the sha256 of Release 1.0 (9cc8af07...).
+The final DEF (e726eaca...) differs from that of Release 1.0 in 668 lines, all in its PINS section: each pin that the pin placer had put within a range now reads ``FIXED`` instead of ``PLACED``, at the same position.
+Nothing moved, and every figure of the sign-off report is that of Release 1.0:
+
+================================ ===================
+figure                           Release 1.0.1
+================================ ===================
+setup at SS                      +29.9 ps
+hold at FF                       +9.4 ps
+static drop, worst rail          2.47%
+power at SS                      115.8 mW
+synthesized cells                83,658
+placed cells                     108,039
+cell area                        16,212 um2
+mutants, general and control     29 of 30, 17 of 20
+coverage, lines and branches     100%, 100%
+testbench runs                   12
+================================ ===================
+
+The release hash check fails, as it must, on a netlist with one changed character and on a missing layout (``make check-release-faults``)::
+
+   synth/mrfc.v: FAILED
+   MISS: build/flow/release_faults/synth/mrfc.v differs from the release
+   MISS: build/flow/release_faults/final/mrfc.def differs from the release
+
+
+
+Release 1.0, commit 163e798
+---------------------------
+
 
 First run, commit c694e0e
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` took 2,791 s (46.5 minutes) and stopped in the sign-off run, whose verdict was SIGNOFF FAIL on the record alone::
 
@@ -17,7 +85,7 @@ The record holds that count exactly, so the slack, exceptions, sdc and constrain
 Every other check of the run passed, and the flow took 304 s of the 2,791 (synthesis 13 s, clock tree 72 s, routing 40 s, ECO 39 s, GDS 94 s).
 
 Release run, commit 163e798
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` took 2,774 s (46.2 minutes) and exited 0.
 The flow took 217 s of it (clock tree 44 s, routing 24 s, ECO 32 s, GDS 71 s), the sign-off run 2,197 s, and the project's own checks, hand-off views, fault cases and mutant proofs the rest.
@@ -64,7 +132,7 @@ The setup slack fell because synthesis and placement of the corrected register b
 The hold slack rose with the ECO stage (runs/eco.rst).
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/mrfc.toml --release`` then ran in the same clone and took 1,958 s (32.6 minutes)::
 

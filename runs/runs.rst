@@ -17,6 +17,8 @@ run commit   stage          WNS      TNS   hold overflow DRC area um2 record
 8   c694e0e  release, fail  +29.9    0     +9.4 0        0   16,212   release.rst
 9   163e798  release        +29.9    0     +9.4 0        0   16,212   release.rst
 10  163e798  release bars   +29.9    0     +9.4 0        0   16,212   release.rst
+11  6b41148  release        +29.9    0     +9.4 0        0   16,212   release.rst
+12  6b41148  release bars   +29.9    0     +9.4 0        0   16,212   release.rst
 === ======== ============== ======== ===== ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -25,3 +27,4 @@ Run 5 is the layout with the reworked grid and fenced pass-through stations, whi
 Run 6 is the first layout with the post-route ECO stage, on the working tree after commit f94e2d9, judged by the slack, electrical and clocks groups alone.
 Run 7 is the whole run of the register-block correction with the scan enable timed in shift, which failed on the crossing that this made.
 Runs 8 to 10 are the release runs in clean clones: ``make signoff`` of c694e0e failed only on the sign-off record, which was then renewed, and ``make signoff`` and ``signoff run --release`` of 163e798 followed.
+Runs 11 and 12 are ``make signoff`` and ``signoff run --release`` of Release 1.0.1 in a clean clone, with the tall geometry split over two runs and every pin fixed from the pin file.

@@ -10,31 +10,38 @@ It is built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 163e798.
-Its layout is the one that commit c694e0e first built: the commits between them change documents, a check script, a comment in the constraints and the sign-off record, and the flow rebuilds the same final DEF (sha256 58f86139...).
+Release 1.0.1 is commit 6b41148.
+Its final DEF (sha256 e726eaca...) is the layout of Release 1.0 with every pin fixed: the 668 pins that the pin placer had put within ranges keep their positions and are now FIXED, and no other line of the DEF differs.
+The synthesized netlist is that of Release 1.0 (sha256 9cc8af07...), and `runs/release.sha256` holds both hashes, which `make ci` and `make signoff` compare.
 The RTL was frozen at commit 64dcee4 and changed once since, in commit e96f5cd, for a fault that the testbench found (review item R33).
-The outline is fixed at 205.308 x 287.550 um.
+The outline is fixed at 205.308 x 287.550 um, and every pin is placed from `flow/pins.csv`, the pin assignment of the abstract.
 
-In a clone of 163e798 into an empty folder with an empty build folder, `make signoff` ran end to end in 2,774 s (46.2 minutes) and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with every project check passing.
-`signoff run signoff/mrfc.toml --release` then gave **SIGNOFF PASS** as a release in 1,958 s, and signoff/pending is empty.
-`.ci/run` passed on a clean clone of the same commit.
+Release 1.0 was commit 163e798.
+Its clean-clone `make signoff` gave SIGNOFF PASS on the machine of its run, where the longest gate-level run (`test=tall` on the final netlist) took 310.8 s of the 1,200 s time-out.
+On a second machine of the same kind the same run took about 1,174 s, two of its four starts found no verdict within 20 minutes, and the sign-off failed in gatesim (review item R36).
+Release 1.0.1 splits the tall geometry over two runs, each of which processes 33,568 tiles against the 131,008 of the old run, fixes every pin, and adds the check of the released hashes.
+
+In a clone of 6b41148 into an empty folder with an empty build folder, `make signoff` ran end to end in 3,309 s (55.2 minutes, on one machine with 15 cores, shared with `.ci/run` for its last 20 minutes) and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with every project check passing.
+The longest gate-level run was `test=tall_plane1` on the final netlist at 82.4 s, 7% of the sign-off's 1,200 s time-out and under a third of the quarter that the block allows itself ([runs/run_times.rst](runs/run_times.rst) gives every run's RTL and gate-level time, before and after).
+`.ci/run` passed on a clean clone of 6b41148 with an empty HOME in 1,437 s, while the release runs shared the machine.
+The release bars (`signoff run signoff/mrfc.toml --release`) of this commit are not yet recorded.
 The runs are recorded in [runs/release.rst](runs/release.rst).
 
 Every figure in this README comes from the clean-clone `make signoff` of the release unless its row names another run.
 
-Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs); the formal proofs of the rate arithmetic run in CI and passed there.
+Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench and the fault cases of the pin and hash checks run in CI and passed there.
 
 Open, none of which stands in `signoff/pending`:
 
 - One mutant survives that no simulation can reach: `u_regs.core_running_last` with the fabric reset stuck at 1 changes an output only if a frame end overtakes the run flag in the synchronizers, which takes a late-resolving synchronizer ([runs/mutants.rst](runs/mutants.rst)). Three more survivors are proved equivalent to the design by `make formal-mutants`, under the input rules that formal/README.rst lists.
+- No run simulates a whole frame of two 2,047-row planes any more. Such a frame (`R` = 4,094, `T` = 65,504) runs for its first 48 rows in `test=tall` and `test=tall_plane1`, and each plane reaches row 2,046 in a whole frame whose other plane is 3 rows high, so rows remaining above 2,047 are seen only in those first rows (review item R36). The 11-bit `R` fault is still caught there.
 - The carry-save adder of the rate controller is proved at a width of 4 bits only, and the multiplier against the sum of its partial products rather than the product operator (formal/README.rst).
 - Hold at FF is +9.4 ps, under the 10 ps that the route stage aims for, because the flow's extraction reads the scan links up to 3 ps higher than sign-off's ([runs/eco.rst](runs/eco.rst)).
 - `scan_en` is held by case analysis in both sign-off modes, with the written reason in its constraints, and its tree is timed only by the layout's own constraints (review item R34).
 - Timing, power and drop figures that involve the SRAMs rest on their typical-only views and are estimates, and the hand-off GDS holds the macros as outlines, pins and labels only, because the kit has no layout of them.
 - The DRC deck runs on 122 of the die's 609 windows, as the sign-off command samples a die of this size.
-- Pins other than the pass-through, `clk` and `rst_n` are placed by the pin placer within fixed ranges of their edges, so their order within a range follows the netlist (doc/integration.rst).
 
 The hand-off views are built by `make handoff` into `build/handoff` from the routed database, and `make check-handoff-faults` shows that each view's check fails on a damaged copy.
 The integration notes list each view and what it holds.
@@ -67,12 +74,15 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's hash and the geometry faults, each check with its fault case |
 | `make test` | the testbench's runs in Verilator |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when the content of its inputs changes; `eco` repairs the routed design on extracted parasitics |
 | `make formal`, `make formal-faults`, `make formal-mutants` | the proofs of the rate arithmetic, the runs that must fail, and the equivalence of three surviving mutants |
 | `make checks`, `make clock-report` | the project's own checks: scan shift through all chains, no unknown control output after reset, SLVT share, port-register skew |
 | `make bus-plan`, `make handoff`, `make check-handoff-faults` | the bus plan table, and GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in build/handoff, each with its check, and each check against a damaged copy |
+| `make check-bench-faults`, `make check-bench-faults-escape` | the thirteen geometry faults of the design review, each of which must fail a testbench run, and the check failing on a fault that no run can see |
+| `make check-pins`, `make check-pins-final`, `make check-pins-faults` | the pins of the placed or final layout against `flow/pins.csv`, and the check against damaged copies |
+| `make check-release-netlist`, `make check-release-layout`, `make check-release-faults` | the synthesized netlist and the final DEF against the hashes of the release in `runs/release.sha256` |
 | `make picture-units` | the layout picture by unit, runs/units.png |
 | `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, hand-off views and proofs |
 
