@@ -49,7 +49,7 @@ figure                           Release 1.0.1
 ================================ ===================
 setup at SS                      +29.9 ps
 hold at FF                       +9.4 ps
-static drop, worst rail          2.47%
+static drop, VDD and VSS         2.39%, 2.47% (*)
 power at SS                      115.8 mW
 synthesized cells                83,658
 placed cells                     108,039
@@ -59,17 +59,31 @@ coverage, lines and branches     100%, 100%
 testbench runs                   12
 ================================ ===================
 
+(*) The worst rail, 2.47%, is from the report of ``make signoff``; the drop of each rail is from the report of the release bars below, on the same final DEF.
+
 The release hash check fails, as it must, on a netlist with one changed character and on a missing layout (``make check-release-faults``)::
 
    synth/mrfc.v: FAILED
    MISS: build/flow/release_faults/synth/mrfc.v differs from the release
    MISS: build/flow/release_faults/final/mrfc.def differs from the release
 
+Release bars of 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
 
+``signoff run signoff/mrfc.toml --release`` then ran in the same clone and took 2,404 s (40.1 minutes)::
+
+   PASS  gatesim      24 of 24 items passed, 622 s
+   PASS  drc          3 of 3 items passed, 929 s
+   PASS  routing      6 of 6 items passed, 2385 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release, with nothing pending, and names the final DEF e726eaca... and the synthesized netlist 9cc8af07... among its inputs.
+Its longest gate-level run was ``test=tall`` on the final netlist at 95.6 s.
+``.ci/run`` passed on a clean clone of 6b41148 with an empty HOME in 1,437 s, while ``make signoff`` and then this run shared the machine.
 
 Release 1.0, commit 163e798
 ---------------------------
-
 
 First run, commit c694e0e
 ~~~~~~~~~~~~~~~~~~~~~~~~~

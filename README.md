@@ -26,7 +26,7 @@ Release 1.0.1 splits the tall geometry over two runs, each of which processes 33
 In a clone of 6b41148 into an empty folder with an empty build folder, `make signoff` ran end to end in 3,309 s (55.2 minutes, on one machine with 15 cores, shared with `.ci/run` for its last 20 minutes) and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with every project check passing.
 The longest gate-level run was `test=tall_plane1` on the final netlist at 82.4 s, 7% of the sign-off's 1,200 s time-out and under a third of the quarter that the block allows itself ([runs/run_times.rst](runs/run_times.rst) gives every run's RTL and gate-level time, before and after).
 `.ci/run` passed on a clean clone of 6b41148 with an empty HOME in 1,437 s, while the release runs shared the machine.
-The release bars (`signoff run signoff/mrfc.toml --release`) of this commit are not yet recorded.
+`signoff run signoff/mrfc.toml --release` then gave **SIGNOFF PASS** as a release in the same clone in 2,404 s, with nothing pending and a longest gate-level run of 95.6 s (`test=tall`, final netlist).
 The runs are recorded in [runs/release.rst](runs/release.rst).
 
 Every figure in this README comes from the clean-clone `make signoff` of the release unless its row names another run.
