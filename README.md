@@ -12,7 +12,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 6b41148.
+Release 1.0.1 is commit 6b41148; the commits after it add the run records, the README and the script that tabulates run times.
 Its final DEF (sha256 e726eaca...) is the layout of Release 1.0 with every pin fixed: the 668 pins that the pin placer had put within ranges keep their positions and are now FIXED, and no other line of the DEF differs.
 The synthesized netlist is that of Release 1.0 (sha256 9cc8af07...), and `runs/release.sha256` holds both hashes, which `make ci` and `make signoff` compare.
 The RTL was frozen at commit 64dcee4 and changed once since, in commit e96f5cd, for a fault that the testbench found (review item R33).
