@@ -10,9 +10,11 @@ SLVT_LIMIT = 32
 CHECK_SECONDS = 300
 
 BENCH_FAULTS_JOBS ?= 4
+# core period of the 1.2 GHz grade, from its design file
+BENCH_GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/mrfc_1g2.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: checks check-scan check-scan-faults check-xprop check-xprop-faults check-vt check-vt-faults
-.PHONY: check-bench-faults check-bench-faults-escape
+.PHONY: check-bench-faults check-bench-faults-escape check-turnaround-fault bench-grade-period check-bench-grade-period-fault
 
 checks: check-scan check-xprop check-vt
 
@@ -99,3 +101,38 @@ check-bench-faults-escape:
 	  tests/cases/geometry_harmless/rate_reserve_top.sed | tee build/bench_faults/escape.log
 	grep -q "^unfaulted .* every run passes$$" build/bench_faults/escape.log
 	grep -q "^rate_reserve_top .* ESCAPED$$" build/bench_faults/escape.log
+
+# rate loops 3 and 5 cycles longer with TURN_MAX counting from the loop start read no longer turnaround,
+# so only the row gap of test=workload may catch them; 2 cycles longer is a turnaround of 10, which every run passes
+check-turnaround-fault:
+	mkdir -p build/bench_faults
+	set -o pipefail; python3 scripts/bench_faults.py -j $(BENCH_FAULTS_JOBS) --out build/bench_faults/turnaround \
+	  tests/cases/turnaround_faults/*.sed tests/cases/turnaround_harmless/*.sed | tee build/bench_faults/turnaround.log || true
+	grep -q "^unfaulted .* every run passes$$" build/bench_faults/turnaround.log
+	for case in rate_loop_late3 rate_loop_late; do \
+	  grep -q "^$$case .* caught by workload (BENCH FAIL)$$" build/bench_faults/turnaround.log && \
+	  grep -q "gap of [0-9]* cycles after the row above" "build/bench_faults/turnaround/$$case/obj/test=workload.log" && \
+	  grep -Eq "^FIGURE turnaround_cycles ([0-9]|10)$$" "build/bench_faults/turnaround/$$case/obj/test=workload.log" || \
+	  { echo "$$case: not caught by the row gap alone"; exit 1; }; \
+	done
+	grep -q "^rate_loop_late2 .* ESCAPED$$" build/bench_faults/turnaround.log
+	grep -q "^FIGURE turnaround_cycles 10$$" "build/bench_faults/turnaround/rate_loop_late2/obj/test=workload.log"
+	grep -q "^FIGURE row_gap_cycles 5$$" "build/bench_faults/turnaround/rate_loop_late2/obj/test=workload.log"
+
+# every testbench run at the core period of the 1.2 GHz grade, on the released RTL
+bench-grade-period:
+	python3 scripts/run_bench.py --period $(BENCH_GRADE_PERIOD) --out build/bench_grade
+
+# the frst_n release sweep with its old fixed lead waits a negative time at this period, so test=resets must fail
+bench_grade_fault = build/bench_grade_fault
+check-bench-grade-period-fault:
+	rm -rf $(bench_grade_fault) && mkdir -p $(bench_grade_fault)
+	cp -r tb $(bench_grade_fault)/tb
+	sed -f tests/cases/testbench_faults/release_sweep_lead.sed tb/mrfc_tb.sv > $(bench_grade_fault)/tb/mrfc_tb.sv
+	grep -q "response_until - 64'd60" $(bench_grade_fault)/tb/mrfc_tb.sv
+	grep -q "#(60.0 \* clk_period + release_ns - 40.0)" $(bench_grade_fault)/tb/mrfc_tb.sv
+	set -o pipefail; ! python3 scripts/run_bench.py --period $(BENCH_GRADE_PERIOD) --tb $(bench_grade_fault)/tb \
+	  --out $(bench_grade_fault)/obj | tee $(bench_grade_fault)/run.log
+	grep -q "^test=resets,seed=3 .* FAIL" $(bench_grade_fault)/run.log
+	grep -q "^11 passed, 1 failed$$" $(bench_grade_fault)/run.log
+	grep -q "Missed a time slot" "$(bench_grade_fault)/obj/test=resets,seed=3.log"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Build the top-level testbench in Verilator and run every run listed in design.json."""
+import argparse
 import json
 import os
 import subprocess
@@ -17,12 +18,13 @@ def time_limit(design):
     return design["bench"].get("seconds", 40) * 3
 
 
-def build(design, folder, rtl="rtl", threads=4):
-    """Build the bench into folder, taking the design's files from rtl; return the log name, or None on success."""
+def build(design, folder, rtl="rtl", threads=4, tb="tb"):
+    """Build the bench into folder, taking the design's files from rtl and the bench's from tb; return the log name, or None on success."""
     bench = design["bench"]
     os.makedirs(folder, exist_ok=True)
     models = sorted(os.path.join("sim", name) for name in os.listdir(os.path.join(root, "sim")) if name.endswith(".sv"))
     design_files = [os.path.join(rtl, name[4:]) if name.startswith("rtl/") else name for name in design["files"]]
+    bench_files = [os.path.join(tb, name[3:]) if name.startswith("tb/") else name for name in bench["files"]]
 
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", folder, "-o", "bench",
@@ -30,7 +32,7 @@ def build(design, folder, rtl="rtl", threads=4):
     command += ["+incdir+" + path for path in bench.get("inc", [])]
     if bench.get("timescale"):
         command += ["--timescale", bench["timescale"]]
-    command += design_files + models + bench["files"]
+    command += design_files + models + bench_files
     log_name = os.path.join(folder, "build.log")
     with open(log_name, "w") as log:
         status = subprocess.call(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
@@ -78,20 +80,28 @@ def run(folder, plusargs, period, seconds):
 def main():
     design = load_design()
     bench = design["bench"]
-    folder = os.path.join("build", "bench")
-    log_name = build(design, os.path.join(root, folder))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--period", type=float, default=design["clocks"][0]["period_ns"],
+                        help="clk period in ns (the design's clock, %(default)g)")
+    parser.add_argument("--out", default=os.path.join("build", "bench"), help="build folder (%(default)s)")
+    parser.add_argument("--tb", default="tb", help="folder of the bench's files (%(default)s)")
+    arguments = parser.parse_args()
+
+    folder = os.path.join(root, arguments.out)
+    log_name = build(design, folder, tb=arguments.tb)
     if log_name:
         print("bench build failed, see " + os.path.relpath(log_name, root))
         print("0 passed, 1 failed")
         return 1
 
-    period = design["clocks"][0]["period_ns"]
+    print("clk period %g ns" % arguments.period)
     passed = 0
     failed = 0
     for plusargs in bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
-        failure, figures, elapsed = run(os.path.join(root, folder), plusargs, period, time_limit(design))
-        print("%-28s %s  %5.1f s  %s" % (name, "FAIL" if failure else "pass", elapsed, " ".join(figures)))
+        failure, figures, elapsed = run(folder, plusargs, arguments.period, time_limit(design))
+        verdict = "FAIL (%s)" % failure if failure else "pass"
+        print("%-28s %s  %5.1f s  %s" % (name, verdict, elapsed, " ".join(figures)), flush=True)
         if failure:
             failed += 1
         else:

@@ -36,6 +36,12 @@ module mrfc_tb;
   localparam int CFG_ERR = 3;
   localparam int DISCARD = 4;
 
+  // row gap at the sample port: the turnaround lies inside ROW_GAP_CYCLES, so with no packer or
+  // size-map hold the next row's first block is taken right after them
+  localparam int ROW_GAP_CYCLES = 4;
+  localparam int ROW_GAP_MIN = ROW_GAP_CYCLES + 1;
+  localparam int ROW_GAP_MAX = ROW_GAP_MIN;
+
   typedef enum int {MIXED, NOISY, SMALL, FLAT_THEN_TEXTURED, COLUMNS, CONTRAST} frame_style_t;
 
   // clocks and resets
@@ -181,9 +187,24 @@ module mrfc_tb;
   int errors;
   int frames_checked;
   int turn_max_run;
+  int row_gap_max;
   real tile_cycles;
   bit tile_cycles_measured;
   bit print_hash;
+
+  // Both clocks run on whole picoseconds, the precision of the bench. A period of an odd number
+  // of picoseconds has a high phase 1 ps shorter than its low phase, the same in every cycle.
+  function automatic real whole_picoseconds(real period);
+    return real'(longint'(period * 1000.0)) / 1000.0;
+  endfunction
+
+  function automatic real clock_high(real period);
+    return real'(longint'(period * 1000.0) / 2) / 1000.0;
+  endfunction
+
+  function automatic real clock_low(real period);
+    return period - clock_high(period);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -194,13 +215,19 @@ module mrfc_tb;
   // and its phase against clk drifts through every offset
   initial begin
     #0.001;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clock_low(clk_period)) clk = 1;
+      #(clock_high(clk_period)) clk = 0;
+    end
   end
 
   initial begin
     #0.001;
     #(real'((seed * 377 + 123) % 2498) / 1000.0);
-    forever #(fclk_period / 2.0) fclk = ~fclk;
+    forever begin
+      #(clock_low(fclk_period)) fclk = 1;
+      #(clock_high(fclk_period)) fclk = 0;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -348,6 +375,10 @@ module mrfc_tb;
   int accepted_blocks = 0;
   longint row_first_cycle[int];
   longint row_last_cycle[int];
+  int row_blocks[int];
+  int row_gap[int];
+  longint source_idle_cycle = -1;
+  longint write_stall_cycle = -1;
   int stall_row_start = -1;
   int stall_start_cycles;
   int stall_row_end = -1;
@@ -367,6 +398,13 @@ module mrfc_tb;
     smp_row_end = 0;
   end
 
+  // The source and the slave drive at the falling edge, so both are sampled here at the rising edge.
+  // A cycle is numbered as the source numbers the block taken at that edge.
+  always @(posedge clk) begin
+    if (smp_valid !== 1'b1) source_idle_cycle = cycle + 1;
+    if (axi_awready !== 1'b1 || axi_wready !== 1'b1) write_stall_cycle = cycle + 1;
+  end
+
   always @(negedge clk) begin
     if (source_rng == null) source_rng = new(64'(seed) + 11);
 
@@ -376,6 +414,17 @@ module mrfc_tb;
       accepted_blocks++;
       if (taken.first) row_first_cycle[int'(taken.row)] = cycle;
       if (taken.last) row_last_cycle[int'(taken.row)] = cycle;
+
+      // Row gap, kept only where the source offered and the writes were ready throughout. A late
+      // target stalls the port only once the row's first tiles fill the pipeline, so the cycles
+      // refused inside the row count too.
+      row_blocks[int'(taken.row)] = row_blocks.exists(int'(taken.row)) ? row_blocks[int'(taken.row)] + 1 : 1;
+      if (taken.last && row_last_cycle.exists(int'(taken.row) - 1)) begin
+        automatic int above = int'(taken.row) - 1;
+        if (source_idle_cycle <= row_last_cycle[above] && write_stall_cycle < row_first_cycle[above]) begin
+          row_gap[int'(taken.row)] = int'(cycle - row_last_cycle[above]) - row_blocks[int'(taken.row)] + 1;
+        end
+      end
       if (taken.first && int'(taken.row) == stall_row_start) begin
         stall_from = cycle;
         stall_until = cycle + 64'(stall_start_cycles);
@@ -863,6 +912,8 @@ module mrfc_tb;
       clear_memory();
       row_first_cycle.delete();
       row_last_cycle.delete();
+      row_blocks.delete();
+      row_gap.delete();
       reg_write(CTRL, 32'd1);
       if (next_settings != null) program_frame(next_settings, 0);
 
@@ -1004,6 +1055,17 @@ module mrfc_tb;
       end
     endtask
 
+    // a frame's settings and start, with all of its blocks queued at the source
+    static task start_and_feed(frame_settings cfg, frame_model model, logic [159:0] blocks[$],
+                               output sample_t samples[$], input frame_settings next_settings = null,
+                               input int lead_cycles = 64);
+      frame_samples(model, blocks, samples);
+      program_frame(cfg);
+      clear_status();
+      start_frame(next_settings, lead_cycles);
+      foreach (samples[i]) source_queue.push_back(samples[i]);
+    endtask
+
     // one complete frame
     static task run_frame(frame_settings cfg, frame_style_t style, string what, output frame_model model,
                           input frame_settings next_settings = null, input int lead_cycles = 64,
@@ -1016,11 +1078,7 @@ module mrfc_tb;
       if (fit_step >= 0) cfg.budget = fit_budget(cfg, blocks, fit_step);
       model = new(cfg);
       model.run(blocks);
-      frame_samples(model, blocks, samples);
-      program_frame(cfg);
-      clear_status();
-      start_frame(next_settings, lead_cycles);
-      foreach (samples[i]) source_queue.push_back(samples[i]);
+      start_and_feed(cfg, model, blocks, samples, next_settings, lead_cycles);
       wait_source_empty(20000);
       wait_frame_done(20000);
       check_frame(model, what);
@@ -1162,6 +1220,19 @@ module mrfc_tb;
         tile_cycles = sum / real'(rows);
         tile_cycles_measured = 1;
       end
+
+      // row gaps at the sample port
+      for (int r = 1; r < model.row_plane.size(); r++) begin
+        if (!row_gap.exists(r)) begin
+          fail($sformatf("no row gap measured before row %0d", r));
+        end else begin
+          if (row_gap[r] > row_gap_max) row_gap_max = row_gap[r];
+          if (row_gap[r] < ROW_GAP_MIN || row_gap[r] > ROW_GAP_MAX) begin
+            fail($sformatf("row %0d: gap of %0d cycles after the row above, expected %0d to %0d",
+                           r, row_gap[r], ROW_GAP_MIN, ROW_GAP_MAX));
+          end
+        end
+      end
     endtask
 
     // packer at its highest rate against a W channel taking two beats in three
@@ -1297,11 +1368,7 @@ module mrfc_tb;
       cfg.budget = fit_budget(cfg, blocks, STEPS / 2);
       model = new(cfg);
       model.run(blocks);
-      frame_samples(model, blocks, samples);
-      program_frame(cfg);
-      clear_status();
-      start_frame();
-      foreach (samples[i]) source_queue.push_back(samples[i]);
+      start_and_feed(cfg, model, blocks, samples);
       while (accepted_blocks < samples.size() / 2 || axi_bursts == 0) @(negedge clk);
 
       #0.37;
@@ -1414,6 +1481,9 @@ module mrfc_tb;
       real first_stuck = 0.0;
       real last_stuck = 0.0;
 
+      // frst_n falls up to 55.9 ns before the end of the hold, and a negative delay stops the simulator
+      int lead = int'($ceil(60.0 / clk_period));
+
       for (int offset = 0; offset < 44; offset++) begin
         real release_ns = 0.5 * real'(offset) - 15.9;
         program_frame(cfg);
@@ -1424,8 +1494,8 @@ module mrfc_tb;
         response_hold_cycles = 300;
         foreach (samples[i]) source_queue.push_back(samples[i]);
         while (response_until == 0) @(negedge clk);
-        while (cycle < response_until - 64'd60) @(negedge clk);
-        #(60.0 * clk_period + release_ns - 40.0);
+        while (cycle < response_until - 64'(lead)) @(negedge clk);
+        #(real'(lead) * clk_period + release_ns - 40.0);
         pulse_fabric_reset(40.0);
         clocks(300);
         check_memory(model);
@@ -1749,11 +1819,7 @@ module mrfc_tb;
 
       model = new(cfg);
       model.run(blocks);
-      frame_samples(model, blocks, samples);
-      program_frame(cfg);
-      clear_status();
-      start_frame();
-      foreach (samples[i]) source_queue.push_back(samples[i]);
+      start_and_feed(cfg, model, blocks, samples);
       wait_source_empty(limit);
       wait_frame_done(20000);
       check_frame(model, what);
@@ -1782,11 +1848,7 @@ module mrfc_tb;
       model.rows_to_run = rows;
       model.run(blocks);
       if (model.row_bytes[0] != 99 * 480 || model.row_bytes[1] != 99 * 480) fail("the first rows are not the longest row streams");
-      frame_samples(model, blocks, samples);
-      program_frame(cfg);
-      clear_status();
-      start_frame();
-      foreach (samples[i]) source_queue.push_back(samples[i]);
+      start_and_feed(cfg, model, blocks, samples);
       wait_source_empty(100000);
       check_partial_frame(model, "widest rows", 100000);
 
@@ -1817,11 +1879,7 @@ module mrfc_tb;
       model.rows_to_run = 48;
       blocks = blocks[0:model.blocks_run() - 1];
       model.run(blocks);
-      frame_samples(model, blocks, samples);
-      program_frame(cfg);
-      clear_status();
-      start_frame();
-      foreach (samples[i]) source_queue.push_back(samples[i]);
+      start_and_feed(cfg, model, blocks, samples);
       wait_source_empty(100000);
       check_partial_frame(model, what, 100000);
     endtask
@@ -1861,6 +1919,7 @@ module mrfc_tb;
       $display("AXI: %0d bursts, %0d beats, at most %0d outstanding", axi_bursts, axi_beats, axi_outstanding_peak);
       $display("FIGURE turnaround_cycles %0d", turn_max_run);
       if (tile_cycles_measured) $display("FIGURE tile_cycles %0.3f", tile_cycles);
+      if (row_gap_max >= 0) $display("FIGURE row_gap_cycles %0d", row_gap_max);
       if (pass_beats > 0) begin
         $display("pass-through: %0d beats, %0d with ID bit 16, responses seen %b", pass_beats, pass_high_ids, pass_responses);
         if (pass_errors == 0 && pass_latency_min == pass_latency_max) begin
@@ -1891,10 +1950,13 @@ module mrfc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     if (!$value$plusargs("fclk_ns=%f", fclk_period)) fclk_period = 2.498;
+    clk_period = whole_picoseconds(clk_period);
+    fclk_period = whole_picoseconds(fclk_period);
     print_hash = $test$plusargs("hash");
     errors = 0;
     frames_checked = 0;
     turn_max_run = 0;
+    row_gap_max = -1;
     tile_cycles_measured = 0;
 
     // the reset run starts from whatever state the flops come up in
