@@ -1,0 +1,122 @@
+set mode $::env(GRADE_MODE)
+set corner $::env(GRADE_CORNER)
+set out $::env(GRADE_OUT)
+set platform $::env(PLATFORM_DIR)
+set name ${mode}_$corner
+
+if {$corner ni {SS FF}} {
+  error "unknown corner $corner"
+}
+
+# cell views of the corner, LVT and SLVT
+# The timer passes no clock edge through an ICG whose test enable is held high, which would leave every gated
+# register untimed in shift. The register views are read from a copy without the condition on the gate's falling
+# clock arc, as sign-off does.
+set lib_dir $platform/lib/NLDM
+file mkdir $out/liberty
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+  }
+  set original [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  set file [open $original]
+  set text [read $file]
+  close $file
+  set opened [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$opened != 10} {
+    error "$original: $opened clock gate arcs opened, 10 expected"
+  }
+  set copy $out/liberty/${name}_[file tail $original]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  read_liberty $copy
+}
+
+# the SRAMs have a typical view only, which stands in at every corner
+foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# the release's final netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $::env(FLOW_BUILD)/final/mrfc.v
+link_design mrfc
+set ::clock_tree_built 1
+
+# clk and fclk are asynchronous, so they have no common period; the warning would land in the reports
+suppress_message STA 1010
+
+# parasitics before the constraints, so that the boundary loads are timed with them
+set spef [expr {[info exists ::env(GRADE_SPEF)] ? $::env(GRADE_SPEF) : "$::env(FLOW_BUILD)/final/mrfc.spef"}]
+read_spef $spef
+source constraints/mrfc_1g2_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# as at sign-off: asynchronous resets and clock gate enables are timed too
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# summary
+set summary [open $out/summary_$name.txt w]
+foreach side {max min} {
+  puts $summary [format "%s %s %s worst %.1f tns %.1f" $mode $corner $side \
+    [expr {1e12 * [sta::worst_slack_cmd $side]}] [expr {1e12 * [sta::total_negative_slack_cmd $side]}]]
+}
+close $summary
+
+# every endpoint within 50 ps of failing setup, and every failing hold endpoint, worst path each
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 50 -format json > $out/setup_$name.json
+report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format json > $out/hold_$name.json
+
+# worst path of each port group, SRAM read and crossing, passing or not
+proc report_group {group args} {
+  report_checks -path_delay max -group_path_count 1 -format json {*}$args > $::out/group_${group}_$::name.json
+}
+
+if {$mode eq "func"} {
+  report_group axi_w_out -to [get_ports axi_w* -filter "direction == output"]
+  report_group axi_other_out -to [get_ports {axi_aw* axi_bready} -filter "direction == output"]
+  report_group axi_in -from [get_ports {axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid}]
+  report_group mc_in -from [get_ports mc_in_*]
+  report_group mc_out -to [get_ports mc_out_*]
+  report_group smp_in -from [get_ports smp_* -filter "direction == input"]
+  report_group smp_out -to [get_ports smp_ready]
+  report_group ahb_in -from [get_ports ahb_* -filter "direction == input"]
+  report_group ahb_out -to [get_ports {ahb_* irq} -filter "direction == output"]
+  report_group sram_cost -from [get_cells -filter "ref_name =~ fakeram*" u_rate.*]
+  report_group sram_fifo -from [get_cells -filter "ref_name =~ fakeram*" {u_fifo0.* u_fifo1.*}]
+  report_group sram_map -from [get_cells -filter "ref_name =~ fakeram*" u_map.*]
+  report_group crossing_clk_fclk -from [get_clocks clk] -to [get_clocks fclk]
+  report_group crossing_fclk_clk -from [get_clocks fclk] -to [get_clocks clk]
+  report_group scan_in -from [get_ports scan_in*]
+  report_group scan_out -to [get_ports scan_out*]
+} else {
+  report_group static_in -from [get_ports {smp_* axi_* mc_in_* ahb_*} -filter "direction == input"]
+  report_group static_out -to [get_ports {smp_* axi_* mc_out_* ahb_* irq} -filter "direction == output"]
+  report_group crossing_clk_fclk -from [get_clocks clk] -to [get_clocks fclk]
+  report_group crossing_fclk_clk -from [get_clocks fclk] -to [get_clocks clk]
+}
+report_group reset_core -from [get_ports rst_n]
+report_group reset_fabric -from [get_ports frst_n]
+
+# The rate loop is judged step by step, so every register data pin and clock gate enable of the rate controller and
+# the chooser gets its worst path, however much it passes by.
+if {$mode eq "func" && $corner eq "SS"} {
+  set loop_pins {}
+  foreach pin [get_pins -of_objects [get_cells {u_rate.* u_choose.*}] -filter "direction == input"] {
+    set pin_name [get_full_name $pin]
+    if {[regexp {/(D|ENA)$} $pin_name]} {
+      lappend loop_pins $pin
+    }
+  }
+  report_group loop_first_choice -from [get_cells {u_rate.target_entry* u_rate.target_read* u_rate.target_count*}] \
+    -to [get_cells u_choose.*]
+  report_checks -path_delay max -to $loop_pins -group_path_count 1000000 -endpoint_path_count 1 -format json \
+    > $out/loop_$name.json
+}
