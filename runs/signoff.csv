@@ -1,5 +1,6 @@
 name,figure,value
 mrfc,bench_passthrough_cycles,2
+mrfc,bench_row_gap_cycles,5
 mrfc,bench_tile_cycles,4
 mrfc,bench_turnaround_cycles,8
 mrfc,cell_area_um2,16197.4
