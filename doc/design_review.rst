@@ -198,3 +198,38 @@ The last column names the testbench run or the sign-off check that covers it.
      - high
      - Every pin is placed from the pin file taken from the final layout of Release 1.0, and a check compares each layout's pins with that file.
      - pin check on the placed and the final layout
+   * - G1
+     - The 1.2 GHz grade takes 166.7 ps from every setup slack of the release. The ``axi_wdata`` port flops drive their pins with a 550 ps output delay and no logic to pipeline away, and the release's worst-path record lists only the quantizer, so other failing classes stay unknown until the layout is timed at the grade's period.
+     - high
+     - The release layout is timed with the grade's constraints first, and every failing endpoint is listed by class before the grade's RTL starts. The AXI port stage is redesigned with the flops at the pins.
+     - ``make grade-timing`` and ``make grade-signoff-timing`` on the release layout (run record "Timing of the release layout at 0.8333 ns"); the grade's sign-off slack once it is built
+   * - G2
+     - The cost SRAMs at 1.2 times the current on the release grid: the static drop grows with power on a fixed grid, before the grade's added flops.
+     - high
+     - The grade's grid is reworked on the same bumps, aiming at about 2.7%, and the abstract's supply shapes change with it.
+     - ``make grade-signoff-drop`` on the release layout (run record "Static drop of the 1.2 GHz grade on the release layout"); the grade's ir check once it is built
+   * - G3
+     - The release's turnaround is 8 of 10 cycles, so a third added cycle on the chain from the last choice to the next target breaks the bound.
+     - high
+     - The grade's rate-loop schedule is written cycle by cycle with each step's slack, with at most two added cycles, and work that can be done during the row moves off the chain first.
+     - rate loop by cycle in the timing run record; the specification's draft section for the grade; the bench's turnaround and row-gap figures on the grade once it is built
+   * - G4
+     - A grade that edits the shared RTL and constraints changes the released netlist, and with it the release's placement and pins, while the release has only +29.9 ps of setup.
+     - high
+     - The grade has its own design file with the define ``MRFC_1G2``, its own top SDC files and configuration. The released netlist and final DEF are compared with their hashes.
+     - ``make check-release-netlist`` in CI, ``make check-release-layout`` in the whole run
+   * - G5
+     - Pins placed within ranges follow the netlist's order, so a netlist with more flops would move them.
+     - high
+     - Every level's floorplan places every pin from ``flow/pins.csv`` (R37).
+     - pin check on the placed and the final layout, and against damaged copies
+   * - G6
+     - The released testbench at a ``clk`` period below 0.9317 ns: ``test=resets`` stops in its ``frst_n`` release sweep with the simulator's "Missed a time slot?", because the sweep waits a negative time.
+     - high
+     - The sweep's lead follows the period, and both clocks run on whole picoseconds. Every run passes from 0.8 to 1.0 ns on the released RTL.
+     - ``make bench-grade-period`` and ``make check-bench-grade-period-fault`` in CI
+   * - G7
+     - The bench's turnaround figure is the block's own ``TURN_MAX``. A schedule that misplaces the counter's start reports a turnaround shorter than the real one, and no run fails.
+     - medium
+     - ``test=workload`` measures the row gap at the sample port from the handshakes alone and requires the 5 cycles that the specification gives when neither the packer nor a size-map buffer holds the pipeline.
+     - ``FIGURE row_gap_cycles`` in ``test=workload``; ``make check-turnaround-fault`` in CI
