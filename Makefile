@@ -37,7 +37,8 @@ check-floorplan: $(PLACED_DEF)
 
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
   check-pins check-pins-faults check-release-netlist check-release-faults check-bench-faults \
-  check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config
+  check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config \
+  check-bench-lock check-bench-lock-faults
 
 # every result from a clean checkout, the sign-off command and the project's own checks
 signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults formal-faults formal-mutants \

@@ -28,3 +28,30 @@ check-release-faults: $(FLOW_BUILD)/synth/mrfc.v
 	  FINAL_DEF=$(FLOW_BUILD)/release_faults/synth/mrfc.v > $(FLOW_BUILD)/release_faults/layout.log 2>&1
 	grep -q "MISS: .*final/mrfc.def differs from the release" $(FLOW_BUILD)/release_faults/layout.log
 	@echo "the release hash check failed on the changed netlist and on the missing layout"
+
+# the testbench locked at Release 1.0.2, which judges every level; the check must fail on a changed
+# bench file, on a bench file that the lock does not list and on a changed bench section
+BENCH_LOCK = runs/bench.sha256
+bench_lock_faults = build/bench_lock_faults
+
+.PHONY: check-bench-lock check-bench-lock-faults
+
+check-bench-lock:
+	python3 scripts/check_bench_lock.py $(BENCH_LOCK)
+
+check-bench-lock-faults:
+	rm -rf $(bench_lock_faults) && mkdir -p $(bench_lock_faults)
+	for fault in changed added section; do \
+	  mkdir -p $(bench_lock_faults)/$$fault/designs && cp -r tb $(bench_lock_faults)/$$fault/ && \
+	  cp design.json $(bench_lock_faults)/$$fault/ && cp designs/mrfc_1g2.json $(bench_lock_faults)/$$fault/designs/ || exit 1; \
+	done
+	sed -i '0,/ROW_GAP_CYCLES = 4/s//ROW_GAP_CYCLES = 5/' $(bench_lock_faults)/changed/tb/mrfc_tb.sv
+	cp tb/mrfc_tb_pass.sv $(bench_lock_faults)/added/tb/mrfc_tb_extra.sv
+	sed -i 's/"+test=resets +seed=3"/"+test=resets +seed=4"/' $(bench_lock_faults)/section/designs/mrfc_1g2.json
+	! python3 scripts/check_bench_lock.py $(BENCH_LOCK) --root $(bench_lock_faults)/changed > $(bench_lock_faults)/changed.log
+	grep -q "^MISS: tb/mrfc_tb.sv differs" $(bench_lock_faults)/changed.log
+	! python3 scripts/check_bench_lock.py $(BENCH_LOCK) --root $(bench_lock_faults)/added > $(bench_lock_faults)/added.log
+	grep -q "^MISS: tb/mrfc_tb_extra.sv is not in the lock" $(bench_lock_faults)/added.log
+	! python3 scripts/check_bench_lock.py $(BENCH_LOCK) --root $(bench_lock_faults)/section > $(bench_lock_faults)/section.log
+	grep -q "^MISS: designs/mrfc_1g2.json:bench differs" $(bench_lock_faults)/section.log
+	@echo "the bench lock check failed on a changed file, an added file and a changed bench section"
