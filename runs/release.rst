@@ -4,6 +4,63 @@ Release runs
 Each release run starts from a clone of the commit into an empty folder, with an empty build folder, and runs ``make signoff`` on 8 threads: the flow from synthesis to GDS, the whole sign-off run, the project's own checks, the hand-off views with their fault cases and the formal proofs with theirs.
 Every time below was taken on one machine with 15 cores and 48 GiB and holds for that machine alone.
 
+Release 1.0.2, commit 4751404
+-----------------------------
+
+Release 1.0.2 changes the testbench only (review items G6 and G7): the ``frst_n`` release sweep of ``test=resets`` waits a time that stays positive at any ``clk`` period from 0.8 to 1.0 ns, both clocks run on whole picoseconds, ``test=workload`` checks the row gap at the sample port, and one task starts and feeds a frame.
+The RTL, constraints and layout are those of Release 1.0.1, and ``runs/signoff.csv`` gains the figure ``bench_row_gap_cycles``.
+
+``make signoff`` took 3,098 s (51.6 minutes) and exited 0.
+The flow took 255 s of it (synthesis 12 s, clock tree 50 s, routing 30 s, ECO 40 s, GDS 79 s).
+``.ci/run`` shared the machine from the 33rd minute, after the gate-level runs had ended.
+The sign-off's verdict::
+
+   PASS  bench        16 of 16 items passed, 78 s
+   PASS  slack        42 of 42 items passed, 1004 s
+   PASS  gatesim      24 of 24 items passed, 1152 s
+   PASS  mutants      2 of 2 items passed, 1228 s
+   PASS  ir           2 of 2 items passed, 1457 s
+   PASS  drc          3 of 3 items passed, 1523 s
+   PASS  routing      6 of 6 items passed, 2379 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_turnaround_cycles=8 bench_tile_cycles=4 bench_row_gap_cycles=5 bench_passthrough_cycles=2 ...
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same run::
+
+   SCAN PASS
+   XPROP PASS
+   slvt: 9081 of 108039 standard cells (8.41%), limit 32%, 0 fill, tap and decap cells left out
+   clock report: every port register lies within 30.0 ps of its clock's mean at SS and FF
+   every view check failed on its damaged copy
+   check_pins: the 1226 pins of build/flow/final/mrfc.def are as in flow/pins.csv
+   synth/mrfc.v: OK
+   final/mrfc.def: OK
+
+The synthesized netlist (9cc8af07...) and the final DEF (e726eaca...) have the hashes of Release 1.0.1, so the layout is the same, and every figure of the sign-off report equals that of 1.0.1:
+
+================================ =================== ===================
+figure                           Release 1.0.1       Release 1.0.2
+================================ =================== ===================
+setup at SS                      +29.9 ps            +29.9 ps
+hold at FF                       +9.4 ps             +9.4 ps
+static drop, VDD and VSS         2.39%, 2.47%        2.39%, 2.47%
+power at SS                      115.8 mW            115.8 mW
+synthesized cells                83,658              83,658
+placed cells                     108,039             108,039
+testbench runs                   12                  12
+turnaround, tile, pass-through   8, 4.000, 2         8, 4.000, 2
+row gap at the sample port       not measured        5
+coverage, lines and branches     100%, 100%          100%, 100% (1,443 lines, 622 branches)
+mutants, general and control     29 of 30, 17 of 20  29 of 30, 17 of 20
+surviving mutants                3, 90, 99, 104      3, 90, 99, 104
+longest gate-level run           82.4 s              90.8 s (``test=tall``, final netlist)
+================================ =================== ===================
+
+Every gate-level run passed from the three random starts and from all ones, on the synthesized and the final netlist (runs/run_times.rst gives every run's time).
+
+The release bars of 1.0.2 (``signoff run signoff/mrfc.toml --release`` in the same clone) had not finished when this record was written.
+
 Release 1.0.1, commit 6b41148
 -----------------------------
 

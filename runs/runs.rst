@@ -4,22 +4,26 @@ Runs
 Each row is a run that decided something; its record is named in the last column.
 Slack is in ps at SS for setup and at FF for hold, overflow counts global-route edges over capacity, DRC counts the router's and the deck's markers beyond those of stock blocks, and area is standard-cell area.
 
-=== ======== ============== ======== ===== ==== ======== === ======== =====================
-run commit   stage          WNS      TNS   hold overflow DRC area um2 record
-=== ======== ============== ======== ===== ==== ======== === ======== =====================
-1   7a604d2  synthesis      -28 est. n/a   n/a  n/a      n/a n/a      first_synthesis.rst
-2   30701e1  placement      -14.8    -21.7 n/a  n/a      n/a 16,338   placement.rst
-3   eb2dde3  placement      +8.7     0     n/a  n/a      n/a 14,164   placement.rst
-4   24a8bef  sign-off       +50.3    0     +5.2 0        0   16,134   first_signoff.rst
-5   a30325e  sign-off       +43.7    0     +6.0 0        0   16,197   grid_and_stations.rst
-6   f94e2d9+ sign-off, part +43.7    0     +9.1 0        n/a n/a      eco.rst
-7   2684f7e  sign-off, fail +29.9    0     +9.4 0        0   16,212   eco.rst
-8   c694e0e  release, fail  +29.9    0     +9.4 0        0   16,212   release.rst
-9   163e798  release        +29.9    0     +9.4 0        0   16,212   release.rst
-10  163e798  release bars   +29.9    0     +9.4 0        0   16,212   release.rst
-11  6b41148  release        +29.9    0     +9.4 0        0   16,212   release.rst
-12  6b41148  release bars   +29.9    0     +9.4 0        0   16,212   release.rst
-=== ======== ============== ======== ===== ==== ======== === ======== =====================
+=== ======== ============== ======== ======= ==== ======== === ======== =====================
+run commit   stage          WNS      TNS     hold overflow DRC area um2 record
+=== ======== ============== ======== ======= ==== ======== === ======== =====================
+1   7a604d2  synthesis      -28 est. n/a     n/a  n/a      n/a n/a      first_synthesis.rst
+2   30701e1  placement      -14.8    -21.7   n/a  n/a      n/a 16,338   placement.rst
+3   eb2dde3  placement      +8.7     0       n/a  n/a      n/a 14,164   placement.rst
+4   24a8bef  sign-off       +50.3    0       +5.2 0        0   16,134   first_signoff.rst
+5   a30325e  sign-off       +43.7    0       +6.0 0        0   16,197   grid_and_stations.rst
+6   f94e2d9+ sign-off, part +43.7    0       +9.1 0        n/a n/a      eco.rst
+7   2684f7e  sign-off, fail +29.9    0       +9.4 0        0   16,212   eco.rst
+8   c694e0e  release, fail  +29.9    0       +9.4 0        0   16,212   release.rst
+9   163e798  release        +29.9    0       +9.4 0        0   16,212   release.rst
+10  163e798  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
+11  6b41148  release        +29.9    0       +9.4 0        0   16,212   release.rst
+12  6b41148  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
+13  6a0643a+ grade, drop    n/a      n/a     n/a  n/a      n/a 16,212   grade_drop.rst
+14  9065851  grade, timing  -136.8   -58,589 +9.4 n/a      n/a 16,212   grade_timing.rst
+15  4751404  release        +29.9    0       +9.4 0        0   16,212   release.rst
+16  4751404  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
+=== ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
 Run 4 is the first routed layout in a whole sign-off run, which failed on static drop among others.
@@ -28,3 +32,5 @@ Run 6 is the first layout with the post-route ECO stage, on the working tree aft
 Run 7 is the whole run of the register-block correction with the scan enable timed in shift, which failed on the crossing that this made.
 Runs 8 to 10 are the release runs in clean clones: ``make signoff`` of c694e0e failed only on the sign-off record, which was then renewed, and ``make signoff`` and ``signoff run --release`` of 163e798 followed.
 Runs 11 and 12 are ``make signoff`` and ``signoff run --release`` of Release 1.0.1 in a clean clone, with the tall geometry split over two runs and every pin fixed from the pin file.
+Runs 13 and 14 are the first look at the 1.2 GHz grade: the Release 1.0.1 layout judged by the sign-off command under the grade's configuration, power and static drop in run 13 (on the working tree after 6a0643a, with the grade's configuration and SDC files) and timing in run 14.
+Runs 15 and 16 are ``make signoff`` and ``signoff run --release`` of Release 1.0.2 in a clean clone, with the testbench that runs at any period from 0.8 to 1.0 ns.

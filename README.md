@@ -10,6 +10,25 @@ It is built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0.2
+
+Release 1.0.2 changes the testbench only, so that it runs at any core period from 0.8 to 1.0 ns and can judge the 1.2 GHz speed grade; it is locked as released for that grade.
+The RTL, constraints and layout are those of Release 1.0.1: the synthesized netlist and the final DEF keep the hashes in `runs/release.sha256`, which `make ci` and `make signoff` compare.
+
+- At a `clk` period below 0.9317 ns `test=resets` stopped with the simulator's "Missed a time slot?", because its `frst_n` release sweep waited a negative time (review item G6). The sweep's lead now follows the period, and both clocks run on whole picoseconds. Every run passes at 0.8, 0.8333, 0.9 and 1.0 ns on the released RTL, and `make ci` runs them all at the grade's 0.8333 ns as a step of its own, next to a copy of the bench with the old lead that must fail there.
+- `test=workload` measures the row gap at the sample port from the handshakes alone (`FIGURE row_gap_cycles`) and requires the 5 cycles that the specification gives, so a turnaround that `TURN_MAX` under-counts still fails a run (review item G7). `make check-turnaround-fault` shows rate loops 3 and 5 cycles longer, with `TURN_MAX` counting short, failing the workload run on the gap alone, and a loop 2 cycles longer (turnaround 10) passing every run.
+- The frame start and feed that five tasks repeated is one task, `bench::start_and_feed`; every run's log is unchanged apart from the new figure.
+- The sign-off record `runs/signoff.csv` holds the new figure.
+
+Release 1.0.2 is commit 4751404; the commits after it add the grade's plan, the testbench lock, the run records and this README.
+In a clone of 4751404 into an empty folder with an empty build folder, `make signoff` ran end to end in 3,098 s (51.6 minutes, on one machine with 15 cores, shared with `.ci/run` from its 33rd minute) and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with every project check passing, the netlist and final DEF equal to the released hashes, and every figure equal to that of 1.0.1.
+The longest gate-level run was `test=tall` on the final netlist at 90.8 s, 8% of the 1,200 s time-out ([runs/run_times.rst](runs/run_times.rst)).
+`.ci/run` passed on a clean clone of 4751404 with an empty HOME in 1,317 s, running every testbench run at 0.8333 ns, the old sweep lead failing there and the turnaround faults among its steps.
+The release bars (`signoff run signoff/mrfc.toml --release`) were running in the same clone when this was written; runs/release.rst says whether they have landed.
+The runs are recorded in [runs/release.rst](runs/release.rst).
+
+The testbench of 1.0.2 is locked for the 1.2 GHz grade: `runs/bench.sha256` holds the hashes of its files and of the bench sections of both design files, and `make ci` compares them (`make check-bench-lock`).
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 6b41148; the commits after it add the run records, the README and the script that tabulates run times.
@@ -29,9 +48,34 @@ The longest gate-level run was `test=tall_plane1` on the final netlist at 82.4 s
 `signoff run signoff/mrfc.toml --release` then gave **SIGNOFF PASS** as a release in the same clone in 2,404 s, with nothing pending and a longest gate-level run of 95.6 s (`test=tall`, final netlist).
 The runs are recorded in [runs/release.rst](runs/release.rst).
 
-Every figure in this README comes from the clean-clone `make signoff` of the release unless its row names another run.
+## Speed grade at 1.2 GHz: first look
 
-Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench and the fault cases of the pin and hash checks run in CI and passed there.
+The grade `mrfc_1g2` is the same block at a core clock of 0.8333 ns, with the same ports, pins, outline and function.
+Its limits are `signoff/mrfc_1g2.limits.toml`, its configuration `signoff/mrfc_1g2.toml`, its design file `designs/mrfc_1g2.json` (the release's RTL with the define `MRFC_1G2`, which selects nothing yet) and its top SDC files `constraints/mrfc_1g2_func.sdc` and `constraints/mrfc_1g2_shift.sdc`, whose core period and every crossing and asynchronous-input bound are 833.3 ps.
+The configuration takes the layout's flow folder as a variable, so the grade's checks can judge the release layout: `make grade-timing`, `make grade-signoff-timing` and `make grade-signoff-drop` do so on the flow folder of the build.
+No RTL of the grade exists yet, and none of the release's files changed for it.
+
+The release layout under the grade's constraints, from runs on 2026-12-24 of the Release 1.0.1 layout (final DEF e726eaca...):
+
+| figure | at 1.0 GHz (release) | at 1.2 GHz | record |
+|---|---|---|---|
+| setup, func SS | +29.9 ps | -136.8 ps, -58.6 ns over 1,065 endpoints | [runs/grade_timing.rst](runs/grade_timing.rst) |
+| setup, func FF and TT; shift SS | met | +57.6 ps, +3.6 ps; +215.0 ps | runs/grade_timing.rst |
+| hold, FF | +9.4 ps | +9.4 ps | runs/grade_timing.rst |
+| power | 115.8 mW | 138.1 mW (grade's macro estimates) | [runs/grade_drop.rst](runs/grade_drop.rst) |
+| static drop VDD, VSS (limit 3%) | 2.39%, 2.47% | 2.85%, 2.96% | runs/grade_drop.rst |
+
+The trial quantizers' partial products hold 86% of the negative slack.
+The rate controller, the AXI master, the AXI inputs (`axi_wready`, -103 ps), the sample port's sideband inputs (-59 ps) and the AXI write address outputs (-29 ps) fail too; the AXI write data outputs pass by 37 ps, where the release's bus plan predicted about -4 ps.
+Six of the rate loop's nine steps fail at 0.8333 ns.
+The worst drop of each rail stays at a cost SRAM, 0.3 mV under the limit on VSS.
+The plan that follows from these runs is the specification's draft section "Speed grade at 1.2 GHz (draft)".
+
+## Status
+
+Every figure in this README comes from the clean-clone `make signoff` of Release 1.0.2 (commit 4751404) unless its row names another run.
+
+Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, and the fault cases of the pin and hash checks run in CI and passed in the CI run of 4751404; the testbench-lock check and its fault cases, added after that run, passed when run by hand.
 
 Open, none of which stands in `signoff/pending`:
 
@@ -42,6 +86,9 @@ Open, none of which stands in `signoff/pending`:
 - `scan_en` is held by case analysis in both sign-off modes, with the written reason in its constraints, and its tree is timed only by the layout's own constraints (review item R34).
 - Timing, power and drop figures that involve the SRAMs rest on their typical-only views and are estimates, and the hand-off GDS holds the macros as outlines, pins and labels only, because the kit has no layout of them.
 - The DRC deck runs on 122 of the die's 609 windows, as the sign-off command samples a die of this size.
+- The row gap at the sample port sees a turnaround of 11 cycles or more; a rate loop up to 2 cycles longer than the release's is hidden in the pipeline and shows only through `TURN_MAX`, as the specification allows (tb/README.rst, Row gap).
+- The changed testbench ran in Verilator and in the sign-off command's gate-level runs; it was not run in the four-state simulator since its change.
+- The speed grade is planned but not built: its RTL, layout and sign-off are open, and every figure of its plan after a fix is an estimate.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the routed database, and `make check-handoff-faults` shows that each view's check fails on a damaged copy.
 The integration notes list each view and what it holds.
@@ -55,6 +102,7 @@ The integration notes list each view and what it holds.
 | port budgets | sample 350/400 ps, AXI 550/550, pass-through 500 in and 450 out, AHB 1.25 ns | met (sdc, slack) | sign-off |
 | pass-through latency | exactly 2 cycles | 2 in every beat of every run | bench |
 | rate-loop turnaround | at most 10 cycles | 8 | bench |
+| row gap at the sample port | exactly 5 cycles with no packer or size-map hold | 5 at every row boundary of `test=workload` | bench |
 | throughput | 4 cycles a tile inside rows | 4.000 | bench |
 | outline | north-south 1.4 times east-west, 52% at RTL freeze | 205.308 x 287.550 um (59,036 um2), 51.97% at the floorplan, 56.0% routed | floorplan, sign-off goals |
 | layers | signals on M1 to M7 | signals routed on M2 to M7, M8 and M9 power only | sign-off routing |
@@ -74,17 +122,22 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's hash and the geometry faults, each check with its fault case |
+| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's hash, the geometry and turnaround faults, the testbench at the grade's period and the grade's configuration, each check with its fault case |
 | `make test` | the testbench's runs in Verilator |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when the content of its inputs changes; `eco` repairs the routed design on extracted parasitics |
 | `make formal`, `make formal-faults`, `make formal-mutants` | the proofs of the rate arithmetic, the runs that must fail, and the equivalence of three surviving mutants |
 | `make checks`, `make clock-report` | the project's own checks: scan shift through all chains, no unknown control output after reset, SLVT share, port-register skew |
 | `make bus-plan`, `make handoff`, `make check-handoff-faults` | the bus plan table, and GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in build/handoff, each with its check, and each check against a damaged copy |
 | `make check-bench-faults`, `make check-bench-faults-escape` | the thirteen geometry faults of the design review, each of which must fail a testbench run, and the check failing on a fault that no run can see |
+| `make bench-grade-period`, `make check-bench-grade-period-fault` | every testbench run at the 1.2 GHz grade's period on the released RTL, and a copy of the bench with the old sweep lead that must fail there |
+| `make check-bench-lock`, `make check-bench-lock-faults` | the testbench files and the bench sections of both design files against `runs/bench.sha256`, the testbench of Release 1.0.2 that judges every level, and the check against a changed file, an added file and a changed bench section |
+| `make check-turnaround-fault` | rate loops made longer on copies of the RTL, with `TURN_MAX` counting short, which the row gap of `test=workload` must catch, and one within the bound that every run must pass |
+| `make check-grade-config`, `make grade-timing`, `make grade-signoff-timing`, `make grade-signoff-drop` | the grade's configuration read by the sign-off command; the layout in `GRADE_LAYOUT` (the build's flow folder by default) timed with the grade's constraints and tabulated by class, and the sign-off command's timing, power and drop of it under the grade's configuration |
 | `make check-pins`, `make check-pins-final`, `make check-pins-faults` | the pins of the placed or final layout against `flow/pins.csv`, and the check against damaged copies |
 | `make check-release-netlist`, `make check-release-layout`, `make check-release-faults` | the synthesized netlist and the final DEF against the hashes of the release in `runs/release.sha256` |
 | `make picture-units` | the layout picture by unit, runs/units.png |
 | `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, hand-off views and proofs |
 
 `build/` holds every result and is not committed.
+`scripts/drop_map.py`, which draws `runs/grade_drop.png` from a drop run's reports, needs matplotlib (`python3 -m pip install matplotlib`); no target of `make ci` or `make signoff` uses it.
 The runs that decided something are listed in [runs/runs.rst](runs/runs.rst).
