@@ -59,7 +59,20 @@ longest gate-level run           82.4 s              90.8 s (``test=tall``, fina
 
 Every gate-level run passed from the three random starts and from all ones, on the synthesized and the final netlist (runs/run_times.rst gives every run's time).
 
-The release bars of 1.0.2 (``signoff run signoff/mrfc.toml --release`` in the same clone) had not finished when this record was written.
+Release bars of 1.0.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mrfc.toml --release`` then ran in the same clone and took 2,440 s (40.7 minutes)::
+
+   PASS  gatesim      24 of 24 items passed, 1206 s
+   PASS  drc          3 of 3 items passed, 1588 s
+   PASS  routing      6 of 6 items passed, 2419 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release, with nothing pending, and names the final DEF e726eaca... and the synthesized netlist 9cc8af07... among its inputs.
+Its longest gate-level run was ``test=tall_plane1`` on the final netlist at 90.7 s.
+``.ci/run`` passed on a clean clone of 4751404 with an empty HOME in 1,317 s, while ``make signoff`` shared the machine.
 
 Release 1.0.1, commit 6b41148
 -----------------------------

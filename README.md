@@ -24,7 +24,7 @@ Release 1.0.2 is commit 4751404; the commits after it add the grade's plan, the 
 In a clone of 4751404 into an empty folder with an empty build folder, `make signoff` ran end to end in 3,098 s (51.6 minutes, on one machine with 15 cores, shared with `.ci/run` from its 33rd minute) and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), with every project check passing, the netlist and final DEF equal to the released hashes, and every figure equal to that of 1.0.1.
 The longest gate-level run was `test=tall` on the final netlist at 90.8 s, 8% of the 1,200 s time-out ([runs/run_times.rst](runs/run_times.rst)).
 `.ci/run` passed on a clean clone of 4751404 with an empty HOME in 1,317 s, running every testbench run at 0.8333 ns, the old sweep lead failing there and the turnaround faults among its steps.
-The release bars (`signoff run signoff/mrfc.toml --release`) were running in the same clone when this was written; runs/release.rst says whether they have landed.
+`signoff run signoff/mrfc.toml --release` then gave **SIGNOFF PASS** as a release in the same clone in 2,440 s, with nothing pending and a longest gate-level run of 90.7 s (`test=tall_plane1`, final netlist).
 The runs are recorded in [runs/release.rst](runs/release.rst).
 
 The testbench of 1.0.2 is locked for the 1.2 GHz grade: `runs/bench.sha256` holds the hashes of its files and of the bench sections of both design files, and `make ci` compares them (`make check-bench-lock`).
