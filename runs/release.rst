@@ -10,6 +10,13 @@ Release 1.0.2, commit 4751404
 Release 1.0.2 changes the testbench only (review items G6 and G7): the ``frst_n`` release sweep of ``test=resets`` waits a time that stays positive at any ``clk`` period from 0.8 to 1.0 ns, both clocks run on whole picoseconds, ``test=workload`` checks the row gap at the sample port, and one task starts and feeds a frame.
 The RTL, constraints and layout are those of Release 1.0.1, and ``runs/signoff.csv`` gains the figure ``bench_row_gap_cycles``.
 
+A first clean-clone ``make signoff``, of a958569, was stopped about ten minutes in, during its sign-off run, because ``signoff run signoff/mrfc.toml --only bench,record`` on the same tree failed the record::
+
+   FAIL  record       3 of 4 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_row_gap_cycles
+
+The bench group was then run with ``--record``, which added ``bench_row_gap_cycles`` = 5 and left every other figure as it was (commit 7c0ffdb), and the release runs below started again from a new clone.
+
 ``make signoff`` took 3,098 s (51.6 minutes) and exited 0.
 The flow took 255 s of it (synthesis 12 s, clock tree 50 s, routing 30 s, ECO 40 s, GDS 79 s).
 ``.ci/run`` shared the machine from the 33rd minute, after the gate-level runs had ended.

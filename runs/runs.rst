@@ -21,8 +21,9 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 12  6b41148  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
 13  6a0643a+ grade, drop    n/a      n/a     n/a  n/a      n/a 16,212   grade_drop.rst
 14  9065851  grade, timing  -136.8   -58,589 +9.4 n/a      n/a 16,212   grade_timing.rst
-15  4751404  release        +29.9    0       +9.4 0        0   16,212   release.rst
-16  4751404  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
+15  a958569  release, stop  n/a      n/a     n/a  n/a      n/a n/a      release.rst
+16  4751404  release        +29.9    0       +9.4 0        0   16,212   release.rst
+17  4751404  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -33,4 +34,5 @@ Run 7 is the whole run of the register-block correction with the scan enable tim
 Runs 8 to 10 are the release runs in clean clones: ``make signoff`` of c694e0e failed only on the sign-off record, which was then renewed, and ``make signoff`` and ``signoff run --release`` of 163e798 followed.
 Runs 11 and 12 are ``make signoff`` and ``signoff run --release`` of Release 1.0.1 in a clean clone, with the tall geometry split over two runs and every pin fixed from the pin file.
 Runs 13 and 14 are the first look at the 1.2 GHz grade: the Release 1.0.1 layout judged by the sign-off command under the grade's configuration, power and static drop in run 13 (on the working tree after 6a0643a, with the grade's configuration and SDC files) and timing in run 14.
-Runs 15 and 16 are ``make signoff`` and ``signoff run --release`` of Release 1.0.2 in a clean clone, with the testbench that runs at any period from 0.8 to 1.0 ns.
+Run 15 is a clean-clone ``make signoff`` of a958569, stopped in its sign-off run when a run of the bench and record groups alone showed that the record lacked the new bench figure.
+Runs 16 and 17 are ``make signoff`` and ``signoff run --release`` of Release 1.0.2 in a clean clone, with the testbench that runs at any period from 0.8 to 1.0 ns.
