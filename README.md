@@ -76,7 +76,7 @@ The grade's setup slack and static drop stand open in `signoff/pending` as rows 
 
 Every figure in this README comes from the clean-clone `make signoff` of Release 1.0.2 (commit 4751404) unless its row names another run.
 
-Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, and the fault cases of the pin and hash checks run in CI and passed in the CI run of 4751404; the testbench-lock check and its fault cases, added after that run, passed in `.ci/run` on a clean clone of a38f269 (1,328 s, empty HOME).
+Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, and the fault cases of the pin and hash checks run in CI and passed in the CI run of 4751404; the testbench-lock check and its fault cases, added after that run, passed in `.ci/run` on clean clones of a38f269 (1,328 s) and 2076c52 (1,174 s, with the grade's pending rows), each with an empty HOME.
 
 Open for `mrfc`, none of which stands in `signoff/pending`:
 
