@@ -70,7 +70,7 @@ The rate controller, the AXI master, the AXI inputs (`axi_wready`, -103 ps), the
 Six of the rate loop's nine steps fail at 0.8333 ns.
 The worst drop of each rail stays at a cost SRAM, 0.3 mV under the limit on VSS.
 The plan that follows from these runs is the specification's draft section "Speed grade at 1.2 GHz (draft)".
-The grade's setup slack and static drop stand open in `signoff/pending` as rows of `mrfc_1g2`, with these figures; they name no check of `mrfc`.
+The grade's setup slack and static drop stand open in `tb/pending` as rows of `mrfc_1g2`, with these figures; they name no check of `mrfc`. The testbench is locked as Release 1.0.2 left it, and `tb/pending` is the project's one list of open items (its first row, `*`, is the lock's own).
 
 ## Status
 
@@ -78,7 +78,7 @@ Every figure in this README comes from the clean-clone `make signoff` of Release
 
 Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, and the fault cases of the pin and hash checks run in CI and passed in the CI run of 4751404; the testbench-lock check and its fault cases, added after that run, passed in `.ci/run` on clean clones of a38f269 (1,328 s) and 2076c52 (1,174 s, with the grade's pending rows), each with an empty HOME.
 
-Open for `mrfc`, none of which stands in `signoff/pending`:
+Open for `mrfc`, none of which stands in `tb/pending`:
 
 - One mutant survives that no simulation can reach: `u_regs.core_running_last` with the fabric reset stuck at 1 changes an output only if a frame end overtakes the run flag in the synchronizers, which takes a late-resolving synchronizer ([runs/mutants.rst](runs/mutants.rst)). Three more survivors are proved equivalent to the design by `make formal-mutants`, under the input rules that formal/README.rst lists.
 - No run simulates a whole frame of two 2,047-row planes any more. Such a frame (`R` = 4,094, `T` = 65,504) runs for its first 48 rows in `test=tall` and `test=tall_plane1`, and each plane reaches row 2,046 in a whole frame whose other plane is 3 rows high, so rows remaining above 2,047 are seen only in those first rows (review item R36). The 11-bit `R` fault is still caught there.
