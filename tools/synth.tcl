@@ -38,7 +38,14 @@ set_keep_registers
 set units {mrfc_regs mrfc_gather mrfc_haar mrfc_quant mrfc_choose mrfc_rate mrfc_pack mrfc_fifo mrfc_map mrfc_axi mrfc_pass}
 set_keep_hierarchy $units
 
-read_rtl -top mrfc {*}$sources
+# the defines of the level, such as the speed grade's, from the flow settings
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top mrfc {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # cells are built for a late derate 5% above the layout's, which placement and the tree then use up

@@ -1,6 +1,7 @@
 FLOW_THREADS ?= 8
 
-synth_command = gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/mrfc_func.sdc $(RTL_FILES)
+# SYNTH_SDC and SYNTH_DEFINES come from the flow settings of each level
+synth_command = SYNTH_DEFINES="$(SYNTH_DEFINES)" gatesyn tools/synth.tcl $(FLOW_BUILD)/synth $(SYNTH_SDC) $(RTL_FILES)
 layout_command = laypnr -threads $(FLOW_THREADS) -exit
 
 equiv_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
@@ -9,7 +10,7 @@ equiv_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 equiv_dir = $(realpath $(FLOW_BUILD))/equiv
 
 # the scan outputs are rewired in the layout, so they leave the reference; scan_en holds the functional mode
-reference_command = gatesyn ref --top mrfc $(addprefix --lib ,$(equiv_libs)) --remove-port scan_out \
+reference_command = gatesyn ref --top mrfc $(addprefix --lib ,$(equiv_libs)) $(addprefix -D ,$(SYNTH_DEFINES)) --remove-port scan_out \
   --findings $(equiv_dir)/ref/findings.txt -o $(equiv_dir)/ref/mrfc.v $(RTL_FILES)
 define equiv_job
 input_paths:
