@@ -36,7 +36,7 @@ check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
-  check-pins check-pins-faults check-release-netlist check-release-faults check-bench-faults \
+  check-pins check-pins-faults check-release-netlist check-release-placed check-release-placed-fault check-release-faults check-bench-faults \
   check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config \
   check-bench-lock check-bench-lock-faults
 

@@ -97,7 +97,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/mrfc_1g2/level.mk",
     "sdc": [
       "constraints/mrfc_1g2_func.sdc"
     ]

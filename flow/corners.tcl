@@ -36,8 +36,8 @@ proc define_mode_scenes {} {
 }
 
 proc read_mode_constraints {} {
-  read_sdc -mode func constraints/mrfc_func.sdc
-  read_sdc -mode shift constraints/mrfc_shift.sdc
+  read_sdc -mode func [dict get $::mode_sdc func]
+  read_sdc -mode shift [dict get $::mode_sdc shift]
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }

@@ -18,9 +18,14 @@ foreach inst [macro_insts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+# a level's settings may build its own tree (level_clock_tree)
+if {[info commands level_clock_tree] ne ""} {
+  level_clock_tree
+} else {
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 20
+}
 
 # from here on the clocks propagate, and port delays count from the mean arrival at the registers
 set ::clock_tree_built 1

@@ -1,8 +1,22 @@
+# A level other than mrfc names its own settings file in LEVEL_SETTINGS (make LEVEL_SETTINGS=...). That file sets
+# the level's build folder, synthesis constraints and defines, its Tcl settings (FLOW_SETTINGS, sourced by
+# flow/setup.tcl) and its own stage scripts (STAGE_SCRIPT_stage); mrfc reads none of them and keeps the defaults.
+ifdef LEVEL_SETTINGS
+include $(LEVEL_SETTINGS)
+endif
+
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= rtl/mrfc_pkg.sv $(filter-out rtl/mrfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export FLOW_BUILD PLATFORM_DIR
+SYNTH_SDC ?= constraints/mrfc_func.sdc
+SYNTH_DEFINES ?=
+FLOW_SETTINGS ?=
+CHECK_UTILIZATION ?= 52.0
+export FLOW_BUILD PLATFORM_DIR FLOW_SETTINGS CHECK_UTILIZATION
+
+# the script of a layout stage: the level's own where its settings name one, else the shared one
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
 
 include tools/tools.mk
 
@@ -21,16 +35,16 @@ $(FLOW_BUILD)/%.inputs: FORCE
 	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
-$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow/setup.tcl flow/floorplan.tcl flow/pins.csv $(FLOW_SDC)
-$(FLOW_BUILD)/scan_swap.inputs: $(FLOW_BUILD)/floorplan.inputs flow/setup.tcl flow/scan_swap.tcl
-$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/scan_swap.inputs flow/setup.tcl flow/pdn.tcl
-$(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl flow/scan_stitch.tcl $(FLOW_SDC)
-$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl flow/place.tcl $(FLOW_SDC)
-$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl flow/corners.tcl flow/cts.tcl $(FLOW_SDC)
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl flow/corners.tcl flow/route.tcl $(FLOW_SDC)
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FLOW_SDC)
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.inputs flow/setup.tcl flow/corners.tcl flow/final.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(LEVEL_SETTINGS)
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,floorplan) flow/pins.csv $(FLOW_SDC)
+$(FLOW_BUILD)/scan_swap.inputs: $(FLOW_BUILD)/floorplan.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,scan_swap)
+$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/scan_swap.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,pdn)
+$(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,scan_stitch) $(FLOW_SDC)
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,place) $(FLOW_SDC)
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,cts) $(FLOW_SDC)
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,route) $(FLOW_SDC)
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,eco) $(FLOW_SDC)
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,final) $(FLOW_SDC)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.inputs flow/gds.py
 
 $(FLOW_BUILD)/synth/mrfc.v: $(FLOW_BUILD)/synth.inputs
@@ -53,7 +67,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(FLOW_BUILD)/$(stage).odb: $(FLOW_BUILD
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(LAYOUT_STAGES))):
 	@start=$$(date +%s); \
-	$(layout_command) flow/$(basename $(@F)).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }; \
+	$(layout_command) $(call stage_script,$(basename $(@F))) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }; \
 	echo "$(basename $(@F)) $$(( $$(date +%s) - start )) s" | tee $(basename $@).time
 
 picture: runs/placed.png
@@ -105,7 +119,7 @@ FINAL_GDS = $(FLOW_BUILD)/final/mrfc.gds
 $(FINAL_DEF): $(FLOW_BUILD)/final.inputs $(FLOW_BUILD)/eco.odb
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	$(layout_command) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }; \
+	$(layout_command) $(call stage_script,final) > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }; \
 	echo "final $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/final.time
 
 $(FINAL_GDS): $(FLOW_BUILD)/gds.inputs $(FINAL_DEF)

@@ -112,6 +112,11 @@ puts "bumps: columns [format %.2f [lindex $bump_columns 0]] to [format %.2f [lin
 bump_straps M8 1.8 1.2 $core_south $core_north $bump_rows
 bump_straps M9 1.8 1.2 $core_west $core_east $bump_columns
 
+# a level's own straps on top of these, from its settings
+if {[info commands level_grid] ne ""} {
+  level_grid
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -38,6 +38,9 @@ proc macro_insts {} {
   return $found
 }
 
+# the sign-off modes' constraints, which the corners, the later stages and the clock report read
+set mode_sdc {func constraints/mrfc_func.sdc shift constraints/mrfc_shift.sdc}
+
 proc read_constraints {} {
   read_sdc constraints/mrfc_flow.sdc
   source $::platform/setRC.tcl
@@ -105,4 +108,9 @@ proc check_macros {} {
     lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   puts "macros: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# a level other than mrfc gives its own settings (constraints, grid and tree) in the file that FLOW_SETTINGS names
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare the testbench with the one locked at Release 1.0.2, which judges every level of the block.
 
-The lock file lists a sha256 for every file under tb/ but its notes (.rst) and for the bench section of each design file,
+The lock file lists a sha256 for every file under tb/ but its notes (.rst) and the list of open items (tb/pending, whose
+rows change as items close), and for the bench section of each design file,
 hashed as JSON with sorted keys. A file there that the lock does not list is a change too.
 With --write the lock file is written from the tree (its generator).
 """
@@ -18,7 +19,7 @@ DESIGNS = ["design.json", "designs/mrfc_1g2.json"]
 def entries(root):
     found = {}
     for path in sorted(glob.glob(os.path.join(root, "tb", "*"))):
-        if path.endswith(".rst"):
+        if path.endswith(".rst") or os.path.basename(path) == "pending":
             continue
         found[os.path.relpath(path, root)] = hashlib.sha256(open(path, "rb").read()).hexdigest()
     for name in DESIGNS:

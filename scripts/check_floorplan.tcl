@@ -55,9 +55,14 @@ if {$stage eq "floorplan"} {
       set used [expr {$used + [area_of $inst]}]
     }
   }
+  # the level's figure from its own scan netlist in the fixed outline: 52% for mrfc, the grade's own for mrfc_1g2
+  set aim 52.0
+  if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+    set aim $::env(CHECK_UTILIZATION)
+  }
   set utilization [expr {100 * $used / $core_area}]
-  if {abs($utilization - 52.0) > 1.0} {
-    miss utilization [format "utilization at the floorplan is %.2f%%, not 52 within a point" $utilization]
+  if {abs($utilization - $aim) > 1.0} {
+    miss utilization [format "utilization at the floorplan is %.2f%%, not %s within a point" $utilization $aim]
   } else {
     pass [format "utilization at the floorplan %.2f%% (%.2f%% with taps)" $utilization [expr {100 * ($used + $taps) / $core_area}]]
   }

@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db $::env(CLOCK_DB)
 
 set ::clock_tree_built 1
-read_sdc constraints/mrfc_func.sdc
+read_sdc [dict get $::mode_sdc func]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(CLOCK_SPEF)]} {

@@ -1,8 +1,8 @@
-# hashes of the released netlist and layout; a change that moves either must be signed off again
+# hashes of the released netlist, placed and final layout; a change that moves any must be signed off again
 RELEASE_HASHES = runs/release.sha256
 HASH_BUILD ?= $(FLOW_BUILD)
 
-.PHONY: check-release-netlist check-release-layout check-release-faults
+.PHONY: check-release-netlist check-release-placed check-release-layout check-release-faults check-release-placed-fault
 
 define release_hash_check
 set -o pipefail; line=$$(grep -E '^[0-9a-f]{64}  $(1)$$' $(RELEASE_HASHES)) || \
@@ -13,6 +13,10 @@ endef
 
 check-release-netlist: $(FLOW_BUILD)/synth/mrfc.v
 	@$(call release_hash_check,synth/mrfc.v,$(HASH_BUILD))
+
+# the placed layout, which CI builds, so that a change to a shared flow script shows before the whole run
+check-release-placed: $(PLACED_DEF)
+	@$(call release_hash_check,place.def,$(HASH_BUILD))
 
 check-release-layout: $(FINAL_DEF)
 	@$(call release_hash_check,final/mrfc.def,$(HASH_BUILD))
@@ -28,6 +32,22 @@ check-release-faults: $(FLOW_BUILD)/synth/mrfc.v
 	  FINAL_DEF=$(FLOW_BUILD)/release_faults/synth/mrfc.v > $(FLOW_BUILD)/release_faults/layout.log 2>&1
 	grep -q "MISS: .*final/mrfc.def differs from the release" $(FLOW_BUILD)/release_faults/layout.log
 	@echo "the release hash check failed on the changed netlist and on the missing layout"
+
+# the placed check must fail on a grid change that reaches mrfc: the shared grid script with its M8 pairs
+# widened, run from the floorplan on into a folder of its own
+grid_fault = $(FLOW_BUILD)/grid_fault
+
+check-release-placed-fault: $(FLOW_BUILD)/place.odb
+	rm -rf $(grid_fault) && mkdir -p $(grid_fault)
+	cp -rp $(FLOW_BUILD)/synth $(FLOW_BUILD)/synth.inputs $(grid_fault)/
+	sed 's/^bump_straps M8 1.8 1.2 /bump_straps M8 2.0 0.6 /' flow/pdn.tcl > $(grid_fault)/pdn.tcl
+	! cmp -s flow/pdn.tcl $(grid_fault)/pdn.tcl
+	$(MAKE) -s --no-print-directory place FLOW_BUILD=$(grid_fault) STAGE_SCRIPT_pdn=$(grid_fault)/pdn.tcl > $(grid_fault)/flow.log 2>&1 || \
+	  { tail -20 $(grid_fault)/flow.log; exit 1; }
+	! $(MAKE) -s --no-print-directory check-release-placed HASH_BUILD=$(grid_fault) PLACED_DEF=$(grid_fault)/place.def \
+	  > $(grid_fault)/check.log 2>&1
+	grep -q "MISS: .*place.def differs from the release" $(grid_fault)/check.log
+	@echo "the placed-layout hash check failed on the widened M8 pairs of the shared grid"
 
 # the testbench locked at Release 1.0.2, which judges every level; the check must fail on a changed
 # bench file, on a bench file that the lock does not list and on a changed bench section
