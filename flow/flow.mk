@@ -103,7 +103,7 @@ equiv: $(FLOW_BUILD)/place.odb
 	EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
 	$(equiv_command)
 
-.PHONY: cts route eco final gds clock-report signoff-slack signoff-full pin-file check-pins check-pins-final check-pins-faults
+.PHONY: cts route eco final gds clock-report check-clock-report-fault signoff-slack signoff-full pin-file check-pins check-pins-final check-pins-faults
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -161,13 +161,25 @@ check-pins-faults: $(PLACED_DEF) tests/cases/pin_faults.py
 	grep "^check_pins: cannot compare" $(PIN_FAULTS)/no_file.log
 
 # skew of the port registers against the mean arrival, after the tree and on the routed design
+# The insertion aim (ps, clk at SS) is held on the routed design only, because the placement estimate after the
+# tree reads several ps high (306.4 ps against 292.7 ps routed in the release).
+CLOCK_INSERTION_AIM ?= 300
+clock_final = CLOCK_DB=$(FLOW_BUILD)/final/mrfc.odb CLOCK_SPEF=$(FLOW_BUILD)/final/mrfc.spef CLOCK_INSERTION_AIM=$(1) \
+  $(layout_command) scripts/clock_report.tcl > $(2) 2>&1
+
 clock-report: $(FLOW_BUILD)/cts.odb $(FINAL_DEF)
 	CLOCK_DB=$(FLOW_BUILD)/cts.odb $(layout_command) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_cts.log 2>&1 || \
 	  { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_cts.log; tail -5 $(FLOW_BUILD)/clock_cts.log; exit 1; }
 	grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_cts.log
-	CLOCK_DB=$(FLOW_BUILD)/final/mrfc.odb CLOCK_SPEF=$(FLOW_BUILD)/final/mrfc.spef $(layout_command) scripts/clock_report.tcl \
-	  > $(FLOW_BUILD)/clock_final.log 2>&1 || { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log; tail -5 $(FLOW_BUILD)/clock_final.log; exit 1; }
+	$(call clock_final,$(CLOCK_INSERTION_AIM),$(FLOW_BUILD)/clock_final.log) || \
+	  { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log; tail -5 $(FLOW_BUILD)/clock_final.log; exit 1; }
 	grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log
+
+# the routed layout against an aim 100 ps below the level's must fail on the insertion alone
+check-clock-report-fault: $(FINAL_DEF)
+	! $(call clock_final,$$(( $(CLOCK_INSERTION_AIM) - 100 )),$(FLOW_BUILD)/clock_aim_fault.log)
+	grep "^MISS: clk insertion" $(FLOW_BUILD)/clock_aim_fault.log
+	test $$(grep -c "^MISS" $(FLOW_BUILD)/clock_aim_fault.log) -eq 1
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

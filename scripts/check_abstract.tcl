@@ -91,7 +91,8 @@ foreach layer {M8 M9} {
 }
 
 # supply straps on M8 and M9, with every bump point of the drop analysis on an M9 strap of its own rail
-set config [read [open signoff/mrfc.toml]]
+set config_file signoff/$::env(LEVEL_NAME).toml
+set config [read [open $config_file]]
 foreach net {VDD VSS} {
   if {![dict exists $pins $net]} {
     miss "the abstract has no supply pin $net"
@@ -107,7 +108,7 @@ foreach net {VDD VSS} {
     }
   }
   if {![regexp "sources\\.$net = \\\[(\[^=\]*)\\n\\\]" $config -> points]} {
-    error "check_abstract: signoff/mrfc.toml gives no power sources for $net"
+    error "check_abstract: $config_file gives no power sources for $net"
   }
   set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points]
   set off 0

@@ -48,8 +48,20 @@ foreach line [split $log \n] {
   }
 }
 
-# clocks and test settings of the mode
-set periods [dict get {func {clk 1000.0 fclk 2500.0} shift {clk 10000.0 fclk 10000.0}} $mode]
+# clocks and test settings of the mode, with the functional periods from the level's design file
+set config_file signoff/$::env(LEVEL_NAME).toml
+if {![regexp -line {^design = "([^"]+)"} [read [open $config_file]] -> design_file]} {
+  error "check_sdc: $config_file names no design file"
+}
+set design [read [open $design_file]]
+set func_periods {}
+foreach clock {clk fclk} {
+  if {![regexp "\"port\": \"$clock\",\\s*\"period_ns\": (\[0-9.\]+)" $design -> period]} {
+    error "check_sdc: $design_file gives no period of $clock"
+  }
+  lappend func_periods $clock [expr {round(10000 * $period) / 10.0}]
+}
+set periods [dict get [list func $func_periods shift {clk 10000.0 fclk 10000.0}] $mode]
 set settings [dict get {func {scan_en 0 test_mode 0} shift {test_mode 1}} $mode]
 set clocks {}
 foreach clock [all_clocks] {

@@ -46,6 +46,7 @@ foreach scene {SS FF} {
   }
   dict for {clock entries} $offsets {
     set mean [mean_clock_arrival $clock $scene]
+    dict set insertions $clock $scene $mean
     set worst 0.0
     set worst_name ""
     foreach entry $entries {
@@ -68,7 +69,24 @@ foreach scene {SS FF} {
       $worst $worst_name]
   }
 }
+
+# insertion of the routed core tree against the level's aim
+set late 0
+if {[info exists ::env(CLOCK_SPEF)]} {
+  set aim $::env(CLOCK_INSERTION_AIM)
+  set insertion [dict get $insertions clk SS]
+  if {$insertion > $aim} {
+    set late 1
+    puts [format "MISS: clk insertion at SS is %.1f ps, over the aim of %s ps" $insertion $aim]
+  } else {
+    puts [format "clock clk SS: insertion %.1f ps within the aim of %s ps" $insertion $aim]
+  }
+}
+
 if {$misses} {
   error "$misses port register clock arrivals lie more than $limit ps from the mean"
+}
+if {$late} {
+  error "the clk tree is over its insertion aim"
 }
 puts "clock report: every port register lies within $limit ps of its clock's mean at SS and FF"

@@ -3,7 +3,10 @@ HANDOFF_BUILD ?= build/handoff
 FINAL_DEF ?= $(FLOW_BUILD)/final/mrfc.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/mrfc.gds
 PYTHON_EXE ?= python3
-export HANDOFF_BUILD
+
+# a level's constraints and sign-off configuration go by its name; the views keep the top module's name
+LEVEL_NAME ?= mrfc
+export HANDOFF_BUILD LEVEL_NAME
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := $(sort $(wildcard constraints/*.sdc))
@@ -77,7 +80,7 @@ $(HANDOFF_BUILD)/mrfc_%.lib: $(HANDOFF_BUILD)/mrfc_%.spef $(HANDOFF_BUILD)/mrfc_
 	$(call handoff_session,VIEW_CORNER=$* $(handoff_command) scripts/write_liberty.tcl,$(HANDOFF_BUILD)/write_liberty_$*.log)
 	$(call handoff_session,VIEW_CORNER=$* $(handoff_command) scripts/check_liberty.tcl,$(HANDOFF_BUILD)/check_liberty_$*.log)
 
-$(HANDOFF_BUILD)/mrfc.lef: $(FINAL_DEF) signoff/mrfc.toml scripts/write_abstract.tcl scripts/check_abstract.tcl \
+$(HANDOFF_BUILD)/mrfc.lef: $(FINAL_DEF) signoff/$(LEVEL_NAME).toml scripts/write_abstract.tcl scripts/check_abstract.tcl \
   scripts/def_ports.tcl
 	$(call handoff_session,$(handoff_command) scripts/write_abstract.tcl,$(HANDOFF_BUILD)/write_abstract.log)
 	$(call handoff_session,$(handoff_command) scripts/check_abstract.tcl,$(HANDOFF_BUILD)/check_abstract.log)

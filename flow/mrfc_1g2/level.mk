@@ -6,3 +6,12 @@ SYNTH_SDC := constraints/mrfc_1g2_func.sdc
 SYNTH_DEFINES := MRFC_1G2
 FLOW_SETTINGS := flow/mrfc_1g2/settings.tcl
 CHECK_UTILIZATION := 52.0
+
+# checks and hand-off views
+LEVEL_NAME := mrfc_1g2
+CHECKS_BUILD := build/checks_1g2
+HANDOFF_BUILD := build/handoff_1g2
+
+# routed clk insertion at SS, in ps: the grade keeps the release's registers and tree settings, and at the shorter
+# period it can afford no more of the tree's share of the late derate than the release, so the aim stays 300
+CLOCK_INSERTION_AIM := 300
