@@ -30,16 +30,39 @@ signoff-ci:
 	signoff run signoff/mrfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 
 early: $(PLACED_DEF)
-	signoff run signoff/mrfc.toml --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run signoff/$(LEVEL_NAME).toml --early $(PLACED_DEF) --out build/signoff/early_$(LEVEL_NAME) -j $(THREADS)
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 
+# the 1.2 GHz grade: any target of this Makefile on the grade's own settings and build folders
+GRADE_SETTINGS = flow/mrfc_1g2/level.mk
+grade-%:
+	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) $*
+
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
   check-pins check-pins-faults check-release-netlist check-release-placed check-release-placed-fault check-release-faults check-bench-faults \
   check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config \
-  check-bench-lock check-bench-lock-faults
+  check-bench-lock check-bench-lock-faults grade-ci
 
-# every result from a clean checkout, the sign-off command and the project's own checks
-signoff: gds signoff-full checks clock-report bus-plan handoff check-handoff-faults formal-faults formal-mutants \
-  check-pins-final check-release-netlist check-release-layout
+# the grade's synthesis, placement and equivalence, with its floorplan and pin checks
+grade-ci:
+	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) place equiv early check-floorplan check-pins
+
+# Every result of a level from a clean checkout: its layout, the sign-off command and the project's own checks.
+signoff-level: gds signoff-full checks clock-report check-clock-report-fault bus-plan handoff check-handoff-faults \
+  check-pins-final
+
+# Both levels side by side, the released block with its hashes and the proofs' fault cases; the sign-off runs take
+# half the threads each.
+signoff:
+	$(MAKE) -j 2 signoff-mrfc signoff-grade
+
+signoff-mrfc:
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) signoff-level formal-faults formal-mutants check-release-netlist check-release-layout
+
+signoff-grade:
+	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) THREADS=$(SIGNOFF_THREADS) signoff-level
+
+SIGNOFF_THREADS ?= 4
+.PHONY: grade-ci signoff-level signoff-mrfc signoff-grade

@@ -187,7 +187,7 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 
 # timing groups alone between layouts, and the whole sign-off once timing is near
 signoff-slack: $(FINAL_GDS)
-	signoff run signoff/mrfc.toml --only slack,electrical,clocks --out build/signoff/slack -j $(THREADS)
+	signoff run signoff/$(LEVEL_NAME).toml --only slack,electrical,clocks --out build/signoff/slack_$(LEVEL_NAME) -j $(THREADS)
 
 signoff-full: $(FINAL_GDS)
-	signoff run signoff/mrfc.toml --out build/signoff/mrfc -j $(THREADS)
+	signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS)

@@ -5,7 +5,9 @@ FLOW_BUILD := build/flow_1g2
 SYNTH_SDC := constraints/mrfc_1g2_func.sdc
 SYNTH_DEFINES := MRFC_1G2
 FLOW_SETTINGS := flow/mrfc_1g2/settings.tcl
-CHECK_UTILIZATION := 52.0
+# floorplan utilization from the grade's own synthesized netlist with every flop as its scan twin, in the fixed
+# outline (the specification's grade section gives the reason)
+CHECK_UTILIZATION := 52.7
 
 # checks and hand-off views
 LEVEL_NAME := mrfc_1g2
