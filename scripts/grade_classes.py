@@ -57,6 +57,20 @@ GROUP_LABELS = {
     "reset_core": "rst_n",
     "reset_fabric": "frst_n",
     "loop_first_choice": "rate targets to the chooser",
+    "axi_wready": "axi_wready",
+    "axi_awready": "axi_awready",
+    "smp_sideband": "sample sideband inputs",
+    "axi_aw_out": "AXI write address outputs (axi_aw*)",
+    "class_quant": "quantizer partial products",
+    "class_rate": "rate controller",
+    "class_axi": "AXI master internal",
+    "class_pack": "packer",
+}
+
+STAGES = {
+    "place": "at placement, with ideal clocks",
+    "cts": "after the tree, with placement parasitics",
+    "final": "on the routed layout",
 }
 
 
@@ -136,19 +150,33 @@ def path_class(check):
     return "register " + check.get("target_clock", "?")
 
 
+# Before the tree the clocks are ideal, and the clock paths of a report carry the delays of the unbuffered clock
+# nets, which the timing does not use. The launch then counts from the clock edge, and both latencies are zero.
+IDEAL_CLOCKS = False
+
+
 def facts(check):
     """Slack, depth, cell and wire delay, clock latencies and gates of one reported path, in ps."""
     source = check.get("source_path", [])
     launch_clock = check.get("source_clock_path", [])
     capture_clock = check.get("target_clock_path", [])
     bounded = check["type"] == "path_delay"
-    launch = ps(launch_clock[-1]["arrival"] - launch_clock[0]["arrival"]) if launch_clock and not bounded else None
-    capture = ps(capture_clock[-1]["arrival"] - capture_clock[0]["arrival"]) if capture_clock and not bounded else None
+    if IDEAL_CLOCKS:
+        launch = 0.0 if launch_clock and not bounded else None
+        capture = 0.0 if capture_clock and not bounded else None
+        launch_at = launch_clock[0]["arrival"] if launch_clock else None
+    else:
+        launch = ps(launch_clock[-1]["arrival"] - launch_clock[0]["arrival"]) if launch_clock and not bounded else None
+        capture = ps(capture_clock[-1]["arrival"] - capture_clock[0]["arrival"]) if capture_clock and not bounded else None
+        launch_at = launch_clock[-1]["arrival"] if launch_clock else None
+        if source and launch_clock and source[0]["arrival"] < launch_at:
+            sys.exit(f"grade_classes: {check['startpoint']} launches before its clock arrives, so the clocks are ideal;"
+                     " give --stage place")
 
     cell = wire = 0.0
     cells = set()
     if source and launch_clock:
-        cell += ps(source[0]["arrival"] - launch_clock[-1]["arrival"])
+        cell += ps(source[0]["arrival"] - launch_at)
     for before, after in zip(source, source[1:]):
         step = ps(after["arrival"] - before["arrival"])
         if before["instance"] and before["instance"] == after["instance"]:
@@ -221,6 +249,21 @@ def class_table(checks):
     return rows, totals, counts
 
 
+def near_table(checks):
+    """Every reported endpoint, failing or within the report's 50 ps, by class: count, failing, worst."""
+    groups = collections.defaultdict(list)
+    for check in checks:
+        path = facts(check)
+        groups[(path_class(check), unit(path["start"], "start"), unit(path["end"], "end"))].append(path)
+    rows = []
+    for key, paths in sorted(groups.items(), key=lambda item: min(p["slack"] for p in item[1])):
+        worst = min(paths, key=lambda p: p["slack"])
+        skew = None if worst["launch"] is None or worst["capture"] is None else worst["capture"] - worst["launch"]
+        rows.append([key[0], key[1], key[2], len(paths), sum(1 for p in paths if p["slack"] < 0), fmt(worst["slack"]),
+                     fmt(skew), gate_note(worst)])
+    return rows
+
+
 def group_rows(folder, name, groups):
     rows = []
     for group in groups:
@@ -288,10 +331,16 @@ def main():
     parser.add_argument("folder", type=Path, help="output folder of scripts/grade_timing.tcl")
     parser.add_argument("--second", type=Path,
                         help="output folder of a second run on other parasitics, for the summary and the rate loop")
+    parser.add_argument("--stage", choices=sorted(STAGES), help="layout stage that the folder times, for the title")
     args = parser.parse_args()
     folder = args.folder
+    global IDEAL_CLOCKS
+    IDEAL_CLOCKS = args.stage == "place"
 
     out = []
+    if args.stage:
+        title = f"Timing of the grade {STAGES[args.stage]}"
+        out += [title, "=" * len(title), ""]
     summary = summary_rows(folder)
     if args.second:
         for row, other in zip(summary, summary_rows(args.second)):
@@ -311,6 +360,10 @@ def main():
     total_rows.append(["all", sum(counts.values()), fmt(sum(totals.values()))])
     out += ["Total negative slack by class", "-----------------------------", "",
             table(["class", "endpoints", "TNS (ps)"], total_rows), ""]
+
+    out += ["Setup endpoints within 50 ps in func at SS", "------------------------------------------", "",
+            table(["class", "start unit", "end unit", "endpoints", "failing", "worst (ps)", "capture - launch (ps)",
+                   "clock gate"], near_table(read_checks(folder / "setup_func_SS.json"))), ""]
 
     for mode, corner in (("func", "FF"), ("shift", "SS"), ("shift", "FF")):
         other, _, _ = class_table(read_checks(folder / f"setup_{mode}_{corner}.json"))
@@ -338,6 +391,13 @@ def main():
     out += ["Ports, SRAM reads and bounds at SS", "----------------------------------", "",
             table(["group", "worst (ps)", "start", "end", "depth", "cell / wire (ps)", "capture - launch (ps)", "clock gate"], ports),
             ""]
+
+    classes = group_rows(folder, "func_SS", ["class_quant", "class_rate", "class_axi", "axi_wready", "axi_awready",
+                                             "smp_sideband", "axi_aw_out", "axi_w_out", "mc_in", "mc_out",
+                                             "class_pack"])
+    out += ["Classes of the draft plan at SS", "-------------------------------", "",
+            table(["class", "worst (ps)", "start", "end", "depth", "cell / wire (ps)", "capture - launch (ps)", "clock gate"],
+                  classes), ""]
 
     out += ["Rate loop by cycle at SS", "------------------------", "",
             table(["cycle", "step", "endpoints", "failing", "worst (ps)"]

@@ -2,10 +2,22 @@ set mode $::env(GRADE_MODE)
 set corner $::env(GRADE_CORNER)
 set out $::env(GRADE_OUT)
 set platform $::env(PLATFORM_DIR)
+set stage [expr {[info exists ::env(GRADE_STAGE)] ? $::env(GRADE_STAGE) : "final"}]
 set name ${mode}_$corner
 
 if {$corner ni {SS FF}} {
   error "unknown corner $corner"
+}
+if {$stage ni {place cts final}} {
+  error "unknown stage $stage, not place, cts or final"
+}
+if {$stage eq "final"} {
+  set layout $::env(FLOW_BUILD)/final/mrfc.v
+} else {
+  set layout $::env(FLOW_BUILD)/$stage.def
+}
+if {![file isfile $layout] || [file size $layout] == 0} {
+  error "$layout is missing or empty"
 }
 
 # cell views of the corner, LVT and SLVT
@@ -38,25 +50,43 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# the release's final netlist
+# the final netlist, or the placed or clock-built DEF of a stage
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
-read_verilog $::env(FLOW_BUILD)/final/mrfc.v
-link_design mrfc
-set ::clock_tree_built 1
+if {$stage eq "final"} {
+  read_verilog $layout
+  link_design mrfc
+} else {
+  read_def $layout
+}
+
+# clocks are ideal at placement, as the flow times them there
+set ::clock_tree_built [expr {$stage ne "place"}]
 
 # clk and fclk are asynchronous, so they have no common period; the warning would land in the reports
 suppress_message STA 1010
 
 # parasitics before the constraints, so that the boundary loads are timed with them
-set spef [expr {[info exists ::env(GRADE_SPEF)] ? $::env(GRADE_SPEF) : "$::env(FLOW_BUILD)/final/mrfc.spef"}]
-read_spef $spef
-source constraints/mrfc_1g2_$mode.sdc
-set_propagated_clock [all_clocks]
+if {$stage eq "final"} {
+  set spef [expr {[info exists ::env(GRADE_SPEF)] ? $::env(GRADE_SPEF) : "$::env(FLOW_BUILD)/final/mrfc.spef"}]
+  read_spef $spef
+  source constraints/mrfc_1g2_$mode.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  # The estimate is made twice. The first lets the mean clock arrival, from which the port delays count, see the
+  # tree's wires (the DEF marks them as clock nets). The second follows the constraints, as in the flow, because the
+  # estimates of the nets at the output ports change with them (about 1 ps at axi_awaddr).
+  estimate_parasitics -placement
+  source constraints/mrfc_1g2_$mode.sdc
+  estimate_parasitics -placement
+}
 
 # as at sign-off: asynchronous resets and clock gate enables are timed too
 sta::set_recovery_removal_checks_enabled 1
@@ -96,6 +126,16 @@ if {$mode eq "func"} {
   report_group crossing_fclk_clk -from [get_clocks fclk] -to [get_clocks clk]
   report_group scan_in -from [get_ports scan_in*]
   report_group scan_out -to [get_ports scan_out*]
+
+  # the review's port groups, and the classes of the specification's draft for the grade
+  report_group axi_wready -from [get_ports axi_wready]
+  report_group axi_awready -from [get_ports axi_awready]
+  report_group smp_sideband -from [get_ports {smp_plane smp_tile_x[*] smp_tile_y[*] smp_row_end}]
+  report_group axi_aw_out -to [get_ports axi_aw* -filter "direction == output"]
+  report_group class_quant -to [get_cells {u_quant.*high_product* u_quant.*low_product*}]
+  report_group class_rate -to [get_cells u_rate.*]
+  report_group class_axi -from [get_cells -filter "ref_name =~ *DF*" u_axi.*] -to [get_cells {u_axi.* u_fifo0.* u_fifo1.*}]
+  report_group class_pack -to [get_cells u_pack.*]
 } else {
   report_group static_in -from [get_ports {smp_* axi_* mc_in_* ahb_*} -filter "direction == input"]
   report_group static_out -to [get_ports {smp_* axi_* mc_out_* ahb_* irq} -filter "direction == output"]
