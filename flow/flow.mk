@@ -12,6 +12,8 @@ RTL_FILES ?= rtl/mrfc_pkg.sv $(filter-out rtl/mrfc_pkg.sv,$(sort $(wildcard rtl/
 SYNTH_SDC ?= constraints/mrfc_func.sdc
 SYNTH_DEFINES ?=
 FLOW_SETTINGS ?=
+# every Tcl file that a level's settings source, so that a change to any of them reruns the stages
+LEVEL_TCL ?=
 CHECK_UTILIZATION ?= 52.0
 export FLOW_BUILD PLATFORM_DIR FLOW_SETTINGS CHECK_UTILIZATION
 
@@ -36,15 +38,15 @@ $(FLOW_BUILD)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(LEVEL_SETTINGS)
-$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,floorplan) flow/pins.csv $(FLOW_SDC)
-$(FLOW_BUILD)/scan_swap.inputs: $(FLOW_BUILD)/floorplan.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,scan_swap)
-$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/scan_swap.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,pdn)
-$(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,scan_stitch) $(FLOW_SDC)
-$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl $(FLOW_SETTINGS) $(call stage_script,place) $(FLOW_SDC)
-$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,cts) $(FLOW_SDC)
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,route) $(FLOW_SDC)
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,eco) $(FLOW_SDC)
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.inputs flow/setup.tcl $(FLOW_SETTINGS) flow/corners.tcl $(call stage_script,final) $(FLOW_SDC)
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) $(call stage_script,floorplan) flow/pins.csv $(FLOW_SDC)
+$(FLOW_BUILD)/scan_swap.inputs: $(FLOW_BUILD)/floorplan.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) $(call stage_script,scan_swap)
+$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/scan_swap.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) $(call stage_script,pdn)
+$(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) $(call stage_script,scan_stitch) $(FLOW_SDC)
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) $(call stage_script,place) $(FLOW_SDC)
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,cts) $(FLOW_SDC)
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,route) $(FLOW_SDC)
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,eco) $(FLOW_SDC)
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,final) $(FLOW_SDC)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.inputs flow/gds.py
 
 $(FLOW_BUILD)/synth/mrfc.v: $(FLOW_BUILD)/synth.inputs

@@ -1,8 +1,9 @@
 PICTURE_UNITS_DEF ?= $(FLOW_BUILD)/final/mrfc.def
+UNITS_PICTURE ?= runs/units.png
 
 .PHONY: picture-units
 
-picture-units: runs/units.png
+picture-units: $(UNITS_PICTURE)
 
-runs/units.png: $(PICTURE_UNITS_DEF) scripts/picture_units.py
+$(UNITS_PICTURE): $(PICTURE_UNITS_DEF) scripts/picture_units.py
 	$(PYTHON_EXE) scripts/picture_units.py $(PICTURE_UNITS_DEF) $@

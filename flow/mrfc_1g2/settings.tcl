@@ -11,3 +11,5 @@ proc read_constraints {} {
 
 # the grade's sign-off modes, for the corners of the later stages and the clock report
 set mode_sdc {func constraints/mrfc_1g2_func.sdc shift constraints/mrfc_1g2_shift.sdc}
+
+source flow/mrfc_1g2/grid.tcl
