@@ -202,22 +202,22 @@ The last column names the testbench run or the sign-off check that covers it.
      - The 1.2 GHz grade takes 166.7 ps from every setup slack of the release. The ``axi_wdata`` port flops drive their pins with a 550 ps output delay and no logic to pipeline away, and the release's worst-path record lists only the quantizer, so other failing classes stay unknown until the layout is timed at the grade's period.
      - high
      - The release layout is timed with the grade's constraints first, and every failing endpoint is listed by class before the grade's RTL starts. The AXI port stage is redesigned with the flops at the pins.
-     - ``make grade-timing`` and ``make grade-signoff-timing`` on the release layout (run record "Timing of the release layout at 0.8333 ns"); the grade's sign-off slack once it is built
+     - ``make grade-timing`` and ``make grade-signoff-timing`` on the release layout (run record "Timing of the release layout at 0.8333 ns"); the port groups of the grade's baseline (run record "Class timing of the 1.2 GHz baseline": ``axi_w*`` +59.6 ps after the tree) and the grade's sign-off slack
    * - G2
      - The cost SRAMs at 1.2 times the current on the release grid: the static drop grows with power on a fixed grid, before the grade's added flops.
      - high
      - The grade's grid is reworked on the same bumps, aiming at about 2.7%, and the abstract's supply shapes change with it.
-     - ``make grade-signoff-drop`` on the release layout (run record "Static drop of the 1.2 GHz grade on the release layout"); the grade's ir check once it is built
+     - ``make grade-signoff-drop`` on the release layout (run record "Static drop of the 1.2 GHz grade on the release layout"); the grade's ir check and drop map (run record "Grid of the 1.2 GHz grade")
    * - G3
      - The release's turnaround is 8 of 10 cycles, so a third added cycle on the chain from the last choice to the next target breaks the bound.
      - high
      - The grade's rate-loop schedule is written cycle by cycle with each step's slack, with at most two added cycles, and work that can be done during the row moves off the chain first.
-     - rate loop by cycle in the timing run record; the specification's draft section for the grade; the bench's turnaround and row-gap figures on the grade once it is built
+     - rate loop by cycle in the timing run records (every step of the released 8-cycle schedule passes at placement in the grade's baseline, worst +34.2 ps); the specification's section for the grade; the bench's turnaround (8) and row-gap (5) figures in the grade's sign-off
    * - G4
      - A grade that edits the shared RTL and constraints changes the released netlist, and with it the release's placement and pins, while the release has only +29.9 ps of setup.
      - high
      - The grade has its own design file with the define ``MRFC_1G2``, its own top SDC files and configuration. The released netlist and final DEF are compared with their hashes.
-     - ``make check-release-netlist`` in CI, ``make check-release-layout`` in the whole run
+     - ``make check-release-netlist`` in CI, ``make check-release-layout`` in the whole run (G11 adds the placed DEF in CI)
    * - G5
      - Pins placed within ranges follow the netlist's order, so a netlist with more flops would move them.
      - high
@@ -233,3 +233,28 @@ The last column names the testbench run or the sign-off check that covers it.
      - medium
      - ``test=workload`` measures the row gap at the sample port from the handshakes alone and requires the 5 cycles that the specification gives when neither the packer nor a size-map buffer holds the pipeline.
      - ``FIGURE row_gap_cycles`` in ``test=workload``; ``make check-turnaround-fault`` in CI
+   * - G8
+     - The first look times a netlist synthesized for 1.0 ns, while synthesis sizes every sum, product and port path from the clock it is given, and the first plan's only fix for the quantizer is a stage of 6,520 flops.
+     - high
+     - The unchanged RTL is synthesized with the grade's constraints, placed and clock-built as the grade's baseline, and a stage is written only for a class that misses by more than 5% of the period at placement. None does (quantizer products -31.5 ps, ``axi_awaddr`` -9.4 ps), so the grade adds no stage and no flop.
+     - class tables at placement and after the tree (run record "Class timing of the 1.2 GHz baseline"); the specification's section for the grade records each planned fix as kept or dropped
+   * - G9
+     - Every failing register class of the first look launches 41 to 53 ps late behind a clock gate, against the tree's 20 ps skew aim.
+     - high
+     - The gated branches are measured in the grade's tree: every one of the 72 gates lies within -8.8 to +12.0 ps of the ungated mean at SS after the tree and within -11.3 to +10.7 ps routed. The 41 to 53 ps figure is the late launch less the early capture of a worst path, which carries the 5% derates on both clock paths before the reconvergence credit, not an imbalance of the branches.
+     - ``make grade-gate-latency`` at SS and FF after the tree and routed; the capture-minus-launch column with its CRPR in the same record
+   * - G10
+     - An early clock on the AXI output flops would take the paths from ``axi_wready`` and ``axi_awready`` into ``axi_wvalid``, ``axi_awvalid`` and the W register's clock gate.
+     - high
+     - No port flop's clock moves early in the grade, so every flop and gate that takes an AXI input stays at the mean arrival. ``axi_awready`` has its own row in the specification's table (+47.5 ps after the tree).
+     - grade sign-off setup at SS and hold at FF; the AXI input rows of the baseline's class tables
+   * - G11
+     - A grid change for the grade in the shared grid script changes the final DEF of ``mrfc``, while the netlist hash in CI still passes.
+     - medium
+     - The grade's grid, tree and port-placement settings sit in ``flow/mrfc_1g2``, read only through its level settings; shared scripts reach them through hooks that ``mrfc`` never fills. CI compares ``mrfc``'s placed DEF with the release build's hash.
+     - ``make check-release-placed`` and ``make check-release-placed-fault`` (widened M8 pairs in the shared grid script) in CI
+   * - G12
+     - The added flops of the first plan would bring the grade's floorplan to about 56.8% in the fixed outline, while the floorplan check accepts 51 to 53%.
+     - medium
+     - The grade's floorplan figure comes from its own synthesized scan netlist (52.71%, with no added flops) and the check holds the grade to 52.7% within a point; the die-area goal stays locked.
+     - the floorplan check at the grade's figure in ``make grade-ci``; the die-area goal in the grade's sign-off

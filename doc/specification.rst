@@ -641,147 +641,102 @@ skew at port registers                 at most 30 ps
 The ``fclk`` tree serves the register block alone, from its pin on the east edge.
 
 
-Speed grade at 1.2 GHz (draft)
-------------------------------
+Speed grade at 1.2 GHz
+----------------------
 
-The speed grade ``mrfc_1g2`` has the function, ports, pins, outline, macros and grid bumps of ``mrfc`` and runs ``clk`` at 0.8333 ns.
-This section is its plan.
-It is a draft, and nothing in it has been built or timed as a design of its own.
-It rests on the first look at the grade, in which the release layout was timed with the grade's constraints (run record *Timing of the release layout at 0.8333 ns*) and its grid was judged at the grade's activity (run record *Static drop of the 1.2 GHz grade on the release layout*).
+The speed grade ``mrfc_1g2`` has the function, ports, pins, outline, macros and bumps of ``mrfc`` and runs ``clk`` at 0.8333 ns.
+It is built from the same RTL with the define ``MRFC_1G2``, its own design file (``designs/mrfc_1g2.json``), its own top SDC files (``constraints/mrfc_1g2_func.sdc`` and ``mrfc_1g2_shift.sdc``, with every crossing and asynchronous bound at 833.3 ps), and its own flow settings (``flow/mrfc_1g2/level.mk`` and ``settings.tcl``), which ``mrfc`` never reads.
+The grade keeps one tile every 4 cycles, the pass-through at exactly 2 cycles, the turnaround of 8 cycles, every port budget in ns and every pin of ``flow/pins.csv``.
 
-Every slack is func setup at SS, in ps.
-A measured figure comes from the first look's reports, or from a timing session of the same layout under the same constraints, both of which give each path pin by pin with its arrival times.
-An estimate moves a measured path as its row states.
-A register added on a path is counted with 75 ps from clock to output and with the setup of the register that ends the path today, read from the SDFHx1 arcs of the same reports (61 to 104 ps and 17 to 31 ps), and with no reconvergence credit.
-
-The grade keeps one tile every 4 cycles, the pass-through at exactly 2 cycles, every port budget in ns and every pin.
-No stage is added on the cost SRAM read.
+The plan for the grade was drawn from a first look at the release layout timed at 0.8333 ns (run record *Timing of the release layout at 0.8333 ns*), whose netlist had been synthesized for 1.0 ns.
+Synthesis sizes every carry network and port path from the clock it is given, so the grade's own synthesis was placed and clock-built first, as its baseline, and a stage or restructure is written only for a class that misses by more than 5% of the period (41.7 ps) at placement (run record *Class timing of the 1.2 GHz baseline*).
 
 Fixes by class
 ~~~~~~~~~~~~~~
 
-=============================== ========== ============================================ ==========
-class                           measured   fix                                          expected
-=============================== ========== ============================================ ==========
-quantizer partial products      -142.0     one pipeline stage in every multiplier       +240
-rate controller                 -99.1      schedule below, and row work in two cycles   +28
-AXI master internal             -90.9      restructure                                  +58
-AXI inputs (``axi_wready``)     -103.2     port stage                                   +21
-sample port (``smp_*``)         -59.0      port stage for the sideband                  +280
-AXI write address outputs       -29.1      port flops at the pins                       +100
-AXI write data outputs          +37.1      port flops at the pins                       +100
-pass-through entry              +35.3      none, station 1 stays fenced                 +35
-packer                          -55.4      restructure                                  +130
-=============================== ========== ============================================ ==========
+Every slack is func setup at SS in ps, the worst path of the class.
+The first look column is the release layout at 0.8333 ns; placement has ideal clocks, and after the tree the clocks propagate and the port delays count from the mean arrival.
 
-In the quantizer, each of the 80 multipliers (16 in each trial quantizer and in ``u_recode``) gets a register where its two partial products are in carry-save form, ahead of the carry-propagate adder.
-On the worst path (``u_regs.u_core.recip[36]`` to ``u_quant.g_step[2].u_step.low_product[175]``, 887 ps from its launch clock) that point is the OA22 output at 815.7 ps, ahead of a ripple that ends at 1198.4 ps.
-The first half keeps 1056.5 - 815.7 = +240.8 (estimate).
-The second half launches on the product stage's own branch at 267.6 ps, so the settings gate's 44 ps of lateness leaves it, and it keeps about +331 (estimate).
-The stage adds one cycle between the Haar stage and the chooser, behind a fifth stage clock gate that ``hold`` disables with the others, and the tags, tile coefficients and signs gain one stage.
-The depth of the coefficient store (three tiles) must be checked against the longer pipeline before the RTL is written.
+=============================== ========== ========= ========== ============================================ =======
+class                           first look placement after tree fix planned from the first look              verdict
+=============================== ========== ========= ========== ============================================ =======
+quantizer partial products      -142.0     -31.5     +13.9      one pipeline stage in every multiplier       dropped
+rate controller                 -99.1      +24.6     +30.1      schedule, and row work in two cycles         dropped
+AXI master internal             -90.9      +20.7     +33.8      restructure                                  dropped
+AXI inputs (``axi_wready``)     -103.2     +0.6      +8.8       port stage                                   dropped
+AXI input ``axi_awready``       -0.7       +158.0    +47.5      a single gate into a clock gate              dropped
+sample port (``smp_*``)         -59.0      +35.8     +39.0      port stage for the sideband                  dropped
+AXI write address outputs       -29.1      -9.4      +48.9      port flops at the pins                       dropped
+AXI write data outputs          +37.1      +86.7     +59.6      port flops at the pins                       dropped
+pass-through entry              +35.3      +232.7    +56.6      none, station 1 stays fenced                 kept
+packer                          -55.4      +68.4     +67.5      restructure                                  dropped
+=============================== ========== ========= ========== ============================================ =======
 
-In the AXI master, the 35-bit burst address (-89.7) adds the burst length to its low seven bits only, since no burst crosses 4 KB, and its upper bits take a copy incremented ahead when the low bits carry.
-On the measured path the first four bits of that add end at 603 ps, which with the last bits, a 2:1 select and the load gives about +330 (estimate).
-The next row's address (``row_addr`` plus the stride, up to -75.9 from the settings) is registered during the row, in two halves of about +250 each (estimate).
-The schedule queue gets a registered head, which takes its read multiplexer (398.0 to 553.4 ps on the path to ``u_fifo0.count``, -90.9) off the FIFO's pop, giving about +58 (estimate).
+No class misses by more than 41.7 ps at placement, so the grade keeps the released pipeline, rate loop and port stages, and ``MRFC_1G2`` selects no logic of its own.
+The quantizers' partial products miss by 31.5 ps over 9 endpoints at placement and the ``axi_awaddr`` outputs by 9.4 ps over 4; both pass after the tree and its repair.
+The grade therefore adds no flop: the quantizer stage of 6,520 flops, the rate loop's ninth cycle, the six-entry beat buffer and the port stages of the first plan are not built.
+The W channel changes only after a handshake seen at the pin, as in the release, and no port flop's clock is moved early, so the paths from ``axi_wready`` and ``axi_awready`` into ``axi_wvalid``, ``axi_awvalid`` and the W register's clock gate keep the mean arrival.
+The AXI inputs keep the least margin: ``axi_wready`` +8.8 ps after the tree, and ``axi_awready`` +47.5 ps.
+The sample port's sideband inputs alone keep +131.9 ps at placement, and the pass-through entry keeps station 1 fenced at its pins.
 
-At the AXI inputs, ``axi_wready`` keeps two paths only, one gate to the W output register's clock gate (+21.1, measured, unchanged) and one gate and a 2:1 select to the beat buffer's read pointer, whose next value is kept in a register (about +74, estimate from the measured +2.8 path without its increment).
-It is also registered with ``axi_wvalid`` at the pin as a taken flag (about +120, estimated from the pin's buffer, one hold buffer and one gate, 867 to 945 ps).
-The credit counter and the write side of the beat buffer count that flag one cycle later, and arriving beats always enter the buffer.
-Each change adds one cycle to the credit loop, so the buffer grows from four entries to six and the credit limit from 5 to 7, which keeps one beat a cycle.
-The W channel then changes only after a handshake seen at the pin, as AXI4 requires.
-``axi_awready`` (-0.7) already reaches ``axi_awvalid`` through two gates, and its loss is 125 ps of hold buffers, so the AW port flop is placed at the pin and its hold repair is judged again in the grade's layout (no estimate).
+Rate loop at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~
 
-At the sample port, ``smp_plane``, ``smp_tile_x``, ``smp_tile_y`` and ``smp_row_end`` are registered at the pin together with the counted position of the accepted block, and compared one cycle later.
-``IRQ_STATUS.SIDEBAND`` and ``SIDEBAND_COUNT`` then move one cycle later, while ``smp_valid``, ``smp_ready`` and the block's position do not change.
-The pin flop keeps about +280 (estimate, since the measured input buffer ends at 739 ps against a required 1049 ps, less one hold buffer), and the comparison from registers about +340 (estimate).
+The released schedule (section Turnaround) stands at 0.8333 ns.
+Each step's worst func setup slack at SS at placement, by the registers that it writes (run record *Class timing of the 1.2 GHz baseline*):
 
-Each AXI output flop is placed at its pin and drives it through one strong buffer, and its clock is moved early within the 30 ps port-register window.
-The W data path today is the flop (clock to output 66 ps), an inverter (40 ps) and an HB1xp67 output buffer (110 ps).
-A buffer of the BUFx3 class (20 to 56 ps in the same reports) instead gives about +100 for ``axi_wdata`` and +110 for ``axi_awaddr`` (estimate, before the early clock).
-The pass-through entry has no logic, and 170 ps of its 210 ps to station 1 are hold buffers, so it is left as it is (+35.3, measured).
+===== ================================================ ==========
+cycle step                                             slack (ps)
+===== ================================================ ==========
+-1    row sums complete, ``SW`` and ``REFSTEP`` taken  +56.4
+0     last choice, ``e`` and ``n`` from ``SW``         +167.4
+1     row bytes and ``u``, ``RW`` from the table       +71.8
+2     ``S * RT`` and ``W * RW`` in carry-save form     +34.2
+3     ``base``, ``WR``                                 +62.0
+4     ``G`` in carry-save form                         +54.2
+5     ``G``                                            +73.9
+6     ``share + 2`` in carry-save form                 +40.7
+7     target of the first tile                         +77.7
+8     first choice of the next row                     +167.4
+row   frame start, ``P`` and ``RT`` during the row     +24.6
+row   weight reads and cost writes                     +198.7
+===== ================================================ ==========
 
-In the packer, ``u_pack.in_width`` is registered as a one-hot shift select, which takes the decode (367 to 660 ps) off the merge path and gives about +130 (estimate).
+No cycle is added, so the turnaround stays 8 cycles of the 10 allowed and the row gap at the sample port stays 5 cycles.
+No stage is added on the cost SRAM read.
+After the tree the worst step is cycle 2 at +30.1 ps.
 
-Rate loop schedule
-~~~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-Work that can be done during the row leaves the chain first.
-The weight sum ``SW`` is no longer formed in cycle -1 from ``cfg_refstep``.
-Cycle -1 writes the sums of the row above for every step, as today, and cycle 0 selects ``SW`` from them with the reference step sampled in cycle -1.
-The weight of each waiting cost word is selected in a register from cycle 0 on, so the share path starts after the selection.
-``B`` less ``32u`` (-88.0) and the bytes used (-74.8) are not on the chain and are each formed in two halves over two cycles (about +378 and +231, estimate, ``remaining_bytes`` cut at 703.2 of 1169.7 ps).
-The schedule then needs one added cycle, and the first choice of a row moves from cycle 8 to cycle 9.
+The grade's tree is built with the release's settings.
+The tree balances each gated branch against the ungated registers: the mean arrival behind each of the 72 clock gates of ``clk`` lies within -8.8 to +12.0 ps of the ungated mean at SS after the tree (-7.0 to +11.6 ps at FF), and within -11.3 to +10.7 ps routed.
+The launch-late figures of 41 to 53 ps that the first look read behind clock gates are the late launch less the early capture of each worst path, which carries the 5% derates on both sides of the insertion before the reconvergence credit; they are not an imbalance of the gated branches.
 
-===== ===================================================================== =========================================== ======= ===== ================================================================================================================
-cycle operations                                                            registers written                           release grade source of the grade figure
-===== ===================================================================== =========================================== ======= ===== ================================================================================================================
--1    last tile enters the chooser, row sums and sums of the row above      ``row_sum``, ``above_sum``, ``row_refstep`` -85.7   +28.8 measured (``row_sum`` from ``u_quant.width_sum``), ``weight_sum`` is no longer written
-0     last choice, ``SW`` selected, ``e`` and ``n``, table index predecoded table select, ``table_shift``               +60.6   +54   estimate, ``table_index`` +336.5 less the ``SW`` select (149.5 ps) and the table's first two cells (132.4 ps)
-1     row bytes and ``u``, ``RW`` from the table                            ``row_units``, ``table_recip``              -40.0   +143  estimate, the table path without its first two cells, launched from the new register
-2     ``S * RT`` and ``W * RW`` in carry-save form                          ``base_sum``, ``W * RW`` sum and carry      -86.8   +31.6 measured (``base_sum``), ``W * RW`` +290 estimated from its row gating (375 to 610 ps) and four adder levels
-3     ``base`` added, ``W * RW`` added                                      ``base`` sum and flags, ``W * RW``          -59.3   +59   estimate, ``base`` cut after its adder (999.8 of 1084.6 ps), ``W * RW`` after its adder (948.6 ps) +137
-4     ``WR`` shifted, rows of ``base * WR`` reduced from 15 to 7            ``G`` rows                                  added   +119  estimate, the shift (196 ps) and the ``g_sum`` path to its second adder level (339 ps), plus 30 ps of saturation
-5     ``G`` in carry-save form                                              ``g_sum``, ``g_carry``                      -20.7   +339  estimate, the ``g_sum`` path after its second adder level (345 ps)
-6     ``G``                                                                 ``g_value``                                 +46.2   +46.2 measured
-7     ``share + 2`` in carry-save form                                      ``share_sum``, ``share_carry``              -44.5   +174  estimate, the share path without the weight selection (380.6 to 653.0 ps), plus a 2:1 select of 45 ps
-8     target of the first tile                                              ``target_entry``                            +28.6   +28.6 measured
-9     first choice of the next row                                          chooser queue                               +60.6   +60.6 measured
-===== ===================================================================== =========================================== ======= ===== ================================================================================================================
+The grade keeps the release's registers, so its insertion aim is the release's: at most 300 ps at SS on the routed design, for the register mean of ``clk``, because each path pays the late and early derates on its share of the tree, which the shorter period affords no better.
+The skew of each port register against the mean arrival stays within 30 ps at SS and FF.
 
-The release column gives the measured slack of the release step that did the same work, whose failing registers were ``weight_sum``, ``table_recip``, ``width_low``, ``weight_recip``, ``g_sum`` and ``share_sum``.
-Both chains meet in cycle 4, where ``base`` enters the rows of ``G`` with its saturation still to be applied.
-If cycle 0 reads less than its estimate in the grade's layout, the table takes a cycle of its own, cut after its fourth cell at 708.2 of 1117.1 ps (about +369 and +278, estimate), and the turnaround becomes 10 cycles, the limit.
-``ROW_GAP_CYCLES`` stays 4, so the first tile of a row can reach the chooser one cycle before its target.
-It waits there one cycle, or two with the table's own cycle, which ``hold`` does not see because the next tile is not yet complete, so the row gap seen at the sample port does not change.
+Floorplan
+~~~~~~~~~
 
-The work of the row also fails at 0.8333 ns without taking a turnaround cycle.
-The frame-start products ``plane_tiles0`` and ``plane_tiles1`` (-99.1) take a stage at the carry-save point of the worst path (753.7 of 1159.1 ps), about +306 and +313 (estimate), because the first choice waits about 80 cycles after a start anyway.
-The adds of ``spare_start`` (-81.8), ``reserve`` (-72.3), ``following_tiles`` (-45.5) and ``coming_rows`` (-32.6) and the last add of the sequential multiplier (-19.3) each take two cycles of the job sequence, about +270 per half (estimate, ``spare_start`` cut in the middle of its 850 ps).
-The sequence grows from about 37 to 43 cycles, within the 57 cycles of the shortest row.
-The cost SRAM address (-0.9) keeps the macro of the write queue's head in a register, which takes the entry selection (386.5 to 608.1 ps) off the path, about +150 (estimate).
+The outline stays 205.308 x 287.550 um with the release's macro places and pins.
+The grade's floorplan figure comes from its own synthesized netlist with every flop as its scan twin: 52.71% of the core, against the release's 51.97%, because synthesis for the shorter period uses larger and faster cells (88,151 cells against 83,672).
+The project's floorplan check holds the grade to 52.7% within a point.
 
 Grid
 ~~~~
 
-At 1.2 GHz the release grid has VDD at 2.85% and VSS at 2.96% (measured), both at the cost SRAMs.
-The grade's grid aims at about 2.7% per rail (17.0 mV) on the same bumps.
-The M8 pairs over the south region are widened, or an M8 pair is added between the bump rows over the cost SRAMs, because the lateral M8 run from the bump columns carries most of the drop.
-M9 straps are added over the SRAM column of each rail that has no bump column over it (VSS near x 107 um, VDD near x 70 um).
-The M5 pitch is halved over the four cost SRAMs, with M7 straps beside them, and M5 straps are added over the two size-map SRAMs.
-The added flops below raise the cell power by about 8 mW (estimate, scaled by count from the sequential and clock tree power), which can add about 1.1 mV.
-The rework must therefore take about 2.7 mV off VSS at cost SRAM 1 and 2.1 mV off VDD at cost SRAM 0.
-The supply shapes of the LEF abstract change, and the integration notes say so.
-
-Flops, utilization and clock tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-================================================================================================= ===========
-fix                                                                                               added flops
-================================================================================================= ===========
-quantizer stage, 80 multipliers of 80 carry-save bits, and the stage's tags                       6,520
-rate controller, schedule and row work (345), frame-start products (80), less ``weight_sum`` (16) 410
-AXI master, two beat-buffer entries (514), page increment (56), next row address (70), other (10) 650
-sample port sideband (45), packer shift select (20), cost SRAM head (2)                           70
-total                                                                                             7,650
-================================================================================================= ===========
-
-The release netlist has 18,635 flops, so the grade has about 26,300.
-As DFFHQNx1_ASAP7_75t_L (0.292 um2) the added flops take 2,231 um2, or 3.8 points of the 57,976 um2 core.
-As their scan twins (SDFHx1, 0.365 um2) they take 2,788 um2, or 4.8 points.
-The allowance adds hold buffers at the release's rate of 0.76 HB1xp67 per flop (341 um2) and one clock buffer per 15 sinks (73 um2).
-Routed utilization is then about 61.5% in the fixed outline, against 56.0% in the release (estimate).
-
-The release tree has 296.7 ps of insertion delay against its 300 ps aim.
-The quantizer bank's flops grow from about 5,700 to 12,200, which adds about one buffer level under its gates, 20 to 36 ps each in the release tree.
-The grade's aim is therefore an insertion delay under 330 ps at SS and FF (estimate about 327 ps), and the skew at port registers stays at most 30 ps.
+The grade keeps the release's bumps, M9 straps and every layer below M8.
+With the release grid the grade's own layout reads VDD 2.87% and VSS 2.98% at the cost SRAMs, against 3%.
+M8 carries the largest share of that drop, because only one M8 strap of a rail crosses each bump's pad and all the current that a bump sends sideways leaves through it (run record *Power grid of the 1.2 GHz grade*).
+The grade's grid therefore adds, on every bump row, two M8 straps of that row's rail, 1.8 um wide across the core, 6.5 um either side of the row's pair and under the pad, so each bump feeds three M8 straps: 23 M8 straps a rail instead of 12.
+M8 carries no signals, so the placement does not change.
+The grade's layout then reads VDD 2.04% and VSS 2.02%, under the 2.7% aim.
+M9 straps are not added, because every M9 strap is a supply pin of the abstract and the pins are held to the release's, and the halved M5 pitch over the SRAMs was left out because it changed the placement and gained nothing at the worst point.
+The grade's abstract carries 23 M8 shapes on each supply pin, and the integration notes say so.
 
 Released logic
 ~~~~~~~~~~~~~~
 
-Every fix above is written inside ``ifdef MRFC_1G2``, with the released logic in the other branch, so ``mrfc`` synthesizes as released.
-The files of ``mrfc`` that change are ``mrfc_quant_step.sv`` and ``mrfc_quant.sv`` (stage and recoder), ``mrfc_rate.sv`` and ``mrfc_recip_table.sv`` (schedule and row work), ``mrfc_axi.sv`` (ports, addresses and queue head), ``mrfc_gather.sv`` (sideband) and ``mrfc_pack.sv`` (shift select).
-``mrfc_queue.sv`` is shared with other queues, so its registered head is a parameter whose default is the released queue, and only ``u_axi`` sets it under the define.
-The synthesized netlist carries no source-line attributes, so the added lines leave it unchanged.
-``make check-release-netlist`` compares the netlist that ``mrfc`` builds from the changed tree with the hash recorded at release, and each fix lands only when it passes.
+The grade changes no RTL file, so ``mrfc`` synthesizes as released.
+``make check-release-netlist`` compares the netlist that ``mrfc`` builds with the hash recorded at release, and ``make check-release-placed`` its placed DEF, both in CI; ``make signoff`` compares the final DEF.
