@@ -16,3 +16,20 @@ mrfc,setup_slack_ns,0.029948
 mrfc,synth_cells,83750
 mrfc,timed_endpoints,80870
 mrfc,wire_length_um,999108
+mrfc_1g2,bench_passthrough_cycles,2
+mrfc_1g2,bench_row_gap_cycles,5
+mrfc_1g2,bench_tile_cycles,4
+mrfc_1g2,bench_turnaround_cycles,8
+mrfc_1g2,cell_area_um2,16540.5
+mrfc_1g2,core_area_um2,57976.4
+mrfc_1g2,die_area_um2,59036.3
+mrfc_1g2,excepted_endpoints,5152
+mrfc_1g2,exceptions,20
+mrfc_1g2,hold_slack_ns,0.009551
+mrfc_1g2,max_delays_ns,0.8333
+mrfc_1g2,period_ns,0.8333
+mrfc_1g2,power_mw,139.311
+mrfc_1g2,setup_slack_ns,0.022189
+mrfc_1g2,synth_cells,88137
+mrfc_1g2,timed_endpoints,80870
+mrfc_1g2,wire_length_um,1.02825e+06
