@@ -265,3 +265,17 @@ The kit has only a typical Liberty view of the SRAM macros, which stands in at S
 On the layout of c694e0e no port arc does, because every port meets a register next to its pins.
 ``make handoff`` counts such arcs in the ``liberty`` line of each corner.
 Timing figures inside the block that pass an SRAM, such as those marked in the bus plan, are estimates for the same reason.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The grade ``mrfc_1g2`` takes the place of ``mrfc`` unchanged at the chip's floorplan: the same outline, the same signal pins on the same layers and positions (``flow/pins.csv``), the same bumps and the same port budgets in ns.
+What changes for the integrator:
+
+- ``clk`` runs at 0.8333 ns. Every static input and every crossing is bounded to one core period, 833.3 ps, in place of 1 ns, so ``rst_n``, ``frst_n``, ``scan_in`` and ``scan_out`` are bounded to 833.3 ps in the functional mode, and a change of ``scan_en`` must reach the pin at least 833.3 ps before the next ``clk`` edge.
+- The supply shapes of the abstract differ: each rail has 23 M8 straps instead of 12, two more on every bump row 6.5 um either side of the release's pair, under the pad. The M9 straps and the bump positions are the release's, so the chip's bumps over the block stay where the table under Power puts them.
+- The grade's sign-off run reads 139.3 mW at SS on the workload at 0.8333 ns (the macros with the grade's estimates of 4.8 mW for each 256x64 and 64x256 macro and 2.4 mW for each 256x32 macro, on top of their Liberty power), and a static drop of 2.04% on ``VDD`` (12.9 mV) and 2.02% on ``VSS`` (12.8 mV).
+- The register mean of ``clk`` is 294.2 ps at SS and 179.5 ps at FF on the grade's final layout (292.7 and 180.9 ps for ``mrfc``), and every port register lies within 12.5 ps of it.
+
+``make grade-handoff`` builds the grade's views into ``build/handoff_1g2`` with the same names, contents and checks as the table under Hand-off views, and ``make grade-check-handoff-faults`` damages a copy of each.
+The grade's figures come from its whole sign-off run recorded in the run record *Sign-off of the 1.2 GHz grade*.

@@ -63,7 +63,7 @@ Figures::
    coverage 100 % lines (1,443), 100 % branches (622); mutants 29 of 30 and 17 of 20, survivors 3, 90, 99, 104
    gate-level runs 24 of 24; bench 16 of 16: turnaround 8, tile 4, row gap 5, pass-through 2
 
-The project's own checks on the same layout (``make grade-checks grade-clock-report grade-check-clock-report-fault grade-handoff grade-check-handoff-faults grade-check-pins-final``) all passed: scan shift through all eight chains, no unknown control output after reset, SLVT 13.9%, clk insertion 294.2 ps at SS against the 300 ps aim (179.5 ps at FF), port registers within +12.5 ps of the mean, every pin as in ``flow/pins.csv``, and each hand-off view with its check and its damaged copy.
+The project's own checks on the same layout (``make grade-checks grade-clock-report grade-check-clock-report-fault grade-handoff grade-check-handoff-faults grade-check-pins-final``) all passed: scan shift through all eight chains, no unknown control output after reset, SLVT 11.64%, clk insertion 294.2 ps at SS against the 300 ps aim (179.5 ps at FF), port registers within +12.5 ps of the mean, every pin as in ``flow/pins.csv``, and each hand-off view with its check and its damaged copy.
 The abstract carries 23 M8 and 9 M9 straps on each rail.
 
 Worst paths

@@ -4,11 +4,28 @@ Martingale-RFC (`mrfc`) is the reference-frame compressor and writer of a mobile
 It takes one 4x4 block of 10-bit samples a cycle from the loop filter, transforms each 16x4 tile with a two-dimensional Haar lifting, costs it at four quantizer steps in parallel, keeps the finest step that fits the tile's byte target, and writes the packed rows and a per-row size map over AXI4.
 A rate controller turns the frame's byte budget into per-tile targets at every row end.
 The block also carries the decoder's 277-wire read-return bus from its north to its south edge through two register stages.
-It is built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
+It is built flat in ASAP7 at 1.0 GHz with 14 SRAM macros, and as a speed grade, `mrfc_1g2`, at 1.2 GHz in the same outline with the same pins.
 
 ![routed layout](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.1: the speed grade at 1.2 GHz
+
+Release 1.1 adds the level `mrfc_1g2`: the same function, ports, pins, outline, macros and bumps, with `clk` at 0.8333 ns and every crossing and asynchronous-input bound at 833.3 ps.
+`mrfc` is unchanged: its synthesized netlist, placed DEF and final DEF keep the hashes in `runs/release.sha256`.
+
+- The grade has its own design file (`designs/mrfc_1g2.json`, the define `MRFC_1G2`), top SDC files, synthesis constraints, flow settings, grid, build folders and sign-off configuration (`flow/mrfc_1g2/`, `signoff/mrfc_1g2.toml`), which `mrfc` never reads. `make grade-TARGET` runs any target on them. CI compares `mrfc`'s placed DEF with the release build's hash, and that check fails on a grid change in the shared grid script (review items G4, G11).
+- The grade's own synthesis, placed and clock-built, decided the RTL: no class misses by more than 5% of the period at placement (quantizer products -31.5 ps, `axi_awaddr` -9.4 ps, both met after the tree), so no stage of the first plan was built and the grade adds no flop. The RTL is the release's, the rate loop keeps its 8-cycle schedule, and the specification's section "Speed grade at 1.2 GHz" tables each planned fix with its measured slack (review items G3, G8, G10; [runs/grade_baseline.rst](runs/grade_baseline.rst)).
+- The tree balances its gated branches: every one of the 72 clock gates lies within -8.8 to +12.0 ps of the ungated mean at SS after the tree (G9).
+- The grid adds two M8 straps of the bump's rail on every bump row, so each bump feeds three M8 straps; the drop falls from 2.87%/2.98% to 2.04%/2.02% with the placement unchanged, and the abstract's supply pins carry 23 M8 straps each (G2; [runs/grade_grid.rst](runs/grade_grid.rst)).
+- The floorplan check holds the grade to its own figure, 52.7% from its scan netlist (G12).
+
+![mrfc_1g2 by unit](runs/units_1g2.png)
+
+`signoff run signoff/mrfc_1g2.toml` gave **SIGNOFF PASS** on the grade's layout (28 checks passed, 5 not applicable; setup +22.2 ps at SS, hold +9.6 ps at FF, drop 2.04% and 2.02%, 139.3 mW), in a working tree at commit 26dd45a's flow; that run recorded the grade's figures in `runs/signoff.csv` ([runs/grade_signoff.rst](runs/grade_signoff.rst)).
+`.ci/run` passed on a clean clone of e5312e0 with an empty HOME in 1,751 s, with the grade's CI steps.
+The clean-clone `make signoff` of both levels and their `--release` runs had not finished when this README was written; Release 1.1 is not yet signed off as a release.
 
 ## Release 1.0.2
 
@@ -51,9 +68,8 @@ The runs are recorded in [runs/release.rst](runs/release.rst).
 ## Speed grade at 1.2 GHz: first look
 
 The grade `mrfc_1g2` is the same block at a core clock of 0.8333 ns, with the same ports, pins, outline and function.
-Its limits are `signoff/mrfc_1g2.limits.toml`, its configuration `signoff/mrfc_1g2.toml`, its design file `designs/mrfc_1g2.json` (the release's RTL with the define `MRFC_1G2`, which selects nothing yet) and its top SDC files `constraints/mrfc_1g2_func.sdc` and `constraints/mrfc_1g2_shift.sdc`, whose core period and every crossing and asynchronous-input bound are 833.3 ps.
+Its limits are `signoff/mrfc_1g2.limits.toml`, its configuration `signoff/mrfc_1g2.toml`, its design file `designs/mrfc_1g2.json` (the release's RTL with the define `MRFC_1G2`, which selects nothing) and its top SDC files `constraints/mrfc_1g2_func.sdc` and `constraints/mrfc_1g2_shift.sdc`, whose core period and every crossing and asynchronous-input bound are 833.3 ps.
 The configuration takes the layout's flow folder as a variable, so the grade's checks can judge the release layout: `make grade-timing`, `make grade-signoff-timing` and `make grade-signoff-drop` do so on the flow folder of the build.
-No RTL of the grade exists yet, and none of the release's files changed for it.
 
 The release layout under the grade's constraints, from runs on 2026-12-24 of the Release 1.0.1 layout (final DEF e726eaca...):
 
@@ -69,27 +85,39 @@ The trial quantizers' partial products hold 86% of the negative slack.
 The rate controller, the AXI master, the AXI inputs (`axi_wready`, -103 ps), the sample port's sideband inputs (-59 ps) and the AXI write address outputs (-29 ps) fail too; the AXI write data outputs pass by 37 ps, where the release's bus plan predicted about -4 ps.
 Six of the rate loop's nine steps fail at 0.8333 ns.
 The worst drop of each rail stays at a cost SRAM, 0.3 mV under the limit on VSS.
-The plan that follows from these runs is the specification's draft section "Speed grade at 1.2 GHz (draft)".
-The grade's setup slack and static drop stand open in `tb/pending` as rows of `mrfc_1g2`, with these figures; they name no check of `mrfc`. The testbench is locked as Release 1.0.2 left it, and `tb/pending` is the project's one list of open items (its first row, `*`, is the lock's own).
+The first plan drawn from these runs (a quantizer stage, a ninth rate-loop cycle, port stages and restructures) was set aside when the grade's own synthesis met every class within 5% of the period; Release 1.1 above gives the result.
 
 ## Status
 
-Every figure in this README comes from the clean-clone `make signoff` of Release 1.0.2 (commit 4751404) unless its row names another run.
+Figures of `mrfc` come from the clean-clone `make signoff` of Release 1.0.2 (commit 4751404), and figures of `mrfc_1g2` from its whole sign-off run in runs/grade_signoff.rst, unless a row names another run.
 
-Signed off: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew, the hand-off views and their fault cases, the fault cases of the formal proofs and the mutant proofs, every pin against the pin file, and the netlist and final DEF against the released hashes); the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, and the fault cases of the pin and hash checks run in CI and passed in the CI run of 4751404; the testbench-lock check and its fault cases, added after that run, passed in `.ci/run` on clean clones of a38f269 (1,328 s) and 2076c52 (1,174 s, with the grade's pending rows), each with an empty HOME.
+Signed off for both levels: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew and clock insertion, the hand-off views and their fault cases, every pin against the pin file); for `mrfc` also the fault cases of the formal proofs and the mutant proofs, and the netlist and final DEF against the released hashes.
+CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, the testbench lock, the pin and hash checks with their fault cases (the placed-DEF hash of `mrfc` among them), and the grade's synthesis, placement, equivalence, floorplan and pin checks.
+`tb/pending` holds only the lock's own row: no item of either level is open in the sign-off command.
+
+Open for both levels:
+
+- The sign-off command's `rtl` check compares the synthesized netlist with the RTL point by point and rests some points on 20,000 random cycles rather than a proof: 2,285 of 59,085 compare points for `mrfc` (the quantizers' products; Release 1.0.2's run) and about 2,300 of 59,085 for the grade (2,297 in the grade's run of runs/grade_signoff.rst, whose list starts at `u_axi.map_free` and `u_fifo0.count`). The project's own equivalence check (`make equiv` and `make grade-equiv`, both in CI) proves each level's placed netlist equal to its RTL at all 674 outputs, the 2,506 macro input pins and 222 register inputs from reset, with the other registers free rather than paired, and its certificate is checked; it assumes `scan_en` at 0 and does not look for glitches on clocks and resets. Those registers are therefore proved through every output and macro pin that they reach, not one by one.
+- Hold at FF is +9.4 ps for `mrfc` and +9.6 ps for the grade, under the 10 ps that the route stage aims for, on scan links between gated branches.
 
 Open for `mrfc`, none of which stands in `tb/pending`:
 
 - One mutant survives that no simulation can reach: `u_regs.core_running_last` with the fabric reset stuck at 1 changes an output only if a frame end overtakes the run flag in the synchronizers, which takes a late-resolving synchronizer ([runs/mutants.rst](runs/mutants.rst)). Three more survivors are proved equivalent to the design by `make formal-mutants`, under the input rules that formal/README.rst lists.
 - No run simulates a whole frame of two 2,047-row planes any more. Such a frame (`R` = 4,094, `T` = 65,504) runs for its first 48 rows in `test=tall` and `test=tall_plane1`, and each plane reaches row 2,046 in a whole frame whose other plane is 3 rows high, so rows remaining above 2,047 are seen only in those first rows (review item R36). The 11-bit `R` fault is still caught there.
 - The carry-save adder of the rate controller is proved at a width of 4 bits only, and the multiplier against the sum of its partial products rather than the product operator (formal/README.rst).
-- Hold at FF is +9.4 ps, under the 10 ps that the route stage aims for, because the flow's extraction reads the scan links up to 3 ps higher than sign-off's ([runs/eco.rst](runs/eco.rst)).
+- The flow's extraction reads the scan links up to 3 ps higher than sign-off's, which is why hold lands under its 10 ps aim ([runs/eco.rst](runs/eco.rst)).
 - `scan_en` is held by case analysis in both sign-off modes, with the written reason in its constraints, and its tree is timed only by the layout's own constraints (review item R34).
 - Timing, power and drop figures that involve the SRAMs rest on their typical-only views and are estimates, and the hand-off GDS holds the macros as outlines, pins and labels only, because the kit has no layout of them.
 - The DRC deck runs on 122 of the die's 609 windows, as the sign-off command samples a die of this size.
 - The row gap at the sample port sees a turnaround of 11 cycles or more; a rate loop up to 2 cycles longer than the release's is hidden in the pipeline and shows only through `TURN_MAX`, as the specification allows (tb/README.rst, Row gap).
 - The changed testbench ran in Verilator and in the sign-off command's gate-level runs; it was not run in the four-state simulator since its change.
-- The speed grade is planned but not built: its RTL, layout and sign-off are open, and every figure of its plan after a fix is an estimate.
+
+Open for `mrfc_1g2`:
+
+- The grade's worst setup paths start at `axi_wready` (+22.2 ps at SS into the W register's clock gate, credit counter and beat buffer); the port keeps the mean clock arrival and no stage, so its margin is the smallest of the block.
+- The grade's RTL is the release's, so every open item of `mrfc` above holds for it too, the four mutant survivors included.
+- The grade's figures were made on one machine and its whole frame of two 2,047-row planes is not simulated, as for `mrfc`.
+- The drop figures rest on the grade's macro power estimates; no M9 strap was added, since every M9 strap is a supply pin held to the release's abstract, and current density was not judged.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the routed database, and `make check-handoff-faults` shows that each view's check fails on a damaged copy.
 The integration notes list each view and what it holds.
@@ -116,6 +144,24 @@ The integration notes list each view and what it holds.
 | power | | 115.8 mW at SS, 91.5 mW of it in the macros (their Liberty power and the 52 mW estimate added on top) | sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% of the mutant draws | 100% and 100%; 29 of 30 and 17 of 20 | sign-off |
 
+The grade `mrfc_1g2`, from its whole sign-off run ([runs/grade_signoff.rst](runs/grade_signoff.rst)) and the project's checks on the same layout; the layout built from the tree at commit 26dd45a.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 1.2 GHz (0.8333 ns) at SS, 30 ps setup and 8 ps hold uncertainty | setup +22.2 ps (SS), hold +9.6 ps (FF) | sign-off |
+| fabric clock, scan shift | 400 MHz; 100 MHz in shift | met in both modes; shift setup +137.9 ps | sign-off |
+| crossings, static inputs | bounded to one core period, 833.3 ps | met (exceptions, slack) | sign-off |
+| port budgets | as for `mrfc`, in ns | met; output setup +58.6 ps (`axi_awaddr[10]`) | sign-off |
+| pass-through latency, turnaround, row gap, throughput | 2 cycles, at most 10, 5, 4 cycles a tile | 2, 8, 5, 4 | bench (locked testbench) |
+| outline, pins | the release's, pins from `flow/pins.csv` | 205.308 x 287.550 um, 52.71% at the floorplan, 56.06% routed; 1,226 pins as in the file | floorplan check, `make grade-check-pins-final` |
+| SLVT share | at most 32% | 11.64% of 112,379 cells | `make grade-check-vt` |
+| static IR drop | at most 3% per rail at SS, aim about 2.7% | VDD 2.04%, VSS 2.02% | sign-off |
+| port-register skew | within 30 ps of the mean | +15.5 ps after the tree, +12.5 ps on the final layout (clk, SS) | `make grade-clock-report` |
+| clock insertion | at most 300 ps | 294.2 ps (clk, SS, final layout) | `make grade-clock-report` |
+| cells | ceiling 100,000 (the locked plan) | 88,137 synthesized (87,077 without buffers and ties) | sign-off |
+| power | | 139.3 mW at SS | sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 17 of 20 | sign-off |
+
 ## Building
 
 The project needs the installed tools of the ASAP7 flow on this machine, and the sign-off command `signoff`, which is the project's sign-off.
@@ -123,11 +169,11 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's hash, the geometry and turnaround faults, the testbench at the grade's period and the grade's configuration, each check with its fault case |
+| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's and placed DEF's hashes, the geometry and turnaround faults, the testbench at the grade's period and its lock, the grade's configuration and the grade's synthesis, placement, equivalence, floorplan and pin checks (`make grade-ci`), each check with its fault case |
 | `make test` | the testbench's runs in Verilator |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when the content of its inputs changes; `eco` repairs the routed design on extracted parasitics |
 | `make formal`, `make formal-faults`, `make formal-mutants` | the proofs of the rate arithmetic, the runs that must fail, and the equivalence of three surviving mutants |
-| `make checks`, `make clock-report` | the project's own checks: scan shift through all chains, no unknown control output after reset, SLVT share, port-register skew |
+| `make checks`, `make clock-report`, `make check-clock-report-fault` | the project's own checks: scan shift through all chains, no unknown control output after reset, SLVT share, port-register skew and the routed clock insertion against its aim, and that aim check failing 100 ps lower |
 | `make bus-plan`, `make handoff`, `make check-handoff-faults` | the bus plan table, and GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in build/handoff, each with its check, and each check against a damaged copy |
 | `make check-bench-faults`, `make check-bench-faults-escape` | the thirteen geometry faults of the design review, each of which must fail a testbench run, and the check failing on a fault that no run can see |
 | `make bench-grade-period`, `make check-bench-grade-period-fault` | every testbench run at the 1.2 GHz grade's period on the released RTL, and a copy of the bench with the old sweep lead that must fail there |
@@ -135,10 +181,12 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 | `make check-turnaround-fault` | rate loops made longer on copies of the RTL, with `TURN_MAX` counting short, which the row gap of `test=workload` must catch, and one within the bound that every run must pass |
 | `make check-grade-config`, `make grade-timing`, `make grade-signoff-timing`, `make grade-signoff-drop` | the grade's configuration read by the sign-off command; the layout in `GRADE_LAYOUT` (the build's flow folder by default) timed with the grade's constraints and tabulated by class, and the sign-off command's timing, power and drop of it under the grade's configuration |
 | `make check-pins`, `make check-pins-final`, `make check-pins-faults` | the pins of the placed or final layout against `flow/pins.csv`, and the check against damaged copies |
-| `make check-release-netlist`, `make check-release-layout`, `make check-release-faults` | the synthesized netlist and the final DEF against the hashes of the release in `runs/release.sha256` |
+| `make check-release-netlist`, `make check-release-placed`, `make check-release-layout`, `make check-release-faults`, `make check-release-placed-fault` | the synthesized netlist, the placed DEF and the final DEF of `mrfc` against the hashes of the release in `runs/release.sha256`, and the checks against a changed netlist, a missing layout and a grid change in the shared grid script |
 | `make picture-units` | the layout picture by unit, runs/units.png |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks, hand-off views and proofs |
+| `make grade-TARGET` | any target above on the grade's settings and build folders (`flow/mrfc_1g2/level.mk`), for example `make grade-gds`, `make grade-signoff-full`, `make grade-handoff` |
+| `make grade-timing-place`, `make grade-timing-cts`, `make grade-gate-latency` | the grade's layout timed by class at placement and after the tree, and the clock latency behind each clock gate against the ungated registers |
+| `make signoff` | both levels side by side from a clean checkout (`signoff-mrfc` and `signoff-grade`): the whole flow, the sign-off command at 4 threads each and the project's own checks and hand-off views, and for `mrfc` the proofs' fault cases and the released hashes |
 
 `build/` holds every result and is not committed.
-`scripts/drop_map.py`, which draws `runs/grade_drop.png` from a drop run's reports, needs matplotlib (`python3 -m pip install matplotlib`); no target of `make ci` or `make signoff` uses it.
+`scripts/drop_map.py`, which draws `runs/grade_drop.png` and `runs/grade_grid.png` from a drop run's reports, needs matplotlib (`python3 -m pip install matplotlib`); no target of `make ci` or `make signoff` uses it.
 The runs that decided something are listed in [runs/runs.rst](runs/runs.rst).
