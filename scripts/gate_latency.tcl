@@ -18,25 +18,13 @@ if {![file isfile $layout] || [file size $layout] == 0} {
   error "$layout is missing or empty"
 }
 
-# cell views of the corner, LVT and SLVT; the SRAMs have a typical view only
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+source scripts/grade_views.tcl
+
+# cell views of the corner, LVT and SLVT, and the SRAMs' typical view
+read_cell_liberty $corner
 
 # the clock-built DEF with parasitics estimated from placement, or the final netlist and its SPEF
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
+read_cell_lefs
 if {$stage eq "final"} {
   read_verilog $layout
   link_design mrfc

@@ -20,17 +20,14 @@ if {![file isfile $layout] || [file size $layout] == 0} {
   error "$layout is missing or empty"
 }
 
+source scripts/grade_views.tcl
+
 # cell views of the corner, LVT and SLVT
 # The timer passes no clock edge through an ICG whose test enable is held high, which would leave every gated
 # register untimed in shift. The register views are read from a copy without the condition on the gate's falling
 # clock arc, as sign-off does.
-set lib_dir $platform/lib/NLDM
 file mkdir $out/liberty
-foreach vt {LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  set original [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+proc opened_gates {original} {
   set file [open $original]
   set text [read $file]
   close $file
@@ -38,25 +35,16 @@ foreach vt {LVT SLVT} {
   if {$opened != 10} {
     error "$original: $opened clock gate arcs opened, 10 expected"
   }
-  set copy $out/liberty/${name}_[file tail $original]
+  set copy $::out/liberty/${::name}_[file tail $original]
   set file [open $copy w]
   puts -nonewline $file $text
   close $file
-  read_liberty $copy
+  return $copy
 }
-
-# the SRAMs have a typical view only, which stands in at every corner
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_cell_liberty $corner opened_gates
 
 # the final netlist, or the placed or clock-built DEF of a stage
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
+read_cell_lefs
 if {$stage eq "final"} {
   read_verilog $layout
   link_design mrfc
