@@ -4,6 +4,46 @@ Release runs
 Each release run starts from a clone of the commit into an empty folder, with an empty build folder, and runs ``make signoff`` on 8 threads: the flow from synthesis to GDS, the whole sign-off run, the project's own checks, the hand-off views with their fault cases and the formal proofs with theirs.
 Every time below was taken on one machine with 15 cores and 48 GiB and holds for that machine alone.
 
+Release 1.1, commit 1f89f93
+---------------------------
+
+Release 1.1 adds the 1.2 GHz speed grade ``mrfc_1g2`` beside ``mrfc``, which is unchanged.
+``make signoff`` now builds and signs off both levels side by side (``signoff-mrfc`` and ``signoff-grade`` under ``make -j 2``), each sign-off run at 4 threads and each flow at 8.
+
+``make signoff`` of 1f89f93 started at 04:30 UTC on 2026-12-25, took 3,978 s (66.3 minutes) and exited 0.
+The grade's flow took about 290 s (synthesis 13 s, clock tree 62 s, routing 46 s, ECO 44 s, GDS 81 s) and that of ``mrfc`` about 240 s, side by side.
+In its first 12 minutes the machine also ran six single-thread timing sessions of the grade's baseline.
+The sign-off verdicts::
+
+   SIGNOFF PASS mrfc_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=88137 cell_area_um2=16540 wire_length_um=1.0283e+06 power_mw=139.31 period_ns=0.8333
+            setup_slack_ns=0.022189 hold_slack_ns=0.009551 ... max_delays_ns=0.8333
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=83658 cell_area_um2=16212 wire_length_um=9.8826e+05 power_mw=115.84 period_ns=1
+            setup_slack_ns=0.029948 hold_slack_ns=0.00943 ... max_delays_ns=1
+
+Both records passed (19 of 19 items), so every main figure of each level lies within 2% of ``runs/signoff.csv``, and those of ``mrfc`` equal Release 1.0.2's.
+The project's own checks in the same run::
+
+   mrfc_1g2: SCAN PASS, XPROP PASS, slvt 13078 of 112379 standard cells (11.64%), clk insertion 294.2 ps within the aim of 300 ps,
+             every port register within 30 ps of its clock's mean at SS and FF, the insertion check failing at an aim of 200 ps,
+             1226 pins as in flow/pins.csv, every hand-off view checked and each check failing on its damaged copy
+   mrfc:     SCAN PASS, XPROP PASS, slvt 9081 of 108039 standard cells (8.41%), clk insertion 292.7 ps within the aim of 300 ps,
+             the same port, pin and hand-off checks, the formal proofs' and mutant proofs' fault cases, synth/mrfc.v: OK, final/mrfc.def: OK
+
+The longest gate-level run of ``mrfc`` was ``test=tall_plane1`` on the final netlist at 87.8 s, 7% of the 1,200 s time-out (``scripts/run_times.py`` on the run's report).
+The grade's report of this run was emptied by its release run before it was copied, so its gate-level times come from the release run below.
+
+The release bars followed in the same clone, both levels side by side at 4 threads each, from 05:38 UTC::
+
+   signoff run signoff/mrfc.toml --release -j 4
+   signoff run signoff/mrfc_1g2.toml --release -j 4
+
+Both gave SIGNOFF PASS as a release (29 passed, 5 not applicable), with nothing pending: ``mrfc`` in 3,144 s and ``mrfc_1g2`` in 3,118 s.
+Their records passed (19 of 19 items each).
+The longest gate-level run was ``test=tall_plane1`` at 82.2 s for ``mrfc`` and ``test=tall`` at 79.5 s for the grade, each 7% of the 1,200 s time-out (``scripts/run_times.py`` on each run's report).
+From 05:40 to 06:08 UTC the machine also ran ``.ci/run`` on a clean clone of 84a245c, which passed in 1,646 s with an empty HOME; ``.ci/run`` of e5312e0 had passed in 1,751 s before these runs.
+
 Release 1.0.2, commit 4751404
 -----------------------------
 

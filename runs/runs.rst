@@ -24,6 +24,11 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 15  a958569  release, stop  n/a      n/a     n/a  n/a      n/a n/a      release.rst
 16  4751404  release        +29.9    0       +9.4 0        0   16,212   release.rst
 17  4751404  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
+18  7ab87a1+ grade baseline -31.5    -110.6  n/a  n/a      n/a n/a      grade_baseline.rst
+19  4045078  grade, whole   +20.9    0       10.3 0        0   16,595   grade_grid.rst
+20  26dd45a+ grade, grid    +22.2    0       +9.6 0        0   16,540   grade_signoff.rst
+21  1f89f93  release, mrfc  +29.9    0       +9.4 0        0   16,212   release.rst
+22  1f89f93  release, grade +22.2    0       +9.6 0        0   16,540   release.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -36,3 +41,8 @@ Runs 11 and 12 are ``make signoff`` and ``signoff run --release`` of Release 1.0
 Runs 13 and 14 are the first look at the 1.2 GHz grade: the Release 1.0.1 layout judged by the sign-off command under the grade's configuration, power and static drop in run 13 (on the working tree after 6a0643a, with the grade's configuration and SDC files) and timing in run 14.
 Run 15 is a clean-clone ``make signoff`` of a958569, stopped in its sign-off run when a run of the bench and record groups alone showed that the record lacked the new bench figure.
 Runs 16 and 17 are ``make signoff`` and ``signoff run --release`` of Release 1.0.2 in a clean clone, with the testbench that runs at any period from 0.8 to 1.0 ns.
+Run 18 is the grade's baseline, the unchanged RTL synthesized at 0.8333 ns, placed and clock-built in the grade's own flow settings, timed by class at placement (shown) and after the tree (+8.8 ps).
+Run 19 is the whole sign-off run of the grade's first layout with the release grid (working tree after 4045078), whose only failures were the open-item rows that nothing failed under any more and the missing record; its drop was VDD 2.87% and VSS 2.98%.
+Run 20 is the whole sign-off run of the grade with its reworked grid, which gave SIGNOFF PASS and wrote the grade's record.
+Runs 21 and 22 are ``make signoff`` of Release 1.1 in a clean clone, both levels side by side, ``mrfc`` in run 21 and the grade in run 22.
+

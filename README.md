@@ -23,9 +23,24 @@ Release 1.1 adds the level `mrfc_1g2`: the same function, ports, pins, outline, 
 
 ![mrfc_1g2 by unit](runs/units_1g2.png)
 
-`signoff run signoff/mrfc_1g2.toml` gave **SIGNOFF PASS** on the grade's layout (28 checks passed, 5 not applicable; setup +22.2 ps at SS, hold +9.6 ps at FF, drop 2.04% and 2.02%, 139.3 mW), in a working tree at commit 26dd45a's flow; that run recorded the grade's figures in `runs/signoff.csv` ([runs/grade_signoff.rst](runs/grade_signoff.rst)).
-`.ci/run` passed on a clean clone of e5312e0 with an empty HOME in 1,751 s, with the grade's CI steps.
-The clean-clone `make signoff` of both levels and their `--release` runs had not finished when this README was written; Release 1.1 is not yet signed off as a release.
+Release 1.1 is commit 1f89f93; the commits after it add the run records, this README, the integration notes and a shared file of the grade's timing scripts, none of which the sign-off runs read.
+In a clone of 1f89f93 into an empty folder with an empty build folder, `make signoff` built and signed off both levels side by side in 3,978 s (66.3 minutes, one machine with 15 cores) and gave **SIGNOFF PASS** for each (29 checks passed, 5 not applicable), with every project check passing on both and `mrfc`'s netlist and final DEF equal to the released hashes:
+
+| figure | `mrfc` | `mrfc_1g2` |
+|---|---|---|
+| clk | 1.0 ns | 0.8333 ns |
+| setup (SS), hold (FF) | +29.9 ps, +9.4 ps | +22.2 ps, +9.6 ps |
+| static drop VDD, VSS | 2.39%, 2.47% | 2.04%, 2.02% |
+| power | 115.8 mW | 139.3 mW |
+| cells synthesized | 83,658 | 88,137 |
+| clk insertion (SS, final) | 292.7 ps | 294.2 ps |
+| SLVT | 8.41% | 11.64% |
+| coverage; mutants | 100%/100%; 29 of 30, 17 of 20 | the same |
+
+The longest gate-level run of `mrfc` was `test=tall_plane1` at 87.8 s, 7% of the 1,200 s time-out.
+`signoff run signoff/mrfc.toml --release` and `signoff run signoff/mrfc_1g2.toml --release` then each gave **SIGNOFF PASS** as a release in the same clone, side by side in 3,144 s and 3,118 s, with nothing pending; the longest gate-level runs were 82.2 s (`mrfc`, `test=tall_plane1`) and 79.5 s (grade, `test=tall`), 7% of the time-out.
+`.ci/run` passed with an empty HOME on clean clones of e5312e0 (1,751 s) and 84a245c (1,646 s, beside the release runs), with the grade's CI steps and the placed-DEF hash check among them.
+The runs are recorded in [runs/release.rst](runs/release.rst), the grade's worst paths and report excerpts in [runs/grade_signoff.rst](runs/grade_signoff.rst).
 
 ## Release 1.0.2
 
@@ -89,7 +104,7 @@ The first plan drawn from these runs (a quantizer stage, a ninth rate-loop cycle
 
 ## Status
 
-Figures of `mrfc` come from the clean-clone `make signoff` of Release 1.0.2 (commit 4751404), and figures of `mrfc_1g2` from its whole sign-off run in runs/grade_signoff.rst, unless a row names another run.
+Every figure in this README comes from the clean-clone `make signoff` of Release 1.1 (commit 1f89f93), for both levels, unless its row names another run; the grade's figures equal those of its whole sign-off run in runs/grade_signoff.rst.
 
 Signed off for both levels: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew and clock insertion, the hand-off views and their fault cases, every pin against the pin file); for `mrfc` also the fault cases of the formal proofs and the mutant proofs, and the netlist and final DEF against the released hashes.
 CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, the testbench lock, the pin and hash checks with their fault cases (the placed-DEF hash of `mrfc` among them), and the grade's synthesis, placement, equivalence, floorplan and pin checks.
@@ -144,7 +159,7 @@ The integration notes list each view and what it holds.
 | power | | 115.8 mW at SS, 91.5 mW of it in the macros (their Liberty power and the 52 mW estimate added on top) | sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% of the mutant draws | 100% and 100%; 29 of 30 and 17 of 20 | sign-off |
 
-The grade `mrfc_1g2`, from its whole sign-off run ([runs/grade_signoff.rst](runs/grade_signoff.rst)) and the project's checks on the same layout; the layout built from the tree at commit 26dd45a.
+The grade `mrfc_1g2`, from the clean-clone `make signoff` of Release 1.1, whose figures equal those of the grade's whole sign-off run ([runs/grade_signoff.rst](runs/grade_signoff.rst)):
 
 | target | specification | measured | source |
 |---|---|---|---|
