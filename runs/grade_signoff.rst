@@ -99,3 +99,24 @@ rank start                                     end                              
 
 The five worst setup paths start at ``axi_wready``, the AXI input with the least margin in the baseline too, and end at the W register's clock gate, the credit counter and the beat buffer's read side; the port flops keep the mean clock arrival.
 The worst hold paths are scan links between the quantizer's entry slots at FF, as in the release (+9.4 ps there), under the 10 ps that the route stage aims for.
+
+Earlier runs of the grade
+-------------------------
+
+Two whole runs came before this one.
+The first judged the grade's first layout, with the release grid, from a copy of its build folder on 2026-12-25 (02:03 to about 02:45 UTC, working tree after 4045078, ``-j 6``)::
+
+   signoff run signoff/mrfc_1g2.toml -D layout=/var/cache/mrfc-sg/flow_a --out /var/cache/mrfc-sg/whole_a -j 6
+   FAIL  slack        42 of 43 items passed, 872 s
+           fail pending/*: nothing fails under the pending row mrfc_1g2:slack: remove the row
+   FAIL  ir           2 of 3 items passed, 1542 s
+           fail pending/*: nothing fails under the pending row mrfc_1g2:ir: remove the row
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mrfc_1g2: run once with --record, and commit it
+   figures: ... cell_area_um2=16595 power_mw=139.74 setup_slack_ns=0.020917 hold_slack_ns=0.010268 ...
+   SIGNOFF FAIL mrfc_1g2 (not signed off): 26 passed; failed: ir, slack, record
+
+Every check of the design passed there; the two open-item rows of the first look had nothing left to fail under and were removed (commit 4045078), and the record had no row for the grade yet.
+Its drop (VDD 2.87%, VSS 2.98%) led to the grid rework of the run record *Power grid of the 1.2 GHz grade*.
+
+The second, with ``--record`` from 03:13 UTC, was stopped after about 16 minutes, before it wrote anything, because its layout had been built while the grid script still held the first attempt of the rework (halved M5 over the SRAMs, final setup +13.2 ps in the flow); the layout was rebuilt with the kept grid and the run above followed.

@@ -25,7 +25,7 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 16  4751404  release        +29.9    0       +9.4 0        0   16,212   release.rst
 17  4751404  release bars   +29.9    0       +9.4 0        0   16,212   release.rst
 18  7ab87a1+ grade baseline -31.5    -110.6  n/a  n/a      n/a n/a      grade_baseline.rst
-19  4045078  grade, whole   +20.9    0       10.3 0        0   16,595   grade_grid.rst
+19  4045078  grade, whole   +20.9    0       10.3 0        0   16,595   grade_signoff.rst
 20  26dd45a+ grade, grid    +22.2    0       +9.6 0        0   16,540   grade_signoff.rst
 21  1f89f93  release, mrfc  +29.9    0       +9.4 0        0   16,212   release.rst
 22  1f89f93  release, grade +22.2    0       +9.6 0        0   16,540   release.rst
