@@ -112,7 +112,7 @@ CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults o
 
 Open for both levels:
 
-- The sign-off command's `rtl` check compares the synthesized netlist with the RTL point by point and rests some points on 20,000 random cycles rather than a proof: 2,285 of 59,085 compare points for `mrfc` (the quantizers' products; Release 1.0.2's run) and about 2,300 of 59,085 for the grade (2,297 in the grade's run of runs/grade_signoff.rst, whose list starts at `u_axi.map_free` and `u_fifo0.count`). The project's own equivalence check (`make equiv` and `make grade-equiv`, both in CI) proves each level's placed netlist equal to its RTL at all 674 outputs, the 2,506 macro input pins and 222 register inputs from reset, with the other registers free rather than paired, and its certificate is checked; it assumes `scan_en` at 0 and does not look for glitches on clocks and resets. Those registers are therefore proved through every output and macro pin that they reach, not one by one.
+- The sign-off command's `rtl` check compares the synthesized netlist with the RTL point by point and rests some points on 20,000 random cycles rather than a proof: 2,285 of 59,085 compare points for `mrfc` (the quantizers' products, in the `make signoff` and `--release` runs of Release 1.1 as in 1.0.2) and 2,297 of 59,085 for the grade in its `--release` run of Release 1.1 (2,297 to 2,299 in its other runs; the list starts at `u_axi.map_free` and `u_fifo0.count`). The project's own equivalence check (`make equiv` and `make grade-equiv`, both in CI) proves each level's placed netlist equal to its RTL at all 674 outputs, the 2,506 macro input pins and 222 register inputs from reset, with the other registers free rather than paired, and its certificate is checked; it assumes `scan_en` at 0 and does not look for glitches on clocks and resets. Those registers are therefore proved through every output and macro pin that they reach, not one by one.
 - Hold at FF is +9.4 ps for `mrfc` and +9.6 ps for the grade, under the 10 ps that the route stage aims for, on scan links between gated branches.
 
 Open for `mrfc`, none of which stands in `tb/pending`:
