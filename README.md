@@ -39,7 +39,7 @@ In a clone of 1f89f93 into an empty folder with an empty build folder, `make sig
 
 The longest gate-level run of `mrfc` was `test=tall_plane1` at 87.8 s, 7% of the 1,200 s time-out.
 `signoff run signoff/mrfc.toml --release` and `signoff run signoff/mrfc_1g2.toml --release` then each gave **SIGNOFF PASS** as a release in the same clone, side by side in 3,144 s and 3,118 s, with nothing pending; the longest gate-level runs were 82.2 s (`mrfc`, `test=tall_plane1`) and 79.5 s (grade, `test=tall`), 7% of the time-out.
-`.ci/run` passed with an empty HOME on clean clones of e5312e0 (1,751 s) and 84a245c (1,646 s, beside the release runs), with the grade's CI steps and the placed-DEF hash check among them.
+`.ci/run` passed with an empty HOME on clean clones of e5312e0 (1,751 s), 84a245c (1,646 s, beside the release runs) and 5ce9c6e (1,443 s, the last change to anything CI reads), with the grade's CI steps and the placed-DEF hash check among them.
 The runs are recorded in [runs/release.rst](runs/release.rst), the grade's worst paths and report excerpts in [runs/grade_signoff.rst](runs/grade_signoff.rst).
 
 ## Release 1.0.2
