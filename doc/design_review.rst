@@ -258,3 +258,28 @@ The last column names the testbench run or the sign-off check that covers it.
      - medium
      - The grade's floorplan figure comes from its own synthesized scan netlist (52.71%, with no added flops) and the check holds the grade to 52.7% within a point; the die-area goal stays locked.
      - the floorplan check at the grade's figure in ``make grade-ci``; the die-area goal in the grade's sign-off
+   * - E1
+     - ``AXI_ATTR``, its start copy and its core copy sit behind three different clock gates, and ``axi_awcache`` is ungated beside ``axi_awid``, while the ``axi_awcache`` pins lie among the ``axi_wdata`` port flops behind ``u_axi.u_out_gate``. A flop on the nearest leaf loads on the wrong enable: a first row burst granted while ``out_load`` is 0 leaves with the reset value, a write of 0x3F read back from the shadow gate's leaf gives 0x33, and a core copy on an ungated leaf samples the fabric copy every cycle.
+     - high
+     - Each new flop's clock pin joins a leaf of the branch that the patched netlist gives it (specification, ECO 1, layout change).
+     - ``equiv``, ``crossings`` and ``clocks`` of ``mrfc_eco1``; ``test=attr`` with ``AXI_ATTR`` 0x3F checked on the frame's first burst and read back
+   * - E2
+     - The grant logic gains four loads 31 to 71 um away, repair upsizes a released cell on that path, the wider cell does not fit its site, detailed placement shifts it, and ``frozen`` placement fails on a moved cell that no exception names.
+     - medium
+     - Released cells stay locked. Repair on them keeps the footprint (Vt swap) or inserts buffers, and a cell that must move is listed under ``except`` with its reason. The cells-moved target is 0.
+     - ``frozen`` of ``mrfc_eco1`` with no released cell moved
+   * - E3
+     - Extraction needs routed nets, so the repair runs after the incremental route, and its buffers (the release's post-route stage added 424 and rerouted 848 nets) reach fill and GDS unrouted.
+     - medium
+     - A second incremental round after the repair (wires of the changed nets removed, global and detailed route, antenna repair) before fill.
+     - no unrouted net in the ECO stage's log; ``routing`` and ``lvs`` of ``mrfc_eco1``
+   * - E4
+     - The chains hold 2,531 and 6 x 2,530 flops, and the floorplan check fails above a spread of 2. Stitching by place puts the four AW flops at the north edge on one chain and the eight core-copy flops on one chain, a spread of 5 to 9.
+     - medium
+     - The twelve ``clk`` flops go two each to chains 1 to 6; the sixteen ``fclk`` flops join chain 7.
+     - the floorplan check's chain balance on the ECO's layout, and the scan shift simulation through all eight chains
+   * - E5
+     - A goal in the unlocked configuration (cells moved 0) could be edited after a run that misses it, and the lock would still pass.
+     - medium
+     - Not adopted: the counts follow from the netlist change, which the plan does not fix, so they could not be locked before it existed. They are written in the specification (ECO 1, targets) before the first run and stand as goals in the ECO's configuration; a later change to one is recorded here with its reason.
+     - the goals of ``mrfc_eco1`` compared with the specification's first statement of them

@@ -740,3 +740,103 @@ Released logic
 
 The grade changes no RTL file, so ``mrfc`` synthesizes as released.
 ``make check-release-netlist`` compares the netlist that ``mrfc`` builds with the hash recorded at release, and ``make check-release-placed`` its placed DEF, both in CI; ``make signoff`` compares the final DEF.
+
+
+ECO 1: programmable AXI write attributes
+----------------------------------------
+
+ECO 1 lets software set the AXI4 cache attributes of the block's writes, one value for the row streams and one for the size maps, because the system cache allocates on each write's ``AWCACHE``.
+It is a functional ECO on the routed database of ``mrfc`` as released in 1.0.2, and it is signed off as its own level, ``mrfc_eco1``, in release 1.2.
+The grade ``mrfc_1g2`` does not carry it.
+
+Function
+~~~~~~~~
+
+``AXI_ATTR`` is a read-write register at 0x07C in the fabric domain.
+
+========== ============== =====================================================================
+bits       field          use
+========== ============== =====================================================================
+3 to 0     ``ROW_CACHE``  ``AWCACHE`` of every row-stream burst (IDs 0 and 1)
+7 to 4     ``MAP_CACHE``  ``AWCACHE`` of every size-map burst (ID 2)
+31 to 8                   read 0, writes ignored
+========== ============== =====================================================================
+
+It resets to 0x33, so a driver that never writes it gets the writes of the release (``AWCACHE`` 3, normal non-cacheable bufferable).
+``AXI_ATTR`` is a frame setting.
+An accepted ``CTRL.START`` copies it into the start copy with the other settings, and from there into the core copy through the same request and acknowledge, and every burst of the frame takes the core copy.
+A write during a frame changes the register alone and applies from the next frame.
+
+The start check also refuses a frame whose ``ROW_CACHE`` or ``MAP_CACHE`` holds one of the six values that AXI4 reserves for ``AWCACHE`` (4, 5, 8, 9, 12 and 13, where bit 1 is clear and bit 2 or bit 3 is set), and sets ``IRQ_STATUS.CFG_ERR`` within the same 12 ``fclk`` cycles as for the other checks.
+
+``axi_awcache`` is a register of the AW channel.
+It is loaded together with ``axi_awid`` at each grant, with ``MAP_CACHE`` of the core copy for a size-map burst and ``ROW_CACHE`` for a row-stream burst, so it is stable while ``axi_awvalid`` is high and the frame's first burst already carries the frame's value.
+
+Resets
+~~~~~~
+
+Each reset alone leaves the other domain's copies as they are.
+
+================== ============================ ==================================== ================================================
+copy               clock                        ``frst_n`` alone                     ``rst_n`` alone
+================== ============================ ==================================== ================================================
+``AXI_ATTR``       ``fclk``, settings gate      0x33                                 kept
+start copy         ``fclk``, start copy gate    kept                                 kept
+core copy          ``clk``, core settings gate  kept, so a running frame keeps it    0x33
+``axi_awcache``    ``clk``, ungated             kept                                 3, with ``axi_awvalid`` low
+================== ============================ ==================================== ================================================
+
+A fabric reset in the middle of a frame therefore leaves the frame's bursts with the value that its start copied, and the next frame starts with 0x33 unless software writes the register again.
+A core reset in the middle of a frame abandons the frame as before.
+The register keeps the value that software wrote, so the next accepted start copies it again and that frame's bursts carry it.
+A read of ``AXI_ATTR`` in the first cycle after ``frst_n`` ends waits like any access and returns 0x33.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches in ``eco/``, which ``make`` applies to copies in the build folder, so the released files stay as they are and ``make`` still rebuilds the released database with its hashes.
+The patched RTL is synthesized with the released synthesis settings, and that netlist is the reference of the ECO's equivalence.
+
+The change to the released netlist is written by hand as a script on the routed database and keeps every released register and its name.
+
+============================== ====== ================================================================================
+part                           flops  logic
+============================== ====== ================================================================================
+``u_regs.axi_attr``            8      write decode of 0x07C, reset to 0x33
+``u_regs.shadow_axi_attr``     8      loaded with the other start copies
+``u_regs.u_core.axi_attr``     8      loaded with the other core copies, reset to 0x33
+``u_axi.axi_awcache``          4      loaded when ``axi_awvalid`` rises, by the kind of the granted burst
+read leg                              ``AXI_ATTR`` OR-ed into bits 7 to 0 of the AHB read data register beside the old multiplexer
+start check                           the pass register of the frame check also requires both fields legal
+============================== ====== ================================================================================
+
+The grant that loads ``axi_awcache`` is found from the released registers' next states: ``axi_awvalid`` rises only at a grant, because a grant needs ``axi_awvalid`` low, and bit 1 of the next ``axi_awid`` is set only for a size-map burst.
+The four tie cells that drove ``axi_awcache`` drive nothing afterwards and are removed.
+
+Layout change
+~~~~~~~~~~~~~
+
+The change starts from the released routed database, and every released cell stays locked in its place.
+New cells are placed near their loads, and the ``axi_awcache`` flops sit under their pins like those of ``axi_awid``.
+Each new flop's clock pin joins a leaf of the branch that the patched netlist gives it: ``AXI_ATTR`` behind the register block's settings gate, the start copy behind the start copy gate, the core copy behind the core's settings gate, and ``axi_awcache`` on the ungated branch of ``axi_awid``.
+The new flops are scan flops.
+The sixteen ``fclk`` flops join chain 7, and the twelve ``clk`` flops go two each to chains 1 to 6, which then hold 2,532 flops against chain 0's 2,531.
+
+The changed nets are routed incrementally.
+Timing is then repaired at SS and FF on extracted parasitics, by buffers and by Vt swaps that keep a released cell's footprint, and the nets that the repair changed are routed in a second incremental round with antenna repair, before fill and GDS.
+
+Targets
+~~~~~~~
+
+The ECO keeps every limit of ``mrfc``: setup and hold in both modes, slew, capacitance and fanout, the port budgets and skew, static drop at most 3% per rail and the outline.
+Its own targets bound the change against the released database, as the sign-off command counts it.
+
+================== ========== ==============================================================================
+figure             target     reason
+================== ========== ==============================================================================
+cells added        250 most   28 flops, about 110 gates of the change and room for the repair's buffers
+cells removed      4 most     the four tie cells of ``axi_awcache``
+cells moved        0          every released cell is locked
+cells resized      60 most    Vt swaps of released cells on the changed paths
+nets rerouted      600 most   about 170 new and changed nets, with room for the repair's
+================== ========== ==============================================================================
