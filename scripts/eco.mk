@@ -1,0 +1,34 @@
+# ECO 1: the released RTL and testbench with the ECO's patches applied to copies in the build folder.
+# The copy is remade whenever a released file or a patch changes, and a patch that no longer applies exactly stops it.
+ECO1_SOURCE ?= build/eco1/source
+ECO1_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch)
+ECO1_RELEASED := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/files.f)
+ECO1_RTL := $(ECO1_SOURCE)/rtl/mrfc_pkg.sv $(filter-out %/mrfc_pkg.sv,$(addprefix $(ECO1_SOURCE)/,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: eco1-source check-eco1-patch-fault
+
+eco1-source: $(ECO1_SOURCE)/applied
+
+build/eco1/source.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_RELEASED) $(ECO1_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SOURCE)/applied: build/eco1/source.inputs
+	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 -d $(ECO1_SOURCE) --fuzz=0 --no-backup-if-mismatch --reject-file=- -s < $$patch || \
+	    { echo "$$patch does not apply to the released files"; exit 1; }; done
+	touch $@
+
+$(filter-out $(ECO1_SOURCE)/applied,$(ECO1_RTL)): $(ECO1_SOURCE)/applied
+
+# a released file changed inside a patch's context must stop the copy
+check-eco1-patch-fault:
+	rm -rf build/eco1/patch_fault && mkdir -p build/eco1/patch_fault
+	cp -r rtl tb build/eco1/patch_fault/
+	sed -i 's/assign axi_awcache = 4.d3;/assign axi_awcache = 4'"'"'d2;/' build/eco1/patch_fault/rtl/mrfc_axi.sv
+	! patch -p1 -d build/eco1/patch_fault --fuzz=0 --no-backup-if-mismatch --reject-file=- -s \
+	  < eco/eco1_rtl.patch > build/eco1/patch_fault.log 2>&1
+	grep "FAILED" build/eco1/patch_fault.log
