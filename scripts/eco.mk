@@ -1,7 +1,7 @@
 # ECO 1: the released RTL and testbench with the ECO's patches applied to copies in the build folder.
 # The copy is remade whenever a released file or a patch changes, and a patch that no longer applies exactly stops it.
 ECO1_SOURCE ?= build/eco1/source
-ECO1_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch)
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO1_RELEASED := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/files.f)
 ECO1_RTL := $(ECO1_SOURCE)/rtl/mrfc_pkg.sv $(filter-out %/mrfc_pkg.sv,$(addprefix $(ECO1_SOURCE)/,$(sort $(wildcard rtl/*.sv))))
 
