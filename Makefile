@@ -13,6 +13,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 -include formal/formal.mk
 -include scripts/release.mk
 -include scripts/grade.mk
+-include scripts/eco.mk
 
 .PHONY: all test lint ci signoff-ci early check-floorplan signoff
 
@@ -37,13 +38,26 @@ check-floorplan: $(PLACED_DEF)
 
 # the 1.2 GHz grade: any target of this Makefile on the grade's own settings and build folders
 GRADE_SETTINGS = flow/mrfc_1g2/level.mk
+# ECO 1 on the released database: any target on the ECO level's settings and build folders
+ECO1_SETTINGS = flow/mrfc_eco1/level.mk
+eco1-%:
+	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) $*
+
 grade-%:
 	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) $*
 
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
   check-pins check-pins-faults check-release-netlist check-release-placed check-release-placed-fault check-release-faults check-bench-faults \
   check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config \
-  check-bench-lock check-bench-lock-faults grade-ci
+  check-bench-lock check-bench-lock-faults grade-ci eco1-ci
+
+# ECO 1: its patches, with their fault case, the ECO level's lock, design and testbench on the patched copies, the
+# ECO stage on the released final database, the changed netlist's equivalence with the patched RTL and the early
+# sign-off of the changed layout
+eco1-ci: eco1-source check-eco1-patch-fault final
+	signoff run signoff/mrfc_eco1.toml --only lock,design,bench --out build/signoff/ci_mrfc_eco1 -j $(THREADS)
+	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) eco equiv
+	signoff run signoff/mrfc_eco1.toml --early build/flow_eco1/eco.def --out build/signoff/early_mrfc_eco1 -j $(THREADS)
 
 # the grade's synthesis, placement and equivalence, with its floorplan and pin checks
 grade-ci:
@@ -53,10 +67,11 @@ grade-ci:
 signoff-level: gds signoff-full checks clock-report check-clock-report-fault bus-plan handoff check-handoff-faults \
   check-pins-final
 
-# Both levels side by side, the released block with its hashes and the proofs' fault cases; the sign-off runs take
-# half the threads each.
+# The released block with its hashes and the proofs' fault cases beside the grade, then ECO 1 on the released block's
+# final database. The first two sign-off runs take half the threads each, and the ECO's takes them all.
 signoff:
 	$(MAKE) -j 2 signoff-mrfc signoff-grade
+	$(MAKE) THREADS=$(THREADS) signoff-eco1
 
 signoff-mrfc:
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) signoff-level formal-faults formal-mutants check-release-netlist check-release-layout
@@ -64,5 +79,11 @@ signoff-mrfc:
 signoff-grade:
 	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) THREADS=$(SIGNOFF_THREADS) signoff-level
 
+# the ECO's own checks: equivalence of the changed database with the patched RTL, the placed checks with the chain
+# balance on its final layout, the patches' fault case and the layout picture with the ECO's cells
+signoff-eco1: final
+	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final picture-eco
+	$(MAKE) check-eco1-patch-fault
+
 SIGNOFF_THREADS ?= 4
-.PHONY: grade-ci signoff-level signoff-mrfc signoff-grade
+.PHONY: grade-ci eco1-ci signoff-level signoff-mrfc signoff-grade signoff-eco1

@@ -25,7 +25,7 @@ include tools/tools.mk
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc))
 LAYOUT_STAGES := floorplan scan_swap pdn scan_stitch place cts route eco
 
-.PHONY: synth floorplan place picture check-floorplan-faults check-flow-faults equiv FORCE
+.PHONY: synth floorplan place picture check-floorplan-faults check-floorplan-final check-flow-faults equiv FORCE
 
 synth: $(FLOW_BUILD)/synth/mrfc.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -45,7 +45,11 @@ $(FLOW_BUILD)/scan_stitch.inputs: $(FLOW_BUILD)/pdn.inputs flow/setup.tcl $(FLOW
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan_stitch.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) $(call stage_script,place) $(FLOW_SDC)
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,cts) $(FLOW_SDC)
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,route) $(FLOW_SDC)
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,eco) $(FLOW_SDC)
+# The eco stage repairs the level's own routed database, or, for an ECO level, changes another level's final one.
+ECO_START_INPUTS ?= $(FLOW_BUILD)/route.inputs
+ECO_START_DB ?= $(FLOW_BUILD)/route.odb
+ECO_INPUTS ?=
+$(FLOW_BUILD)/eco.inputs: $(ECO_START_INPUTS) flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,eco) $(FLOW_SDC) $(ECO_INPUTS)
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.inputs flow/setup.tcl $(FLOW_SETTINGS) $(LEVEL_TCL) flow/corners.tcl $(call stage_script,final) $(FLOW_SDC)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.inputs flow/gds.py
 
@@ -63,7 +67,7 @@ $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan_stitch.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.odb: $(ECO_START_DB)
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(FLOW_BUILD)/$(stage).odb: $(FLOW_BUILD)/$(stage).inputs))
 
@@ -83,6 +87,12 @@ CHECK_FLOORPLAN = bash -o pipefail -c 'for stage in floorplan place; do \
   CHECK_DEF=$$0 CHECK_STAGE=$$stage $(layout_command) scripts/check_floorplan.tcl | grep -E "^(ok|MISS|check_floorplan)" || exit 1; done'
 $(PLACED_DEF): $(FLOW_BUILD)/place.odb
 
+# the placed checks (macros, pins, keep-outs, chains and their balance) on the final layout, for an ECO level
+check-floorplan-final: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=place $(layout_command) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep -E "^(ok|MISS|check_floorplan)" $(FLOW_BUILD)/check_floorplan_final.log || tail -5 $(FLOW_BUILD)/check_floorplan_final.log; \
+	  exit $$status
+
 # the check must fail on a placed design with a turned macro, a pin on the wrong edge and a cut chain
 check-floorplan-faults: $(FLOW_BUILD)/place.odb
 	CHECK_BUILD=$(FLOW_BUILD)/faults $(layout_command) tests/cases/floorplan_faults.tcl > $(FLOW_BUILD)/faults.log 2>&1
@@ -98,11 +108,13 @@ check-flow-faults: $(FLOW_BUILD)/pdn.odb
 	$(layout_command) tests/cases/flow_faults.tcl > $(FLOW_BUILD)/flow_faults.log 2>&1 || { grep -E "fails as|ESCAPED" $(FLOW_BUILD)/flow_faults.log; exit 1; }
 	grep -E "fails as|ESCAPED" $(FLOW_BUILD)/flow_faults.log
 
-equiv: $(FLOW_BUILD)/place.odb
+# the placed netlist of a level built from its floorplan, or an ECO level's changed one
+EQUIV_DB ?= $(FLOW_BUILD)/place.odb
+equiv: $(EQUIV_DB)
 	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/ref $(equiv_dir)/net
 	$(reference_command)
 	cp -r $(FLOW_BUILD)/synth/stages $(equiv_dir)/st
-	EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
+	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
 	$(equiv_command)
 
 .PHONY: cts route eco final gds clock-report check-clock-report-fault signoff-slack signoff-full pin-file check-pins check-pins-final check-pins-faults
@@ -169,10 +181,14 @@ CLOCK_INSERTION_AIM ?= 300
 clock_final = CLOCK_DB=$(FLOW_BUILD)/final/mrfc.odb CLOCK_SPEF=$(FLOW_BUILD)/final/mrfc.spef CLOCK_INSERTION_AIM=$(1) \
   $(layout_command) scripts/clock_report.tcl > $(2) 2>&1
 
-clock-report: $(FLOW_BUILD)/cts.odb $(FINAL_DEF)
-	CLOCK_DB=$(FLOW_BUILD)/cts.odb $(layout_command) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_cts.log 2>&1 || \
+# an ECO level builds no tree of its own, so its report is of the routed design alone
+CLOCK_CTS_DB ?= $(FLOW_BUILD)/cts.odb
+clock-report: $(CLOCK_CTS_DB) $(FINAL_DEF)
+ifneq ($(CLOCK_CTS_DB),)
+	CLOCK_DB=$(CLOCK_CTS_DB) $(layout_command) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_cts.log 2>&1 || \
 	  { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_cts.log; tail -5 $(FLOW_BUILD)/clock_cts.log; exit 1; }
 	grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_cts.log
+endif
 	$(call clock_final,$(CLOCK_INSERTION_AIM),$(FLOW_BUILD)/clock_final.log) || \
 	  { grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log; tail -5 $(FLOW_BUILD)/clock_final.log; exit 1; }
 	grep -E "^(clock|MISS)" $(FLOW_BUILD)/clock_final.log

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/place.odb
+read_db $::env(EQUIV_DB)
 
 # the scan outputs are new in the layout, so the functional comparison leaves them out
 foreach term [[ord::get_db_block] getBTerms] {

@@ -280,15 +280,24 @@ if {$stage eq "place"} {
       }
     }
   }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set special [expr {[$net getSigType] in {POWER GROUND}}]
     set wire [$net getWire]
     if {!$special && $wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[regexp {^M([0-9])} [[$shape getTechLayer] getName] -> level] && $level > 7} {
-          miss layers "signal net [$net getName] is wired on M$level"
-          break
+      set highest 0
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          if {[regexp {^M([0-9])} [[$shape cget -layer] getName] -> level] && $level > $highest} {
+            set highest $level
+          }
         }
+      }
+      if {$highest > 7} {
+        miss layers "signal net [$net getName] is wired on M$highest"
       }
     }
   }
