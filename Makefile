@@ -80,9 +80,9 @@ signoff-grade:
 	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) THREADS=$(SIGNOFF_THREADS) signoff-level
 
 # the ECO's own checks: equivalence of the changed database with the patched RTL, the placed checks with the chain
-# balance on its final layout, the patches' fault case and the layout picture with the ECO's cells
+# balance on its final layout, with a fault case, the patches' fault case and the layout picture with the ECO's cells
 signoff-eco1: final
-	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final picture-eco
+	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final check-floorplan-final-fault eco-paths picture-eco
 	$(MAKE) check-eco1-patch-fault
 
 SIGNOFF_THREADS ?= 4

@@ -25,7 +25,7 @@ include tools/tools.mk
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc))
 LAYOUT_STAGES := floorplan scan_swap pdn scan_stitch place cts route eco
 
-.PHONY: synth floorplan place picture check-floorplan-faults check-floorplan-final check-flow-faults equiv FORCE
+.PHONY: synth floorplan place picture check-floorplan-faults check-floorplan-final check-floorplan-final-fault eco-paths check-flow-faults equiv FORCE
 
 synth: $(FLOW_BUILD)/synth/mrfc.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -92,6 +92,22 @@ check-floorplan-final: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=place $(layout_command) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_final.log 2>&1; \
 	  status=$$?; grep -E "^(ok|MISS|check_floorplan)" $(FLOW_BUILD)/check_floorplan_final.log || tail -5 $(FLOW_BUILD)/check_floorplan_final.log; \
 	  exit $$status
+
+# worst setup at SS and hold at FF through an ECO level's cells, which its settings name in ECO_CELLS
+eco-paths: $(FINAL_DEF)
+	ECO_CELLS="$(ECO_CELLS)" $(layout_command) scripts/eco_paths.tcl > $(FLOW_BUILD)/eco_paths.log 2>&1 || \
+	  { tail -5 $(FLOW_BUILD)/eco_paths.log; exit 1; }
+	grep -E "^(eco_paths|Startpoint|Endpoint|Corner)|slack \(" $(FLOW_BUILD)/eco_paths.log
+
+# a signal wire moved up to M8 in a copy of the final layout must fail the routing-layer rule
+check-floorplan-final-fault: $(FINAL_DEF)
+	mkdir -p $(FLOW_BUILD)/faults
+	awk '/^NETS / { signals = 1 } signals && !done && /\+ ROUTED M3 \(/ { sub(/ROUTED M3 /, "ROUTED M8 "); done = 1 } { print }' \
+	  $(FINAL_DEF) > $(FLOW_BUILD)/faults/final_m8.def
+	! CHECK_DEF=$(FLOW_BUILD)/faults/final_m8.def CHECK_STAGE=place $(layout_command) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/faults/final_m8.log 2>&1
+	grep -E "^(MISS|check_floorplan)" $(FLOW_BUILD)/faults/final_m8.log
+	grep -q "^MISS: signal net .* is wired on M8$$" $(FLOW_BUILD)/faults/final_m8.log
 
 # the check must fail on a placed design with a turned macro, a pin on the wrong edge and a cut chain
 check-floorplan-faults: $(FLOW_BUILD)/place.odb

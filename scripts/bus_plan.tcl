@@ -1,7 +1,7 @@
 source scripts/read_corner.tcl
 set output $::env(HANDOFF_BUILD)
 
-read_sdc constraints/$::env(LEVEL_NAME)_func.sdc
+read_sdc constraints/$::env(LEVEL_SDC)_func.sdc
 source $platform/setRC.tcl
 read_spef $final/mrfc.spef
 

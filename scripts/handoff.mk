@@ -4,9 +4,11 @@ FINAL_DEF ?= $(FLOW_BUILD)/final/mrfc.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/mrfc.gds
 PYTHON_EXE ?= python3
 
-# a level's constraints and sign-off configuration go by its name; the views keep the top module's name
+# a level's constraints and sign-off configuration go by its name, and an ECO level keeps the constraints of the
+# level it changes; the views keep the top module's name
 LEVEL_NAME ?= mrfc
-export HANDOFF_BUILD LEVEL_NAME
+LEVEL_SDC ?= $(LEVEL_NAME)
+export HANDOFF_BUILD LEVEL_NAME LEVEL_SDC
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := $(sort $(wildcard constraints/*.sdc))

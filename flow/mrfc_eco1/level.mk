@@ -14,11 +14,15 @@ ECO_START_DB := $(RELEASE_BUILD)/final/mrfc.odb
 ECO_INPUTS := $(FLOW_BUILD)/synth.inputs
 export RELEASE_BUILD
 
+# the cells of the change, whose paths make eco1-eco-paths reports
+ECO_CELLS := eco1_gate_* u_regs.axi_attr* u_regs.shadow_axi_attr* u_regs.u_core.axi_attr* u_axi.axi_awcache*
+
 # equivalence of the changed database with the patched RTL
 EQUIV_DB := $(FLOW_BUILD)/eco.odb
 
-# checks and hand-off views
+# checks and hand-off views, with the constraints of mrfc
 LEVEL_NAME := mrfc_eco1
+LEVEL_SDC := mrfc
 CHECKS_BUILD := build/checks_eco1
 HANDOFF_BUILD := build/handoff_eco1
 CLOCK_INSERTION_AIM := 300
