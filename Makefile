@@ -83,7 +83,7 @@ signoff-grade:
 # balance on its final layout, with a fault case, the patches' fault case and the layout picture with the ECO's cells
 signoff-eco1: final
 	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final check-floorplan-final-fault eco-paths picture-eco
-	$(MAKE) check-eco1-patch-fault
+	$(MAKE) check-eco1-patch-fault check-eco1-bench-faults
 
 SIGNOFF_THREADS ?= 4
 .PHONY: grade-ci eco1-ci signoff-level signoff-mrfc signoff-grade signoff-eco1

@@ -262,7 +262,7 @@ The last column names the testbench run or the sign-off check that covers it.
      - ``AXI_ATTR``, its start copy and its core copy sit behind three different clock gates, and ``axi_awcache`` is ungated beside ``axi_awid``, while the ``axi_awcache`` pins lie among the ``axi_wdata`` port flops behind ``u_axi.u_out_gate``. A flop on the nearest leaf loads on the wrong enable: a first row burst granted while ``out_load`` is 0 leaves with the reset value, a write of 0x3F read back from the shadow gate's leaf gives 0x33, and a core copy on an ungated leaf samples the fabric copy every cycle.
      - high
      - Each new flop's clock pin joins a leaf of the branch that the patched netlist gives it (specification, ECO 1, layout change).
-     - ``equiv``, ``crossings`` and ``clocks`` of ``mrfc_eco1``; ``test=attr`` with ``AXI_ATTR`` 0x3F checked on the frame's first burst and read back
+     - ``equiv``, ``crossings`` and ``clocks`` of ``mrfc_eco1``; the attribute checks of ``test=errors`` (``ROW_CACHE`` 15 and ``MAP_CACHE`` 3 checked from the frame's first burst of each kind and read back), and ``make check-eco1-bench-faults``
    * - E2
      - The grant logic gains four loads 31 to 71 um away, repair upsizes a released cell on that path, the wider cell does not fit its site, detailed placement shifts it, and ``frozen`` placement fails on a moved cell that no exception names.
      - medium

@@ -5,7 +5,7 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO1_RELEASED := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/files.f)
 ECO1_RTL := $(ECO1_SOURCE)/rtl/mrfc_pkg.sv $(filter-out %/mrfc_pkg.sv,$(addprefix $(ECO1_SOURCE)/,$(sort $(wildcard rtl/*.sv))))
 
-.PHONY: eco1-source check-eco1-patch-fault
+.PHONY: eco1-source check-eco1-patch-fault check-eco1-bench-faults
 
 eco1-source: $(ECO1_SOURCE)/applied
 
@@ -32,3 +32,9 @@ check-eco1-patch-fault:
 	! patch -p1 -d build/eco1/patch_fault --fuzz=0 --no-backup-if-mismatch --reject-file=- -s \
 	  < eco/eco1_rtl.patch > build/eco1/patch_fault.log 2>&1
 	grep "FAILED" build/eco1/patch_fault.log
+
+# each fault of the ECO's logic must fail a run of the patched testbench (the escaping case in
+# tests/cases/eco1_harmless says why no run can see it)
+check-eco1-bench-faults: $(ECO1_SOURCE)/applied
+	python3 scripts/bench_faults.py -j $(BENCH_FAULTS_JOBS) --design designs/mrfc_eco1.json --source $(ECO1_SOURCE) \
+	  --out build/eco1/bench_faults tests/cases/eco1_faults/*.sed
