@@ -126,7 +126,7 @@ check-flow-faults: $(FLOW_BUILD)/pdn.odb
 
 # the placed netlist of a level built from its floorplan, or an ECO level's changed one
 EQUIV_DB ?= $(FLOW_BUILD)/place.odb
-equiv: $(EQUIV_DB)
+equiv: $(EQUIV_DB) $(FLOW_BUILD)/synth/mrfc.v
 	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/ref $(equiv_dir)/net
 	$(reference_command)
 	cp -r $(FLOW_BUILD)/synth/stages $(equiv_dir)/st

@@ -33,3 +33,20 @@ mrfc_1g2,setup_slack_ns,0.022189
 mrfc_1g2,synth_cells,88137
 mrfc_1g2,timed_endpoints,80870
 mrfc_1g2,wire_length_um,1.02825e+06
+mrfc_eco1,bench_passthrough_cycles,2
+mrfc_eco1,bench_row_gap_cycles,5
+mrfc_eco1,bench_tile_cycles,4
+mrfc_eco1,bench_turnaround_cycles,8
+mrfc_eco1,cell_area_um2,16231.7
+mrfc_eco1,core_area_um2,57976.4
+mrfc_eco1,die_area_um2,59036.3
+mrfc_eco1,excepted_endpoints,5216
+mrfc_eco1,exceptions,20
+mrfc_eco1,hold_slack_ns,0.009429
+mrfc_eco1,max_delays_ns,1
+mrfc_eco1,period_ns,1
+mrfc_eco1,power_mw,115.852
+mrfc_eco1,setup_slack_ns,0.029868
+mrfc_eco1,synth_cells,83902
+mrfc_eco1,timed_endpoints,80990
+mrfc_eco1,wire_length_um,992158
