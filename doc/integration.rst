@@ -279,3 +279,20 @@ What changes for the integrator:
 
 ``make grade-handoff`` builds the grade's views into ``build/handoff_1g2`` with the same names, contents and checks as the table under Hand-off views, and ``make grade-check-handoff-faults`` damages a copy of each.
 The grade's figures come from its whole sign-off run recorded in the run record *Sign-off of the 1.2 GHz grade*.
+
+ECO 1: programmable AXI write attributes
+----------------------------------------
+
+The level ``mrfc_eco1`` is the released ``mrfc`` with ECO 1, which release 1.2 carries and the grade ``mrfc_1g2`` does not.
+It takes the place of ``mrfc`` unchanged at the chip's floorplan: the outline, every signal pin on its layer and position, the supply shapes of the abstract, the bumps and the port budgets are the release's.
+
+For software, the register ``AXI_ATTR`` at 0x07C sets the ``AWCACHE`` of the row streams (bits 3 to 0) and of the size maps (bits 7 to 4).
+It resets to 0x33, so a driver that never writes it gets the release's writes, and it is copied at each accepted ``CTRL.START`` like the other frame settings.
+A start with a value that AXI4 reserves for ``AWCACHE`` in either field is refused with ``IRQ_STATUS.CFG_ERR``.
+The interface description gives the register and the reset rules.
+
+For the integrator, ``axi_awcache`` is no longer a constant.
+It is driven from a register of the AW channel, loaded with ``axi_awid`` and stable while ``axi_awvalid`` is high, so the system cache and any checker on the port must take it from each request rather than assume 3.
+The Liberty views therefore carry clock-to-output arcs from ``clk`` on ``axi_awcache``, within the AXI output budget of 550 ps like the other AW outputs, where the release's views have none.
+
+``make eco1-handoff`` builds the ECO's views into ``build/handoff_eco1`` with the same names, contents and checks as the table under Hand-off views, and ``make eco1-check-handoff-faults`` damages a copy of each.

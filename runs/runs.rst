@@ -29,6 +29,8 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 20  26dd45a+ grade, grid    +22.2    0       +9.6 0        0   16,540   grade_signoff.rst
 21  1f89f93  release, mrfc  +29.9    0       +9.4 0        0   16,212   release.rst
 22  1f89f93  release, grade +22.2    0       +9.6 0        0   16,540   release.rst
+23  1392e74+ ECO 1, part    +29.8    0       +9.4 0        0   16,232   eco1.rst
+24  e652723+ ECO 1, whole   +29.9    0       +9.4 0        0   16,232   eco1.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -45,4 +47,5 @@ Run 18 is the grade's baseline, the unchanged RTL synthesized at 0.8333 ns, plac
 Run 19 is the whole sign-off run of the grade's first layout with the release grid (working tree after 4045078), whose only failures were the open-item rows that nothing failed under any more and the missing record; its drop was VDD 2.87% and VSS 2.98%.
 Run 20 is the whole sign-off run of the grade with its reworked grid, which gave SIGNOFF PASS and wrote the grade's record.
 Runs 21 and 22 are ``make signoff`` of Release 1.1 in a clean clone, both levels side by side, ``mrfc`` in run 21 and the grade in run 22.
-
+Run 23 is ECO 1's first layout, on the working tree after 1392e74, judged by the logic, timing, layout and deck groups; it failed only ``frozen``, whose exceptions did not yet name the removed tie cells and the new clock sinks, and its ``axi_awcache`` registers lay up to 60 um from their pins.
+Run 24 is the whole sign-off run of ECO 1 with the ``axi_awcache`` registers at their pins (layout of the working tree after e652723), which gave SIGNOFF PASS and wrote the level's record.

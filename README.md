@@ -5,10 +5,41 @@ It takes one 4x4 block of 10-bit samples a cycle from the loop filter, transform
 A rate controller turns the frame's byte budget into per-tile targets at every row end.
 The block also carries the decoder's 277-wire read-return bus from its north to its south edge through two register stages.
 It is built flat in ASAP7 at 1.0 GHz with 14 SRAM macros, and as a speed grade, `mrfc_1g2`, at 1.2 GHz in the same outline with the same pins.
+ECO 1 (`mrfc_eco1`) changes the released block's routed database so that software sets the AXI write attributes of the row streams and size maps.
 
 ![routed layout](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.2: ECO 1, programmable AXI write attributes
+
+Release 1.2 adds the level `mrfc_eco1`: the released `mrfc` with a register `AXI_ATTR` at 0x07C that sets `AWCACHE` for the row streams (bits 3 to 0) and the size maps (bits 7 to 4), reset 0x33, copied at each accepted start and refused at start when either field holds a value that AXI4 reserves; `axi_awcache` is a register loaded with `axi_awid` (specification, ECO 1; interface description, registers).
+It is a functional ECO on the routed database of Release 1.0.2, which `make` still rebuilds with its hashes, since the RTL, testbench and scripts that build it are unchanged.
+
+- The RTL and testbench changes are patches in `eco/`, which `make eco1-source` applies to copies under `build/eco1/source` and which stop the build when they no longer apply (`make check-eco1-patch-fault`). The patched testbench checks every burst's `AWCACHE` by kind in every run, and `test=errors` runs the attribute checks after its own.
+- The netlist change is a script on the released final database (`flow/mrfc_eco1/netlist.tcl`): 28 registers under the names that synthesis gives them, 91 gates, a read leg beside the released read multiplexer, and the four tie cells of `axi_awcache` removed. The project's equivalence check proves the changed netlist equal to the patched RTL, and the sign-off command's `equiv` proves it equal to the patched RTL's synthesis.
+- The layout change (`flow/mrfc_eco1/change.tcl`) locks every released cell, places the new cells by their nets and the `axi_awcache` registers at their pins, joins each new register to a leaf of its own clock branch and to a chain (review items E1, E4), routes incrementally, repairs at SS and FF on extracted parasitics with buffers alone, and routes the repair's nets again with antenna repair before fill (E2, E3). [runs/eco1.rst](runs/eco1.rst) records the change and the paths through it.
+- `signoff/mrfc_eco1.toml` includes the locked limits of `mrfc` under the ECO's name, and its `[frozen]` table keeps ports, pins, pin order, outline, placement and clock tree against the released final DEF, with the four removed tie cells and the 28 new clock sinks as its exceptions. The specification's targets for the change stand as goals (E5).
+
+![ECO 1 cells](runs/eco1.png)
+
+The whole sign-off run of the ECO's layout (run 24 in [runs/runs.rst](runs/runs.rst), working tree after e652723, the layout that every later commit rebuilds) gave **SIGNOFF PASS** for `mrfc_eco1` (29 checks passed, 5 not applicable), with its `[frozen]` check passing and no released cell moved:
+
+| figure | target (specification) | `mrfc_eco1` | `mrfc` |
+|---|---|---|---|
+| cells added | at most 250 | 145: 28 registers, 91 gates, 26 hold buffers | |
+| cells removed | at most 4 | 4 tie cells | |
+| cells moved | 0 | 0 | |
+| cells resized | at most 60 | 0 | |
+| nets rerouted | at most 600 | 314 | |
+| setup (SS), hold (FF) | met | +29.9 ps, +9.4 ps | +29.9 ps, +9.4 ps |
+| worst setup, hold through the change | met | +23.5 ps (`axi_awready` to `axi_awcache[2]`), +12.1 ps at FF (flow's extraction) | |
+| static drop VDD, VSS | at most 3% | 2.39%, 2.47% | 2.39%, 2.47% |
+| power (SS) | | 115.9 mW | 115.8 mW |
+| chains 0 to 7 | clk chains within 2 | 2,531, 6 x 2,532, 936 | 2,531, 6 x 2,530, 920 |
+| coverage; mutants | 90%; 85% and 70% | 100%/100%; 29 of 30, 17 of 20 | the same |
+
+The project's checks on the ECO level all pass: equivalence of the changed netlist with the patched RTL, scan shift through all eight chains, no unknown control output after reset, SLVT 8.39%, port-register skew within 30 ps (worst `axi_awcache[1]`, +18.6 ps) and routed `clk` insertion 292.7 ps, pins, the placed checks with the chain balance on the final layout, the hand-off views in `build/handoff_eco1` with their damaged-copy cases, and the seven faults of the ECO's logic, each failing a run of the patched testbench.
 
 ## Release 1.1: the speed grade at 1.2 GHz
 
@@ -104,7 +135,8 @@ The first plan drawn from these runs (a quantizer stage, a ninth rate-loop cycle
 
 ## Status
 
-Every figure in this README comes from the clean-clone `make signoff` of Release 1.1 (commit 1f89f93), for both levels, unless its row names another run; the grade's figures equal those of its whole sign-off run in runs/grade_signoff.rst.
+Every figure of `mrfc` and `mrfc_1g2` in this README comes from the clean-clone `make signoff` of Release 1.1 (commit 1f89f93), for both levels, unless its row names another run; the grade's figures equal those of its whole sign-off run in runs/grade_signoff.rst.
+The figures of `mrfc_eco1` come from its whole sign-off run (run 24) and the project's checks on the same layout.
 
 Signed off for both levels: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew and clock insertion, the hand-off views and their fault cases, every pin against the pin file); for `mrfc` also the fault cases of the formal proofs and the mutant proofs, and the netlist and final DEF against the released hashes.
 CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, the testbench lock, the pin and hash checks with their fault cases (the placed-DEF hash of `mrfc` among them), and the grade's synthesis, placement, equivalence, floorplan and pin checks.
@@ -126,6 +158,15 @@ Open for `mrfc`, none of which stands in `tb/pending`:
 - The DRC deck runs on 122 of the die's 609 windows, as the sign-off command samples a die of this size.
 - The row gap at the sample port sees a turnaround of 11 cycles or more; a rate loop up to 2 cycles longer than the release's is hidden in the pipeline and shows only through `TURN_MAX`, as the specification allows (tb/README.rst, Row gap).
 - The changed testbench ran in Verilator and in the sign-off command's gate-level runs; it was not run in the four-state simulator since its change.
+
+Open for `mrfc_eco1`:
+
+- The grade `mrfc_1g2` does not carry ECO 1; its carry-over is a later job.
+- The core copy of `AXI_ATTR` cannot be told from the start copy at the ports, because a start is refused while a frame runs and neither reset changes the start copy; its reset value 0x33 is therefore not observable, and the case that puts the start copy in its place escapes every run (`tests/cases/eco1_harmless`). The equivalence checks hold it to the RTL.
+- None of the sign-off command's mutant draws lands in the ECO's logic; the seven hand-written faults of `make check-eco1-bench-faults` stand in for them.
+- The tightest path through the change is the grant from `axi_awready` into `axi_awcache[2]` (+23.5 ps at SS in the flow's extraction), which taps the next state of `axi_awvalid` after the released logic.
+- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF, which lengthens CI by about a quarter.
+- Everything open for `mrfc` above holds for the ECO level too, the four mutant survivors included.
 
 Open for `mrfc_1g2`:
 
@@ -184,7 +225,7 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's and placed DEF's hashes, the geometry and turnaround faults, the testbench at the grade's period and its lock, the grade's configuration and the grade's synthesis, placement, equivalence, floorplan and pin checks (`make grade-ci`), each check with its fault case |
+| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's and placed DEF's hashes, the geometry and turnaround faults, the testbench at the grade's period and its lock, the grade's configuration and the grade's synthesis, placement, equivalence, floorplan and pin checks (`make grade-ci`), and ECO 1's patches, testbench, changed layout, equivalence and early sign-off (`make eco1-ci`), each check with its fault case |
 | `make test` | the testbench's runs in Verilator |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when the content of its inputs changes; `eco` repairs the routed design on extracted parasitics |
 | `make formal`, `make formal-faults`, `make formal-mutants` | the proofs of the rate arithmetic, the runs that must fail, and the equivalence of three surviving mutants |
@@ -198,9 +239,11 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 | `make check-pins`, `make check-pins-final`, `make check-pins-faults` | the pins of the placed or final layout against `flow/pins.csv`, and the check against damaged copies |
 | `make check-release-netlist`, `make check-release-placed`, `make check-release-layout`, `make check-release-faults`, `make check-release-placed-fault` | the synthesized netlist, the placed DEF and the final DEF of `mrfc` against the hashes of the release in `runs/release.sha256`, and the checks against a changed netlist, a missing layout and a grid change in the shared grid script |
 | `make picture-units` | the layout picture by unit, runs/units.png |
+| `make eco1-TARGET` | any target on the settings and build folders of ECO 1 (`flow/mrfc_eco1/level.mk`): `eco1-eco` changes the released final database, `eco1-equiv` proves the change, `eco1-eco-paths` times the paths through it, `eco1-picture-eco` draws runs/eco1.png, `eco1-check-floorplan-final` checks the chains and layers of its final layout |
+| `make eco1-source`, `make check-eco1-patch-fault`, `make check-eco1-bench-faults` | the ECO's patches applied to copies under `build/eco1/source`, a changed released line stopping them, and seven faults of the ECO's logic that must each fail a run of the patched testbench |
 | `make grade-TARGET` | any target above on the grade's settings and build folders (`flow/mrfc_1g2/level.mk`), for example `make grade-gds`, `make grade-signoff-full`, `make grade-handoff` |
 | `make grade-timing-place`, `make grade-timing-cts`, `make grade-gate-latency` | the grade's layout timed by class at placement and after the tree, and the clock latency behind each clock gate against the ungated registers |
-| `make signoff` | both levels side by side from a clean checkout (`signoff-mrfc` and `signoff-grade`): the whole flow, the sign-off command at 4 threads each and the project's own checks and hand-off views, and for `mrfc` the proofs' fault cases and the released hashes |
+| `make signoff` | every level from a clean checkout: `mrfc` and the grade side by side (`signoff-mrfc` and `signoff-grade`), the whole flow, the sign-off command at 4 threads each and the project's own checks and hand-off views, and for `mrfc` the proofs' fault cases and the released hashes; then ECO 1 (`signoff-eco1`) on `mrfc`'s final database with the sign-off command at 8 threads, its own checks and hand-off views |
 
 `build/` holds every result and is not committed.
 `scripts/drop_map.py`, which draws `runs/grade_drop.png` and `runs/grade_grid.png` from a drop run's reports, needs matplotlib (`python3 -m pip install matplotlib`); no target of `make ci` or `make signoff` uses it.
