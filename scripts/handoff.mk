@@ -4,10 +4,11 @@ FINAL_DEF ?= $(FLOW_BUILD)/final/mrfc.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/mrfc.gds
 PYTHON_EXE ?= python3
 
-# a level's constraints and sign-off configuration go by its name, and an ECO level keeps the constraints of the
-# level it changes; the views keep the top module's name
+# A level's constraints and sign-off configuration go by its name, and an ECO level names the level whose constraints
+# it keeps in LEVEL_CONSTRAINTS. LEVEL_SDC is set here with := because a make of another level exports its own.
+# The views keep the top module's name.
 LEVEL_NAME ?= mrfc
-LEVEL_SDC ?= $(LEVEL_NAME)
+LEVEL_SDC := $(or $(LEVEL_CONSTRAINTS),$(LEVEL_NAME))
 export HANDOFF_BUILD LEVEL_NAME LEVEL_SDC
 
 HANDOFF_CORNERS := SS TT FF

@@ -22,7 +22,7 @@ EQUIV_DB := $(FLOW_BUILD)/eco.odb
 
 # checks and hand-off views, with the constraints of mrfc
 LEVEL_NAME := mrfc_eco1
-LEVEL_SDC := mrfc
+LEVEL_CONSTRAINTS := mrfc
 CHECKS_BUILD := build/checks_eco1
 HANDOFF_BUILD := build/handoff_eco1
 CLOCK_INSERTION_AIM := 300

@@ -165,7 +165,7 @@ Open for `mrfc_eco1`:
 - The core copy of `AXI_ATTR` cannot be told from the start copy at the ports, because a start is refused while a frame runs and neither reset changes the start copy; its reset value 0x33 is therefore not observable, and the case that puts the start copy in its place escapes every run (`tests/cases/eco1_harmless`). The equivalence checks hold it to the RTL.
 - None of the sign-off command's mutant draws lands in the ECO's logic; the seven hand-written faults of `make check-eco1-bench-faults` stand in for them.
 - The tightest path through the change is the grant from `axi_awready` into `axi_awcache[2]` (+23.5 ps at SS in the flow's extraction), which taps the next state of `axi_awvalid` after the released logic.
-- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF, which lengthens CI by about a quarter.
+- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF (539 s of it), so `.ci/run` took 2,518 s on a clean clone of 3004c2d beside a clean-clone `make signoff`, against 1,443 to 1,751 s before.
 - Everything open for `mrfc` above holds for the ECO level too, the four mutant survivors included.
 
 Open for `mrfc_1g2`:
