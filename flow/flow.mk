@@ -223,5 +223,5 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 signoff-slack: $(FINAL_GDS)
 	signoff run signoff/$(LEVEL_NAME).toml --only slack,electrical,clocks --out build/signoff/slack_$(LEVEL_NAME) -j $(THREADS)
 
-signoff-full: $(FINAL_GDS)
+signoff-full: $(FINAL_GDS) $(FLOW_BUILD)/synth/mrfc.v
 	signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS)
