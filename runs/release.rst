@@ -4,6 +4,42 @@ Release runs
 Each release run starts from a clone of the commit into an empty folder, with an empty build folder, and runs ``make signoff`` on 8 threads: the flow from synthesis to GDS, the whole sign-off run, the project's own checks, the hand-off views with their fault cases and the formal proofs with theirs.
 Every time below was taken on one machine with 15 cores and 48 GiB and holds for that machine alone.
 
+Release 1.2, commit 5a1aaf1
+---------------------------
+
+Release 1.2 adds ECO 1 as the level ``mrfc_eco1`` beside ``mrfc`` and ``mrfc_1g2``, which are unchanged.
+``make signoff`` now builds and signs off ``mrfc`` and the grade side by side as before and then ECO 1 on ``mrfc``'s final database.
+
+The first clean-clone ``make signoff``, of 3004c2d from 11:33 UTC, failed after 70 minutes in the grade's hand-off views: the grade's SDC view carried a 1 ns clock and its check stopped the grade's make (``MISS: clock clk has a period of 1000.000000, not 833.3``).
+The hand-off rules had taken the name of the constraints from a variable that ``make signoff`` exported from ``mrfc``'s make into the grade's, where a conditional assignment kept it; commit e1500e8 sets it per level.
+``mrfc`` had given SIGNOFF PASS in that run, and the ECO's part had not started.
+
+``make signoff`` of e1500e8 started at 12:43 UTC on 2026-12-25 in a new clone.
+``mrfc`` and the grade ran side by side until 13:54 UTC and both gave SIGNOFF PASS with every project check passing::
+
+   SIGNOFF PASS mrfc_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   mrfc_1g2:  SCAN PASS, XPROP PASS, slvt 13078 of 112379 standard cells (11.64%), clk insertion 294.2 ps within the aim of 300 ps,
+              every port register within 30 ps of its clock's mean, the insertion check failing at an aim of 200 ps,
+              1226 pins as in flow/pins.csv, every hand-off view checked and each check failing on its damaged copy
+   mrfc:      SCAN PASS, XPROP PASS, slvt 9081 of 108039 standard cells (8.41%), clk insertion 292.7 ps within the aim of 300 ps,
+              the same port, pin and hand-off checks, the formal proofs' and mutant proofs' fault cases, synth/mrfc.v: OK, final/mrfc.def: OK
+
+Both records passed (19 of 19 items), and every figure of both levels equals Release 1.1's.
+The ECO's part followed and failed after 41 minutes with ``SIGNOFF FAIL mrfc_eco1 (not signed off): 26 passed; failed: gatesim, size, equiv, record``: its flow starts from ``mrfc``'s database and had never built the patched RTL's synthesis, which the sign-off command reads (``files.synth: there is no file build/flow_eco1/synth/mrfc.v``).
+Commit 5a1aaf1 makes the whole sign-off run of any level build its synthesis first, and changes nothing that ``mrfc`` or the grade read.
+In the same clone, updated to 5a1aaf1, ``make -j 2 THREADS=6 signoff-eco1`` then ran the ECO's part again from 14:37 UTC: it exited 0 at 15:18 UTC (41 minutes) with SIGNOFF PASS mrfc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults, its record passing (19 of 19 items), frozen and the ECO's goals passing, and every project check of the ECO passing: equivalence of the changed netlist with the patched RTL (EQUIVALENT), SCAN PASS, XPROP PASS, SLVT 8.39%, clk insertion 292.7 ps within its aim, every port register within 30 ps, 1226 pins as in the pin file, chains 2,531, 6 x 2,532 and 936, the M8 wire fault caught, every hand-off view checked and failing on its damaged copy, the patch fault (``1 out of 4 hunks FAILED``) and the seven faults of the ECO's logic caught (``12 runs, 7 faults, 87 s, pass``). The longest gate-level run of the ECO was ``test=tall`` at 85.0 s, 7% of the time-out.
+
+The gate-level run times of all three levels from these runs are in ``runs/run_times.rst``.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` of the ECO level was started in the first clone, updated to 5a1aaf1, at 14:37 UTC beside the ECO's ``make`` run, and had not ended when this record was written, so its verdict is not recorded.
+The release bars of ``mrfc`` and the grade were not run for Release 1.2: a grade run at 12:44 UTC beside the make-signoff runs was killed when the machine ran out of memory (exit 137), and an ``mrfc`` run beside it was stopped to keep the clean-clone run alive.
+Both levels passed their release bars in Release 1.1 with the content that Release 1.2 builds again (``mrfc``'s hashes, the grade's figures).
+
 Release 1.1, commit 1f89f93
 ---------------------------
 

@@ -31,6 +31,10 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 22  1f89f93  release, grade +22.2    0       +9.6 0        0   16,540   release.rst
 23  1392e74+ ECO 1, part    +29.8    0       +9.4 0        0   16,232   eco1.rst
 24  e652723+ ECO 1, whole   +29.9    0       +9.4 0        0   16,232   eco1.rst
+25  3004c2d  release, fail  +29.9    0       +9.4 0        0   16,212   release.rst
+26  e1500e8  release, mrfc  +29.9    0       +9.4 0        0   16,212   release.rst
+27  e1500e8  release, grade +22.2    0       +9.6 0        0   16,540   release.rst
+28  5a1aaf1  release, ECO 1 +29.9    0       +9.4 0        0   16,232   release.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -49,3 +53,6 @@ Run 20 is the whole sign-off run of the grade with its reworked grid, which gave
 Runs 21 and 22 are ``make signoff`` of Release 1.1 in a clean clone, both levels side by side, ``mrfc`` in run 21 and the grade in run 22.
 Run 23 is ECO 1's first layout, on the working tree after 1392e74, judged by the logic, timing, layout and deck groups; it failed only ``frozen``, whose exceptions did not yet name the removed tie cells and the new clock sinks, and its ``axi_awcache`` registers lay up to 60 um from their pins.
 Run 24 is the whole sign-off run of ECO 1 with the ``axi_awcache`` registers at their pins (layout of the working tree after e652723), which gave SIGNOFF PASS and wrote the level's record.
+Run 25 is the first clean-clone ``make signoff`` of Release 1.2, in which ``mrfc`` gave SIGNOFF PASS (shown) and the grade's make stopped at its hand-off SDC view before its sign-off run.
+Runs 26 and 27 are ``make signoff`` of e1500e8 in a clean clone, ``mrfc`` and the grade side by side, whose ECO part then failed on the missing synthesis of the patched RTL.
+Run 28 is ``make -j 2 signoff-eco1`` of 5a1aaf1 in the same clone, the ECO's part of Release 1.2's ``make signoff``.
