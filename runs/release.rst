@@ -36,7 +36,7 @@ The gate-level run times of all three levels from these runs are in ``runs/run_t
 Release bars
 ~~~~~~~~~~~~
 
-``signoff run --release`` of the ECO level was started in the first clone, updated to 5a1aaf1, at 14:37 UTC beside the ECO's ``make`` run, and had not ended when this record was written, so its verdict is not recorded.
+``signoff run --release`` of the ECO level, started in the first clone (updated to 5a1aaf1) at 14:37 UTC beside the ECO's ``make`` run at 6 threads each, was killed when the machine ran out of memory (exit 137) after its first six checks had passed, so it gave no verdict.
 The release bars of ``mrfc`` and the grade were not run for Release 1.2: a grade run at 12:44 UTC beside the make-signoff runs was killed when the machine ran out of memory (exit 137), and an ``mrfc`` run beside it was stopped to keep the clean-clone run alive.
 Both levels passed their release bars in Release 1.1 with the content that Release 1.2 builds again (``mrfc``'s hashes, the grade's figures).
 

@@ -41,7 +41,7 @@ The whole sign-off run of the ECO's layout (run 24 in [runs/runs.rst](runs/runs.
 
 Release 1.2 is commit 5a1aaf1; the commits after it add the release records and this README.
 In a clone of e1500e8 into an empty folder with an empty build folder, `make signoff` gave **SIGNOFF PASS** for `mrfc` and `mrfc_1g2` side by side in 71 minutes, with every project check passing on both, `mrfc`'s netlist and final DEF equal to the released hashes and every figure equal to Release 1.1's; its ECO part then failed because the ECO's flow had not built the patched RTL's synthesis, which commit 5a1aaf1 adds. In the same clone, updated to 5a1aaf1, `make -j 2 THREADS=6 signoff-eco1` gave **SIGNOFF PASS** for `mrfc_eco1` (30 checks passed, its record among them) in 41 minutes, with every project check of the ECO passing ([runs/release.rst](runs/release.rst)).
-The release bars (`signoff run --release`) were not completed for Release 1.2: the ECO's was still running at this landing, a grade run was killed when the machine ran out of memory beside the make-signoff runs, and an `mrfc` run was stopped to protect them; `mrfc` and the grade passed their release bars in Release 1.1 with the content that Release 1.2 rebuilds.
+The release bars (`signoff run --release`) were not completed for Release 1.2: the ECO's and a grade run were killed when the machine ran out of memory beside the make-signoff runs, and an `mrfc` run was stopped to protect them; `mrfc` and the grade passed their release bars in Release 1.1 with the content that Release 1.2 rebuilds.
 `.ci/run` passed with an empty HOME on a clean clone of 3004c2d in 2,518 s beside the first release run; the later commits change the hand-off rules, a variable name in the ECO's settings, the prerequisites of the sign-off run, and the records.
 
 The project's checks on the ECO level all pass: equivalence of the changed netlist with the patched RTL, scan shift through all eight chains, no unknown control output after reset, SLVT 8.39%, port-register skew within 30 ps (worst `axi_awcache[1]`, +18.6 ps) and routed `clk` insertion 292.7 ps, pins, the placed checks with the chain balance on the final layout, the hand-off views in `build/handoff_eco1` with their damaged-copy cases, and the seven faults of the ECO's logic, each failing a run of the patched testbench.
