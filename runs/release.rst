@@ -29,7 +29,8 @@ The hand-off rules had taken the name of the constraints from a variable that ``
 Both records passed (19 of 19 items), and every figure of both levels equals Release 1.1's.
 The ECO's part followed and failed after 41 minutes with ``SIGNOFF FAIL mrfc_eco1 (not signed off): 26 passed; failed: gatesim, size, equiv, record``: its flow starts from ``mrfc``'s database and had never built the patched RTL's synthesis, which the sign-off command reads (``files.synth: there is no file build/flow_eco1/synth/mrfc.v``).
 Commit 5a1aaf1 makes the whole sign-off run of any level build its synthesis first, and changes nothing that ``mrfc`` or the grade read.
-In the same clone, updated to 5a1aaf1, ``make -j 2 THREADS=6 signoff-eco1`` then ran the ECO's part again from 14:37 UTC: it exited 0 at 15:18 UTC (41 minutes) with SIGNOFF PASS mrfc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults, its record passing (19 of 19 items), frozen and the ECO's goals passing, and every project check of the ECO passing: equivalence of the changed netlist with the patched RTL (EQUIVALENT), SCAN PASS, XPROP PASS, SLVT 8.39%, clk insertion 292.7 ps within its aim, every port register within 30 ps, 1226 pins as in the pin file, chains 2,531, 6 x 2,532 and 936, the M8 wire fault caught, every hand-off view checked and failing on its damaged copy, the patch fault (``1 out of 4 hunks FAILED``) and the seven faults of the ECO's logic caught (``12 runs, 7 faults, 87 s, pass``). The longest gate-level run of the ECO was ``test=tall`` at 85.0 s, 7% of the time-out.
+In the same clone, updated to 5a1aaf1, ``make -j 2 THREADS=6 signoff-eco1`` then ran the ECO's part again from 14:37 UTC: it exited 0 at 15:18 UTC (41 minutes) with ``SIGNOFF PASS mrfc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+Its record passed (19 of 19 items), ``frozen`` and the ECO's goals passed, and every project check of the ECO passed: equivalence of the changed netlist with the patched RTL (EQUIVALENT), SCAN PASS, XPROP PASS, SLVT 8.39%, clk insertion 292.7 ps within its aim, every port register within 30 ps, 1226 pins as in the pin file, chains 2,531, 6 x 2,532 and 936, the M8 wire fault caught, every hand-off view checked and failing on its damaged copy, the patch fault (``1 out of 4 hunks FAILED``) and the seven faults of the ECO's logic caught (``12 runs, 7 faults, 87 s, pass``). The longest gate-level run of the ECO was ``test=tall`` at 85.0 s, 7% of the time-out.
 
 The gate-level run times of all three levels from these runs are in ``runs/run_times.rst``.
 
