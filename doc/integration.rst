@@ -260,6 +260,8 @@ The extraction rules of the kit have one corner, so the three SPEF files hold th
 The SDC views time the block alone, and each port delay in them refers to the clock pin of one of the block's registers, so the chip's own constraints should take the port budgets above rather than these files.
 
 The Liberty views are written one corner in each session, from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the driver of the clock port into every arc.
+With several corners loaded in one session, the fast view would take the slow corner's delays and hide hold misses at the top.
+In the views of the clean-clone build of 9c36b07, the clock-to-output arc of ``axi_awvalid`` at the smallest input transition and load reads 248 ps at FF, 312 ps at TT and 425 ps at SS.
 They leave out the timing exceptions that end at a port (the static bound to ``scan_out``).
 The kit has only a typical Liberty view of the SRAM macros, which stands in at SS and FF, so every arc that starts or ends at an SRAM is an estimate.
 On the layout of c694e0e no port arc does, because every port meets a register next to its pins.

@@ -32,14 +32,49 @@ Commit 5a1aaf1 makes the whole sign-off run of any level build its synthesis fir
 In the same clone, updated to 5a1aaf1, ``make -j 2 THREADS=6 signoff-eco1`` then ran the ECO's part again from 14:37 UTC: it exited 0 at 15:18 UTC (41 minutes) with ``SIGNOFF PASS mrfc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
 Its record passed (19 of 19 items), ``frozen`` and the ECO's goals passed, and every project check of the ECO passed: equivalence of the changed netlist with the patched RTL (EQUIVALENT), SCAN PASS, XPROP PASS, SLVT 8.39%, clk insertion 292.7 ps within its aim, every port register within 30 ps, 1226 pins as in the pin file, chains 2,531, 6 x 2,532 and 936, the M8 wire fault caught, every hand-off view checked and failing on its damaged copy, the patch fault (``1 out of 4 hunks FAILED``) and the seven faults of the ECO's logic caught (``12 runs, 7 faults, 87 s, pass``). The longest gate-level run of the ECO was ``test=tall`` at 85.0 s, 7% of the time-out.
 
-The gate-level run times of all three levels from these runs are in ``runs/run_times.rst``.
+A second clean-clone ``make signoff``, of 9c36b07, ran all three levels in one run.
+9c36b07 differs from 5a1aaf1 only in ``README.md`` and the run records, so it builds the same content.
+It started at 16:02 UTC in a new clone and exited 0 after 6,155 s (102.6 minutes).
+``mrfc`` and the grade ran side by side, each sign-off run at 4 threads, and ``mrfc_eco1`` followed at 8 threads::
+
+   SIGNOFF PASS mrfc_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrfc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   mrfc_eco1 figures: ... synth_cells=83902 cell_area_um2=16232 wire_length_um=9.9216e+05 power_mw=115.85 period_ns=1
+                      setup_slack_ns=0.029868 hold_slack_ns=0.009429 ... max_delays_ns=1
+
+All three records passed (19 of 19 items each), and ``mrfc_eco1``'s ``frozen`` (7 of 7) and goals (11 of 11) passed.
+Every project check passed on all three levels, with the same figures as the first runs of this release: ``synth/mrfc.v: OK`` and ``final/mrfc.def: OK`` for ``mrfc``, SCAN PASS and XPROP PASS on each level, and SLVT 8.41%, 11.64% and 8.39%.
+On the ECO level the project's equivalence check gave EQUIVALENT, and the chains held 2,531, 6 x 2,532 and 936 flops with 0 wrong bits.
+The ECO's worst port register was ``axi_awcache[1]`` at +18.0 ps in the project's clock report, and the patch fault was caught (``1 out of 4 hunks FAILED``).
+The seven faults of the ECO's logic were also caught (``12 runs, 7 faults, 65 s, pass``).
+The ECO's final DEF has the same sha256 (468e1444...) as in the first clone, and the gate-level run times in ``runs/run_times.rst`` come from this run.
 
 Release bars
 ~~~~~~~~~~~~
 
-``signoff run --release`` of the ECO level, started in the first clone (updated to 5a1aaf1) at 14:37 UTC beside the ECO's ``make`` run at 6 threads each, was killed when the machine ran out of memory (exit 137) after its first six checks had passed, so it gave no verdict.
-The release bars of ``mrfc`` and the grade were not run for Release 1.2: a grade run at 12:44 UTC beside the make-signoff runs was killed when the machine ran out of memory (exit 137), and an ``mrfc`` run beside it was stopped to keep the clean-clone run alive.
-Both levels passed their release bars in Release 1.1 with the content that Release 1.2 builds again (``mrfc``'s hashes, the grade's figures).
+The release bars followed in the clone of 9c36b07, ``mrfc`` and the grade side by side at 4 threads each from 17:55 UTC, and the ECO level alone at 8 threads from 18:52 UTC::
+
+   signoff run signoff/mrfc.toml --release -j 4
+   signoff run signoff/mrfc_1g2.toml --release -j 4
+   signoff run signoff/mrfc_eco1.toml --release -j 8
+
+All three gave SIGNOFF PASS as a release with nothing pending and their records passing (19 of 19 items each), ``mrfc`` in 2,962 s, ``mrfc_1g2`` in 2,922 s and ``mrfc_eco1`` in 1,906 s::
+
+   SIGNOFF PASS mrfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrfc_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 350 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS mrfc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run's figures line equals that of the level's ``make signoff`` run above.
+The longest gate-level runs were ``test=tall_plane1`` at 72.1 s (``mrfc``) and 71.7 s (grade), and ``test=tall`` at 66.8 s (ECO), each 6% of the 1,200 s time-out (``scripts/run_times.py`` on each run's report).
+
+Two earlier release-bar runs of this release gave no verdict.
+``signoff run --release`` of the ECO level, started in the first clone (updated to 5a1aaf1) at 14:37 UTC beside the ECO's ``make`` run at 6 threads each, was killed when the machine ran out of memory (exit 137) after its first six checks had passed.
+A grade run at 12:44 UTC beside the make-signoff runs was killed the same way (exit 137), and an ``mrfc`` run beside it was stopped to keep the clean-clone run alive.
+On this machine (48 GiB) two sign-off runs side by side fit, and the runs above kept to that.
 
 Release 1.1, commit 1f89f93
 ---------------------------

@@ -40,11 +40,12 @@ The whole sign-off run of the ECO's layout (run 24 in [runs/runs.rst](runs/runs.
 | coverage; mutants | 90%; 85% and 70% | 100%/100%; 29 of 30, 17 of 20 | the same |
 
 Release 1.2 is commit 5a1aaf1; the commits after it add the release records and this README.
-In a clone of e1500e8 into an empty folder with an empty build folder, `make signoff` gave **SIGNOFF PASS** for `mrfc` and `mrfc_1g2` side by side in 71 minutes, with every project check passing on both, `mrfc`'s netlist and final DEF equal to the released hashes and every figure equal to Release 1.1's; its ECO part then failed because the ECO's flow had not built the patched RTL's synthesis, which commit 5a1aaf1 adds. In the same clone, updated to 5a1aaf1, `make -j 2 THREADS=6 signoff-eco1` gave **SIGNOFF PASS** for `mrfc_eco1` (30 checks passed, its record among them) in 41 minutes, with every project check of the ECO passing ([runs/release.rst](runs/release.rst)).
-The release bars (`signoff run --release`) were not completed for Release 1.2: the ECO's and a grade run were killed when the machine ran out of memory beside the make-signoff runs, and an `mrfc` run was stopped to protect them; `mrfc` and the grade passed their release bars in Release 1.1 with the content that Release 1.2 rebuilds.
-`.ci/run` passed with an empty HOME on a clean clone of 3004c2d in 2,518 s beside the first release run; the later commits change the hand-off rules, a variable name in the ECO's settings, the prerequisites of the sign-off run, and the records.
+In a clone of 9c36b07 (the content of 5a1aaf1 and the records) into an empty folder with an empty build folder, one `make signoff` built and signed off all three levels in 6,155 s (102.6 minutes, one machine with 15 cores) and gave **SIGNOFF PASS** for `mrfc` and `mrfc_1g2` (29 checks passed, 5 not applicable) and for `mrfc_eco1` (30 passed, 4 not applicable), with every record, `frozen` and the ECO's goals passing, every project check of the three levels passing and `mrfc`'s netlist and final DEF equal to the released hashes.
+`signoff run --release` of each level then gave **SIGNOFF PASS** in the same clone with nothing pending: `mrfc` and the grade side by side at 4 threads each in 2,962 s and 2,922 s, and `mrfc_eco1` at 8 threads in 1,906 s. The longest gate-level runs were `test=tall_plane1` at 72.1 s (`mrfc`) and 71.7 s (grade), and `test=tall` at 66.8 s (ECO), each 6% of the 1,200 s time-out ([runs/release.rst](runs/release.rst)).
+The first clean-clone runs of this release failed and are recorded there: `make signoff` of 3004c2d at the grade's hand-off SDC (fixed in e1500e8), and the ECO part of e1500e8's run on the missing synthesis of the patched RTL (fixed in 5a1aaf1), after which `make -j 2 THREADS=6 signoff-eco1` of 5a1aaf1 gave SIGNOFF PASS in the same clone; two earlier release-bar runs were killed by the machine's memory limit beside the make-signoff runs.
+`.ci/run` passed with an empty HOME on a clean clone of 3004c2d in 2,518 s beside the first release run, and the CI of 9c36b07 passed in 2,209 s.
 
-The project's checks on the ECO level all pass: equivalence of the changed netlist with the patched RTL, scan shift through all eight chains, no unknown control output after reset, SLVT 8.39%, port-register skew within 30 ps (worst `axi_awcache[1]`, +18.6 ps) and routed `clk` insertion 292.7 ps, pins, the placed checks with the chain balance on the final layout, the hand-off views in `build/handoff_eco1` with their damaged-copy cases, and the seven faults of the ECO's logic, each failing a run of the patched testbench.
+The project's checks on the ECO level all pass: equivalence of the changed netlist with the patched RTL, scan shift through all eight chains, no unknown control output after reset, SLVT 8.39%, port-register skew within 30 ps (worst `axi_awcache[1]`, +18.0 ps in the project's clock report and +18.6 ps in the sign-off command's) and routed `clk` insertion 292.7 ps, pins, the placed checks with the chain balance on the final layout, the hand-off views in `build/handoff_eco1` with their damaged-copy cases, and the seven faults of the ECO's logic, each failing a run of the patched testbench.
 
 ## Release 1.1: the speed grade at 1.2 GHz
 
@@ -141,7 +142,7 @@ The first plan drawn from these runs (a quantizer stage, a ninth rate-loop cycle
 ## Status
 
 Every figure of `mrfc` and `mrfc_1g2` in this README comes from the clean-clone `make signoff` of Release 1.1 (commit 1f89f93), for both levels, unless its row names another run; the grade's figures equal those of its whole sign-off run in runs/grade_signoff.rst.
-The figures of `mrfc_eco1` come from its whole sign-off run (run 24) and the project's checks on the same layout.
+The figures of `mrfc_eco1` come from its whole sign-off run (run 24) and the project's checks on the same layout; the clean-clone `make signoff` and `--release` runs of 9c36b07 (runs 29 to 34) gave the same figures for all three levels.
 
 Signed off for both levels: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew and clock insertion, the hand-off views and their fault cases, every pin against the pin file); for `mrfc` also the fault cases of the formal proofs and the mutant proofs, and the netlist and final DEF against the released hashes.
 CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, the testbench lock, the pin and hash checks with their fault cases (the placed-DEF hash of `mrfc` among them), and the grade's synthesis, placement, equivalence, floorplan and pin checks.
@@ -166,12 +167,11 @@ Open for `mrfc`, none of which stands in `tb/pending`:
 
 Open for `mrfc_eco1`:
 
-- The release bars of all three levels are not run for Release 1.2 (above).
 - The grade `mrfc_1g2` does not carry ECO 1; its carry-over is a later job.
 - The core copy of `AXI_ATTR` cannot be told from the start copy at the ports, because a start is refused while a frame runs and neither reset changes the start copy; its reset value 0x33 is therefore not observable, and the case that puts the start copy in its place escapes every run (`tests/cases/eco1_harmless`). The equivalence checks hold it to the RTL.
 - None of the sign-off command's mutant draws lands in the ECO's logic; the seven hand-written faults of `make check-eco1-bench-faults` stand in for them.
 - The tightest path through the change is the grant from `axi_awready` into `axi_awcache[2]` (+23.5 ps at SS in the flow's extraction), which taps the next state of `axi_awvalid` after the released logic.
-- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF (539 s of it), so `.ci/run` took 2,518 s on a clean clone of 3004c2d beside a clean-clone `make signoff`, against 1,443 to 1,751 s before.
+- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF (539 s of it), so `.ci/run` took 2,518 s on a clean clone of 3004c2d beside a clean-clone `make signoff`, and the CI of 9c36b07 2,209 s, against 1,443 to 1,751 s before.
 - Everything open for `mrfc` above holds for the ECO level too, the four mutant survivors included.
 
 Open for `mrfc_1g2`:
