@@ -76,6 +76,8 @@ Two earlier release-bar runs of this release gave no verdict.
 A grade run at 12:44 UTC beside the make-signoff runs was killed the same way (exit 137), and an ``mrfc`` run beside it was stopped to keep the clean-clone run alive.
 On this machine (48 GiB) two sign-off runs side by side fit, and the runs above kept to that.
 
+``.ci/run`` with an empty HOME then passed on a clean clone of 2eca486 (these records) in 1,882 s from 19:35 UTC, with nothing else running.
+
 Release 1.1, commit 1f89f93
 ---------------------------
 

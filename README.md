@@ -43,7 +43,7 @@ Release 1.2 is commit 5a1aaf1; the commits after it add the release records and 
 In a clone of 9c36b07 (the content of 5a1aaf1 and the records) into an empty folder with an empty build folder, one `make signoff` built and signed off all three levels in 6,155 s (102.6 minutes, one machine with 15 cores) and gave **SIGNOFF PASS** for `mrfc` and `mrfc_1g2` (29 checks passed, 5 not applicable) and for `mrfc_eco1` (30 passed, 4 not applicable), with every record, `frozen` and the ECO's goals passing, every project check of the three levels passing and `mrfc`'s netlist and final DEF equal to the released hashes.
 `signoff run --release` of each level then gave **SIGNOFF PASS** in the same clone with nothing pending: `mrfc` and the grade side by side at 4 threads each in 2,962 s and 2,922 s, and `mrfc_eco1` at 8 threads in 1,906 s. The longest gate-level runs were `test=tall_plane1` at 72.1 s (`mrfc`) and 71.7 s (grade), and `test=tall` at 66.8 s (ECO), each 6% of the 1,200 s time-out ([runs/release.rst](runs/release.rst)).
 The first clean-clone runs of this release failed and are recorded there: `make signoff` of 3004c2d at the grade's hand-off SDC (fixed in e1500e8), and the ECO part of e1500e8's run on the missing synthesis of the patched RTL (fixed in 5a1aaf1), after which `make -j 2 THREADS=6 signoff-eco1` of 5a1aaf1 gave SIGNOFF PASS in the same clone; two earlier release-bar runs were killed by the machine's memory limit beside the make-signoff runs.
-`.ci/run` passed with an empty HOME on a clean clone of 3004c2d in 2,518 s beside the first release run, and the CI of 9c36b07 passed in 2,209 s.
+`.ci/run` passed with an empty HOME on a clean clone of 2eca486 in 1,882 s with nothing else running, and on a clean clone of 3004c2d in 2,518 s beside the first release run; the CI of 9c36b07 passed in 2,209 s.
 
 The project's checks on the ECO level all pass: equivalence of the changed netlist with the patched RTL, scan shift through all eight chains, no unknown control output after reset, SLVT 8.39%, port-register skew within 30 ps (worst `axi_awcache[1]`, +18.0 ps in the project's clock report and +18.6 ps in the sign-off command's) and routed `clk` insertion 292.7 ps, pins, the placed checks with the chain balance on the final layout, the hand-off views in `build/handoff_eco1` with their damaged-copy cases, and the seven faults of the ECO's logic, each failing a run of the patched testbench.
 
@@ -171,7 +171,7 @@ Open for `mrfc_eco1`:
 - The core copy of `AXI_ATTR` cannot be told from the start copy at the ports, because a start is refused while a frame runs and neither reset changes the start copy; its reset value 0x33 is therefore not observable, and the case that puts the start copy in its place escapes every run (`tests/cases/eco1_harmless`). The equivalence checks hold it to the RTL.
 - None of the sign-off command's mutant draws lands in the ECO's logic; the seven hand-written faults of `make check-eco1-bench-faults` stand in for them.
 - The tightest path through the change is the grant from `axi_awready` into `axi_awcache[2]` (+23.5 ps at SS in the flow's extraction), which taps the next state of `axi_awvalid` after the released logic.
-- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF (539 s of it), so `.ci/run` took 2,518 s on a clean clone of 3004c2d beside a clean-clone `make signoff`, and the CI of 9c36b07 2,209 s, against 1,443 to 1,751 s before.
+- CI now builds the released layout through routing and the ECO stage, proves the changed netlist equivalent and runs the ECO's early sign-off on its DEF (539 s of it), so `.ci/run` took 2,518 s on a clean clone of 3004c2d beside a clean-clone `make signoff`, the CI of 9c36b07 2,209 s and a clean clone of 2eca486 1,882 s on an otherwise idle machine, against 1,443 to 1,751 s before.
 - Everything open for `mrfc` above holds for the ECO level too, the four mutant survivors included.
 
 Open for `mrfc_1g2`:
