@@ -283,3 +283,28 @@ The last column names the testbench run or the sign-off check that covers it.
      - medium
      - Not adopted: the counts follow from the netlist change, which the plan does not fix, so they could not be locked before it existed. They are written in the specification (ECO 1, targets) before the first run and stand as goals in the ECO's configuration; a later change to one is recorded here with its reason.
      - the goals of ``mrfc_eco1`` compared with the specification's first statement of them
+   * - S1
+     - ``mrfc_spare`` adds about 80 spare scan flops with clock, scan enable and scan input tied low, so none is on a chain, while the Test section allowed only the four reset synchronizer flops outside the chains. The chain check of the final layout would report each unused spare flop as a scan flop on no chain.
+     - high
+     - The Test section and the project's chain check leave unused ``spare_*`` flops with a tied clock outside the chains, and a used spare flop stays under the chain rule.
+     - the chain check on the final layouts of ``mrfc_spare`` and ``mrfc_eco2``, with its fault case of a used spare flop left off its chain
+   * - S2
+     - The three ``axi_awprot`` pins are driven by tie cells in the release, so port buffering gave them none. Three spare flops wired straight to the pins would leave a switching port without a buffer, which the sign-off electrical rules fail.
+     - high
+     - Each pin is driven through a spare inverter beside it, and the reserve at the AW pins holds four flops and four inverters.
+     - ``electrical`` and ``timing`` of ``mrfc_eco2``, with the 550 ps output budget met through the inverter
+   * - S3
+     - The core copy's only loads are the three copies at the north pins, so choosing a spare by its loads picks flops there, while its clock must come from a leaf of the core settings gate at the east edge. Metal can add no clock buffer, and a bare 200 to 250 um clock wire misses the clock-pin slew and launches late.
+     - high
+     - Each used spare flop lies within 30 um of a leaf of its own clock branch, and spare buffers carry the data instead.
+     - ``clocks`` of ``mrfc_eco2``; the table of used spares with each flop's distance to its leaf driver
+   * - S4
+     - Four spare flops near the register block and one AO21 a cluster fall short of a change of a few register bits: ECO 2 needs nine flops on three clock gates and an AO21 at each of three read-data D pins. The shortage would show only after the base layers are fixed.
+     - medium
+     - Reserves of 12 flops within 30 um of a leaf of each of the register block's gates, 4 AO21 and 12 other gates by the read-data register, and 4 flops and 4 inverters within 15 um of the AW pins, set in the specification before the first run.
+     - the hand-off spare table of ``mrfc_spare``, with each reserve counted by script from the final DEF, and its fault case
+   * - S5
+     - ECO 1's new flops left 22 hold misses at FF on their scan links (worst -10.3 ps), mended by 26 new buffers. A metal-only change can add none, so most used flops would stay off the chains.
+     - medium
+     - Each used flop joins its chain next to a flop on its own clock leaf, a spare hold delay cell beside each reserve flop can go into its link, and a used flop that still cannot join is a miss in the pending list with its reason.
+     - hold at FF in ``shift`` and ``func`` of ``mrfc_eco2``, and the scan shift simulation through all eight chains

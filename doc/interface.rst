@@ -56,9 +56,11 @@ The sideband is checked and never steers the datapath (specification, sideband c
 AXI4 write master
 -----------------
 
-Writes are INCR bursts of 256-bit beats (``axi_awsize`` 5, ``axi_awburst`` 1) with every strobe high, ``axi_awlock`` 0, ``axi_awprot`` 0 and ``axi_awqos`` 0.
+Writes are INCR bursts of 256-bit beats (``axi_awsize`` 5, ``axi_awburst`` 1) with every strobe high, ``axi_awlock`` 0 and ``axi_awqos`` 0.
+``axi_awprot`` is 0 on every burst in ``mrfc``, ``mrfc_1g2``, ``mrfc_eco1`` and ``mrfc_spare``.
+In ``mrfc_eco2`` it is ``AXI_ATTR.PROT`` of the frame's start on every burst, copied every ``clk`` cycle from the core copy, which changes only at an accepted start, so it is stable while ``axi_awvalid`` is high.
 In ``mrfc`` and ``mrfc_1g2`` ``axi_awcache`` is 3 on every burst.
-In ``mrfc_eco1`` it is a register loaded with ``axi_awid`` at each grant and stable while ``axi_awvalid`` is high: ``AXI_ATTR.ROW_CACHE`` of the frame's start for row-stream bursts and ``AXI_ATTR.MAP_CACHE`` for size-map bursts.
+In ``mrfc_eco1``, ``mrfc_spare`` and ``mrfc_eco2`` it is a register loaded with ``axi_awid`` at each grant and stable while ``axi_awvalid`` is high: ``AXI_ATTR.ROW_CACHE`` of the frame's start for row-stream bursts and ``AXI_ATTR.MAP_CACHE`` for size-map bursts.
 A burst has 1 to 16 beats and never crosses a 4 KB boundary.
 Row streams use ID 0 (plane 0) and ID 1 (plane 1), size maps ID 2, and at most 8 bursts are outstanding.
 
@@ -127,12 +129,14 @@ address name               access fields
 0x070   ``BYTES_USED``     RO     row-stream bytes, padding included, of the last frame that ended
 0x074   ``TURN_MAX``       RO     bits 7 to 0, longest rate-loop turnaround of the last frame that ended, in cycles
 0x078   ``SIDEBAND_COUNT`` RO     bits 15 to 0, sideband mismatches of the last frame that ended, saturating
-0x07C   ``AXI_ATTR``       RW     ``mrfc_eco1`` only: bits 3 to 0 ``ROW_CACHE``, bits 7 to 4 ``MAP_CACHE``; reset 0x33
+0x07C   ``AXI_ATTR``       RW     ``mrfc_eco1`` and ``mrfc_spare``: bits 3 to 0 ``ROW_CACHE``, bits 7 to 4 ``MAP_CACHE``; reset 0x33.
+                                  ``mrfc_eco2`` also: bits 10 to 8 ``PROT``; reset 0x033
 ======= ================== ====== =================================================================================
 
-Every register resets to 0, except ``AXI_ATTR``, which resets to 0x33.
+Every register resets to 0, except ``AXI_ATTR``, which resets to 0x33 (0x033 with ``PROT`` in ``mrfc_eco2``).
 In ``mrfc`` and ``mrfc_1g2`` the address 0x07C is unmapped.
 ``AXI_ATTR`` is a frame setting: an accepted start copies it, and a start is refused with ``CFG_ERR`` when either field holds a value that AXI4 reserves for ``AWCACHE`` (4, 5, 8, 9, 12 or 13).
 A fabric reset alone returns it to 0x33 and leaves a running frame's copy alone, and a core reset alone leaves it as written.
+In ``mrfc_eco2`` every value of ``PROT`` is legal, and ``PROT`` follows the same resets, with ``axi_awprot`` returning to 0 at a core reset.
 A write of ``REFSTEP`` takes effect in the running frame from its next row, so it is the one setting that software must not change during a frame unless it means to steer that frame.
 ``QRECIPk`` for ``k >= N_STEPS`` can be written and read but is not used.

@@ -371,6 +371,8 @@ No chain passes between the two trees, and no chain ends on the first stage of a
 The clock gates take ``scan_en`` as their test enable, so every gated clock runs during shift.
 The four reset synchronizer flops are the only flops outside the chains.
 They keep their asynchronous clear, which no ASAP7 scan flop offers, and ``test_mode`` bypasses them.
+From release 1.3, unused spare flops also stay outside the chains, since their clock is tied low.
+A spare flop that a change uses is chained like any other register.
 
 
 Sizes and budgets
@@ -839,4 +841,189 @@ cells removed      4 most     the four tie cells of ``axi_awcache``
 cells moved        0          every released cell is locked
 cells resized      60 most    Vt swaps of released cells on the changed paths
 nets rerouted      600 most   about 170 new and changed nets, with room for the repair's
+================== ========== ==============================================================================
+
+Spare cells and ECO 2 (release 1.3)
+-----------------------------------
+
+Release 1.3 gives the 1.0 GHz block its tape-out base, ``mrfc_spare``, which is ``mrfc_eco1`` with spare cells in its free sites, and proves the base on a change made in metal alone, ECO 2, level ``mrfc_eco2``.
+The levels form a chain: ``mrfc`` (layout of 1.0.2), ``mrfc_eco1``, ``mrfc_spare`` and ``mrfc_eco2``, each a scripted stage on the final database of the one before.
+Nothing of ``mrfc``, ``mrfc_1g2`` or ``mrfc_eco1`` changes, and their hashes stay.
+``mrfc_spare`` is the database to tape out for the function of release 1.2, and ``mrfc_eco2`` is its metal-only revision.
+The grade ``mrfc_1g2`` carries neither ECO 1, the spares nor ECO 2.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Function, RTL, testbench and synthesized netlist of ``mrfc_spare`` are those of ``mrfc_eco1``.
+The stage adds spare cells and their tie cells, and no start cell moves, changes size or changes a connection.
+Spares come in clusters, and every cell is of the LVT flavour (``_ASAP7_75t_L``) that 92% of the block's cells use, never SLVT.
+
+========== ================= ===== =============================================================
+cell       master            count use
+========== ================= ===== =============================================================
+``ff``     ``SDFHx1``        2     register of the design's type, a scan flop
+``nand``   ``NAND2x1``       2
+``nor``    ``NOR2x1``        2
+``inv``    ``INVx2``         2     also a port driver
+``buf``    ``BUFx2``         1     repeater on a long data net
+``hold``   ``HB1xp67``       1     hold delay cell for a scan link (2 in a reserve cluster)
+``ao21``   ``AO21x1``        1
+``aoi22``  ``AOI22x1``       1
+``xor``    ``XOR2x1``        1
+``tiehi``  ``TIEHIx1``       1     ties both NAND2 inputs
+``tielo``  ``TIELOx1``       1     ties every other spare input
+========== ================= ===== =============================================================
+
+A grid cluster has 16 cells and a reserve cluster 17.
+Each cell is named ``spare_cNN_KIND`` after its cluster and kind (``spare_c07_ff0``, ``spare_c07_tielo``), and the tie nets are ``spare_cNN_lo`` and ``spare_cNN_hi``.
+A spare flop's clock, scan enable, scan input and data are tied low, so it is no clock sink, takes no clock power and stays outside the chains until it is used.
+Outputs are left open.
+
+Grid clusters sit on a 30 um grid over the core, and a cluster whose centre falls on a macro, its halo or a keep-out is dropped.
+The aim is 0.5 to 1% of the 108,194 cells of ``mrfc_eco1`` (fill and taps left out), which is 540 to 1,080 spare cells.
+
+Reserves
+~~~~~~~~
+
+Reserve clusters are placed where functional changes land, and are sized for a new register field of a few bits in each copy.
+Distances are Manhattan, from a flop's origin to the origin of a leaf driver (the cell that drives a leaf clock net of a released register behind that gate) or to a pin's centre.
+
+=============================== ========================================================================================
+place                           reserve
+=============================== ========================================================================================
+register block, settings gate   12 flops within 30 um of a leaf of ``u_regs.u_settings_gate`` (``fclk``)
+register block, start copy gate 12 flops within 30 um of a leaf of ``u_regs.u_shadow_gate`` (``fclk``)
+register block, core settings   12 flops within 30 um of a leaf of ``u_regs.u_core.u_settings_gate`` (``clk``)
+read data register              4 AO21 and 12 other gates within 30 um of a flop of ``u_regs.u_ahb.ahb_hrdata``
+AW channel pins                 4 flops and 4 inverters within 15 um of an ``axi_aw*`` pin, on a leaf of ``axi_awid``'s ungated branch within 30 um
+every reserve flop              a hold delay cell in its own cluster
+=============================== ========================================================================================
+
+A flop near the leaves of two gates counts for both.
+The hand-off spare table, written by script from the final DEF, lists each spare's name, cluster, kind and place, and counts each reserve against its aim.
+
+Spare stage
+~~~~~~~~~~~
+
+The stage reads the final database of ``mrfc_eco1`` and removes its fill.
+It creates the clusters at their grid or reserve points and legalizes them with every start cell locked, so only spare cells move.
+It then ties the inputs, routes the tie nets incrementally on M2 to M7, and fills the free sites again.
+It stops with an error if a start cell has moved, changed master or changed a connection, or if any net is left unrouted.
+
+Setup, hold, drop and power are to read as those of ``mrfc_eco1`` within a run's spread, because the spares add leakage alone.
+
+================== ================== ==============================================================================
+figure             target             reason
+================== ================== ==============================================================================
+cells added        540 to 1,080       the spare cells, 0.5 to 1% of the block
+cells removed      0                  spares only add
+cells moved        0                  every start cell is locked
+cells resized      0                  no start cell changes
+nets rerouted      2 a cluster, +10   the two tie nets of each cluster, with room for nets the router touches
+================== ================== ==============================================================================
+
+ECO 2: AWPROT set by software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's security controller admits a write to non-secure memory only with ``AWPROT[1]`` set, while frames of protected content are written secure.
+``mrfc_eco1`` drives ``AWPROT`` 0 (secure, unprivileged, data) on every burst, so ECO 2 lets software set it for each frame.
+
+``AXI_ATTR`` gains a field.
+
+========== ============== =====================================================================
+bits       field          use
+========== ============== =====================================================================
+3 to 0     ``ROW_CACHE``  ``AWCACHE`` of every row-stream burst, as in ECO 1
+7 to 4     ``MAP_CACHE``  ``AWCACHE`` of every size-map burst, as in ECO 1
+10 to 8    ``PROT``       ``AWPROT`` of every burst of the frame, both kinds
+31 to 11                  read 0, writes ignored
+========== ============== =====================================================================
+
+``PROT`` resets to 0, so the register resets to 0x033 and a driver that never writes the field gets the writes of release 1.2.
+All eight values are legal, and the start check is unchanged.
+Like the other fields, ``PROT`` is a frame setting: an accepted start copies it into the start copy and from there into the core copy, and a write during a frame applies from the next frame.
+
+``axi_awprot`` is driven by three flops of the AXI master on the ungated ``clk``, which copy the core copy's ``PROT`` every cycle and are cleared by the AXI master's reset like ``axi_awid``.
+Each drives its pin through an inverter, because a switching port needs a buffer.
+The core copy changes only at an accepted start, when no burst is pending, and the first AW of a frame comes many cycles after the copy has settled, so ``axi_awprot`` is stable while ``axi_awvalid`` is high.
+A testbench assertion holds that in every run.
+
+================== ============================ ==================================== ================================================
+copy of ``PROT``   clock                        ``frst_n`` alone                     ``rst_n`` alone
+================== ============================ ==================================== ================================================
+``AXI_ATTR``       ``fclk``, settings gate      0                                    kept
+start copy         ``fclk``, start copy gate    kept                                 kept
+core copy          ``clk``, core settings gate  kept, so a running frame keeps it    0
+``axi_awprot``     ``clk``, ungated             kept                                 0, with ``axi_awvalid`` low
+================== ============================ ==================================== ================================================
+
+A fabric reset in the middle of a frame leaves the frame's bursts with the value that its start copied, and the next frame carries 0 unless software writes the field again.
+A core reset in the middle of a frame abandons the frame, the register keeps its value, and the next accepted start copies it again.
+A read of ``AXI_ATTR`` in the first cycle after ``frst_n`` ends waits like any access and returns 0x033.
+
+ECO 2 netlist change
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches in ``eco/``, applied after those of ECO 1 to copies in the build folder.
+The RTL with both patches is synthesized with the released settings, and that netlist is the reference of ECO 2's equivalence.
+
+The change is made in metal alone on the final database of ``mrfc_spare``, by a script that reconnects spare cells.
+No cell is added, removed, moved or resized, and the fill stays.
+A used spare keeps its instance name, so the base layers are unchanged, and the script writes a table that maps each used spare to its function.
+Every name list (crossings, ``except``, the chain file, the equivalence map) uses those names.
+
+======================== ====== ====================================================================================
+part                     flops  logic for each bit
+======================== ====== ====================================================================================
+``AXI_ATTR.PROT``        3      inverter for the true value, AOI22 write select, NOR2 with the fabric reset
+start copy               3      none, it loads the true value behind the start copy gate
+core copy                3      NOR2 of the start copy's inverted output with the core reset
+``axi_awprot`` copies    3      NOR2 of the core copy's inverted output with the AXI master's reset, carried north by spare buffers
+port drivers                    an inverter from the pin copy to each ``axi_awprot`` pin
+read leg                        AO21 in front of ``ahb_hrdata[10:8]``, beside the released multiplexer, which reads 0 there
+======================== ====== ====================================================================================
+
+The estimate is 12 flops, 3 port inverters and 20 to 40 gates with the buffers.
+The write select, the resets and the read select reuse the nets that ECO 1 added.
+The tie cells that drove ``axi_awprot`` drive nothing afterwards and stay in place.
+
+Each gate is mapped onto a free spare of the same or an equivalent function (an AND as a NAND2 and an inverter) nearest to its pins.
+A flop is never chosen by its loads alone, because metal can add no clock buffer, and a bare clock wire of 200 um would miss the clock-pin slew and launch late.
+So every used spare flop lies within 30 um of a leaf of its own clock branch: ``AXI_ATTR`` behind the settings gate, the start copy behind the start copy gate, the core copy behind the core settings gate and the ``axi_awprot`` copies on the ungated branch of ``axi_awid`` at the north pins.
+The core copy's value crosses the 200 to 250 um from the register block to the north pins through spare buffers.
+
+ECO 2 layout change
+~~~~~~~~~~~~~~~~~~~
+
+A used spare flop's clock pin goes from its tie to a leaf of its own branch, never to the nearest leaf of another gate.
+Every used spare flop joins a chain, with its scan enable, scan input and the next link rewired, next to a flop on its own leaf, so the link sees little skew.
+The ``fclk`` flops join chain 7, and the ``clk`` flops are spread over chains 0 to 6 so that those still differ by at most 2 flops.
+A link that still misses hold at FF takes a spare hold delay cell, and a used flop that cannot join a chain is a miss in the pending list with its reason.
+
+Timing is repaired only with spares: a spare buffer or inverter pair put into a net, or another spare chosen.
+The script stops with an error rather than create, move or resize a cell or touch fill, and antenna repair is by the router's layer change alone.
+
+The changed nets are routed incrementally on M2 to M7, so the change is confined to these masks.
+
+================ ==========================================================================
+layers           ECO 2
+================ ==========================================================================
+M2 to M7         wires may change
+V1 to V6         vias may change
+M1               held, unless a reconnected spare's pin access needs it
+M8, M9, V7, V8   held (power grid)
+base layers      held: every cell and fill cell in its place
+================ ==========================================================================
+
+ECO 2 keeps every limit of ``mrfc``.
+
+================== ========== ==============================================================================
+figure             target     reason
+================== ========== ==============================================================================
+cells added        0          a metal-only change
+cells removed      0          the tie cells of ``axi_awprot`` stay, driving nothing
+cells moved        0          base layers are held
+cells resized      0          base layers are held
+nets rerouted      250 most   about 60 nets of the change, the tie nets of the clusters used, the scan links
 ================== ========== ==============================================================================
