@@ -875,7 +875,7 @@ cell       master            count use
 ``tielo``  ``TIELOx1``       1     ties every other spare input
 ========== ================= ===== =============================================================
 
-A grid cluster has 16 cells and a reserve cluster 17.
+A grid cluster has 15 cells and a reserve cluster 16.
 Each cell is named ``spare_cNN_KIND`` after its cluster and kind (``spare_c07_ff0``, ``spare_c07_tielo``), and the tie nets are ``spare_cNN_lo`` and ``spare_cNN_hi``.
 A spare flop's clock, scan enable, scan input and data are tied low, so it is no clock sink, takes no clock power and stays outside the chains until it is used.
 Outputs are left open.
