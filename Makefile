@@ -14,6 +14,7 @@ MODELS := $(sort $(wildcard sim/*.sv))
 -include scripts/release.mk
 -include scripts/grade.mk
 -include scripts/eco.mk
+-include scripts/spare.mk
 
 .PHONY: all test lint ci signoff-ci early check-floorplan signoff
 
@@ -42,6 +43,16 @@ GRADE_SETTINGS = flow/mrfc_1g2/level.mk
 ECO1_SETTINGS = flow/mrfc_eco1/level.mk
 eco1-%:
 	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) $*
+
+# the tape-out base with spare cells on ECO 1's final database: any target on its settings and build folders
+SPARE_SETTINGS = flow/mrfc_spare/level.mk
+spare-%:
+	$(MAKE) LEVEL_SETTINGS=$(SPARE_SETTINGS) $*
+
+# ECO 2 on the tape-out base: any target on its own settings and build folders
+ECO2_SETTINGS = flow/mrfc_eco2/level.mk
+eco2-%:
+	$(MAKE) LEVEL_SETTINGS=$(ECO2_SETTINGS) $*
 
 grade-%:
 	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) $*
@@ -85,5 +96,13 @@ signoff-eco1: final
 	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final check-floorplan-final-fault eco-paths picture-eco
 	$(MAKE) check-eco1-patch-fault check-eco1-bench-faults
 
+# ECO 2's own checks on the tape-out base's final database: equivalence of the changed database with the patched RTL,
+# the placed checks with the chain balance on its final layout, with a fault case, the paths through the used spares,
+# their table and picture, and the patches' fault cases
+signoff-eco2: spare-final
+	$(MAKE) LEVEL_SETTINGS=$(ECO2_SETTINGS) signoff-level equiv check-floorplan-final check-floorplan-final-fault eco-paths \
+	  used-spares picture-used-spares
+	$(MAKE) check-eco2-patch-fault check-eco2-bench-faults
+
 SIGNOFF_THREADS ?= 4
-.PHONY: grade-ci eco1-ci signoff-level signoff-mrfc signoff-grade signoff-eco1
+.PHONY: grade-ci eco1-ci signoff-level signoff-mrfc signoff-grade signoff-eco1 signoff-eco2

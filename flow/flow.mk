@@ -223,5 +223,7 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 signoff-slack: $(FINAL_GDS)
 	signoff run signoff/$(LEVEL_NAME).toml --only slack,electrical,clocks --out build/signoff/slack_$(LEVEL_NAME) -j $(THREADS)
 
-signoff-full: $(FINAL_GDS) $(FLOW_BUILD)/synth/mrfc.v
+# the synthesized netlist that sign-off reads, a level's own unless its settings name another level's
+LEVEL_SYNTH ?= $(FLOW_BUILD)/synth/mrfc.v
+signoff-full: $(FINAL_GDS) $(LEVEL_SYNTH)
 	signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS)

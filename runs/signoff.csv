@@ -50,3 +50,20 @@ mrfc_eco1,setup_slack_ns,0.029868
 mrfc_eco1,synth_cells,83902
 mrfc_eco1,timed_endpoints,80990
 mrfc_eco1,wire_length_um,992158
+mrfc_spare,bench_passthrough_cycles,2
+mrfc_spare,bench_row_gap_cycles,5
+mrfc_spare,bench_tile_cycles,4
+mrfc_spare,bench_turnaround_cycles,8
+mrfc_spare,cell_area_um2,16332.5
+mrfc_spare,core_area_um2,57976.4
+mrfc_spare,die_area_um2,59036.3
+mrfc_spare,excepted_endpoints,5216
+mrfc_spare,exceptions,20
+mrfc_spare,hold_slack_ns,0.009429
+mrfc_spare,max_delays_ns,1
+mrfc_spare,period_ns,1
+mrfc_spare,power_mw,115.861
+mrfc_spare,setup_slack_ns,0.029859
+mrfc_spare,synth_cells,83902
+mrfc_spare,timed_endpoints,80990
+mrfc_spare,wire_length_um,992826

@@ -242,11 +242,32 @@ if {$stage eq "place"} {
     }
     lappend lengths $length
   }
+  # An unused spare flop, whose clock is on its cluster's tie net, stays outside the chains. A spare flop that a
+  # change clocks is held to the chains like any other register.
+  proc unused_spare {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![string match spare_* [$inst getName]] || $net eq "NULL"} {
+      return 0
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   set scan_flops 0
+  set unused_spares 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
-      if {![dict exists $stitched [$inst getName]]} {
+      if {[dict exists $stitched [$inst getName]]} {
+        continue
+      }
+      if {[unused_spare $inst]} {
+        incr unused_spares
+      } else {
         miss unchained "scan flop [$inst getName] is on no chain"
       }
     } elseif {[regexp {^DFF} [[$inst getMaster] getName]] && ![regexp {^u_(core|fabric)_reset\.} [$inst getName]]} {
@@ -259,7 +280,7 @@ if {$stage eq "place"} {
     if {$spread > 2} {
       miss balance "clk chains differ by $spread flops: $core_chains"
     }
-    pass "scan chains of $lengths flops, $scan_flops scan flops in all"
+    pass "scan chains of $lengths flops, $scan_flops scan flops in all[expr {$unused_spares ? ", $unused_spares of them unused spares outside the chains" : ""}]"
   }
 
   # signals on M1 to M7, M8 and M9 for power alone
