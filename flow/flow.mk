@@ -124,13 +124,15 @@ check-flow-faults: $(FLOW_BUILD)/pdn.odb
 	$(layout_command) tests/cases/flow_faults.tcl > $(FLOW_BUILD)/flow_faults.log 2>&1 || { grep -E "fails as|ESCAPED" $(FLOW_BUILD)/flow_faults.log; exit 1; }
 	grep -E "fails as|ESCAPED" $(FLOW_BUILD)/flow_faults.log
 
-# the placed netlist of a level built from its floorplan, or an ECO level's changed one
+# the placed netlist of a level built from its floorplan, or an ECO level's changed one, written by the level's
+# own script where its settings name one
 EQUIV_DB ?= $(FLOW_BUILD)/place.odb
+EQUIV_NETLIST_SCRIPT ?= flow/netlist.tcl
 equiv: $(EQUIV_DB) $(FLOW_BUILD)/synth/mrfc.v
 	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/ref $(equiv_dir)/net
 	$(reference_command)
 	cp -r $(FLOW_BUILD)/synth/stages $(equiv_dir)/st
-	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) flow/netlist.tcl
+	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(equiv_dir)/net/mrfc.v $(layout_command) $(EQUIV_NETLIST_SCRIPT)
 	$(equiv_command)
 
 .PHONY: cts route eco final gds clock-report check-clock-report-fault signoff-slack signoff-full pin-file check-pins check-pins-final check-pins-faults
