@@ -60,7 +60,7 @@ grade-%:
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
   check-pins check-pins-faults check-release-netlist check-release-placed check-release-placed-fault check-release-faults check-bench-faults \
   check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config \
-  check-bench-lock check-bench-lock-faults grade-ci eco1-ci
+  check-bench-lock check-bench-lock-faults grade-ci eco1-ci spare-ci eco2-ci
 
 # ECO 1: its patches, with their fault case, the ECO level's lock, design and testbench on the patched copies, the
 # ECO stage on the released final database, the changed netlist's equivalence with the patched RTL and the early
@@ -70,6 +70,20 @@ eco1-ci: eco1-source check-eco1-patch-fault final
 	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) eco equiv
 	signoff run signoff/mrfc_eco1.toml --early build/flow_eco1/eco.def --out build/signoff/early_mrfc_eco1 -j $(THREADS)
 
+# the tape-out base: the spare stage on ECO 1's final database, its spare table and the chain rule for spare flops,
+# each with its fault case
+spare-ci: eco1-final
+	$(MAKE) LEVEL_SETTINGS=$(SPARE_SETTINGS) final spare-table check-spare-table-fault check-floorplan-final \
+	  check-floorplan-spare-fault
+
+# ECO 2: its patches, with their fault case, the level's lock, design and testbench on the patched copies, the
+# metal-only stage on the tape-out base's final database, its equivalence with the patched RTL and the early sign-off
+# of the changed layout
+eco2-ci: eco2-source check-eco2-patch-fault spare-ci
+	signoff run signoff/mrfc_eco2.toml --only lock,design,bench --out build/signoff/ci_mrfc_eco2 -j $(THREADS)
+	$(MAKE) LEVEL_SETTINGS=$(ECO2_SETTINGS) eco equiv
+	signoff run signoff/mrfc_eco2.toml --early build/flow_eco2/eco.def --out build/signoff/early_mrfc_eco2 -j $(THREADS)
+
 # the grade's synthesis, placement and equivalence, with its floorplan and pin checks
 grade-ci:
 	$(MAKE) LEVEL_SETTINGS=$(GRADE_SETTINGS) place equiv early check-floorplan check-pins
@@ -78,11 +92,14 @@ grade-ci:
 signoff-level: gds signoff-full checks clock-report check-clock-report-fault bus-plan handoff check-handoff-faults \
   check-pins-final
 
-# The released block with its hashes and the proofs' fault cases beside the grade, then ECO 1 on the released block's
-# final database. The first two sign-off runs take half the threads each, and the ECO's takes them all.
+# The released block with its hashes and the proofs' fault cases beside the grade, then the three levels that each
+# start from the final database of the one before: their layouts in turn, ECO 1 beside ECO 2, and the tape-out base.
+# Each sign-off run takes half the threads beside another and all of them alone, so that at most two run at once.
 signoff:
 	$(MAKE) -j 2 signoff-mrfc signoff-grade
-	$(MAKE) THREADS=$(THREADS) signoff-eco1
+	$(MAKE) eco1-gds spare-gds eco2-gds
+	$(MAKE) -j 2 THREADS=$(SIGNOFF_THREADS) signoff-eco1 signoff-eco2
+	$(MAKE) THREADS=$(THREADS) signoff-spare
 
 signoff-mrfc:
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) signoff-level formal-faults formal-mutants check-release-netlist check-release-layout
@@ -95,6 +112,7 @@ signoff-grade:
 signoff-eco1: final
 	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final check-floorplan-final-fault eco-paths picture-eco
 	$(MAKE) check-eco1-patch-fault check-eco1-bench-faults
+	$(MAKE) eco1-check-release-netlist eco1-check-release-layout RELEASE_HASHES=runs/release_eco1.sha256
 
 # ECO 2's own checks on the tape-out base's final database: equivalence of the changed database with the patched RTL,
 # the placed checks with the chain balance on its final layout, with a fault case, the paths through the used spares,
@@ -105,4 +123,4 @@ signoff-eco2: spare-final
 	$(MAKE) check-eco2-patch-fault check-eco2-bench-faults
 
 SIGNOFF_THREADS ?= 4
-.PHONY: grade-ci eco1-ci signoff-level signoff-mrfc signoff-grade signoff-eco1 signoff-eco2
+.PHONY: grade-ci eco1-ci spare-ci eco2-ci signoff-level signoff-mrfc signoff-grade signoff-eco1 signoff-eco2

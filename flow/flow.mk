@@ -228,4 +228,6 @@ signoff-slack: $(FINAL_GDS)
 # the synthesized netlist that sign-off reads, a level's own unless its settings name another level's
 LEVEL_SYNTH ?= $(FLOW_BUILD)/synth/mrfc.v
 signoff-full: $(FINAL_GDS) $(LEVEL_SYNTH)
-	signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS)
+	@mkdir -p build/signoff
+	python3 scripts/peak_memory.py --out build/signoff/$(LEVEL_NAME).memory -- \
+	  signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS)
