@@ -23,22 +23,22 @@ ECO_START_DB := $(SPARE_BUILD)/final/mrfc.odb
 ECO_INPUTS := $(SPARE_BUILD)/scan_chains.tsv
 export SPARE_BUILD
 
-# the used spares, whose paths make eco2-eco-paths reports
-ECO_CELLS := $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(FLOW_BUILD)/eco2_spares.tsv 2>/dev/null)
+# The ECO stage writes the table of used spares: the cells whose paths eco2-eco-paths reports, the equivalence's
+# names for them, and the source of a committed document and a picture. The cells are read when a recipe runs,
+# since the stage may write the table in the same make.
+USED_SPARES := $(FLOW_BUILD)/eco2_spares.tsv
+ECO_CELLS = $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(USED_SPARES))
+$(USED_SPARES): $(FLOW_BUILD)/eco.odb
 
 # equivalence of the changed database with the patched RTL, on a netlist without the unused spares and with the used
 # spare flops under the names that the patched synthesis gives their registers
 EQUIV_DB := $(FLOW_BUILD)/eco.odb
 EQUIV_NETLIST_SCRIPT := flow/mrfc_eco2/equiv_netlist.tcl
 EQUIV_REGISTERS := $(FLOW_BUILD)/synth/registers.tsv
-EQUIV_SPARES := $(FLOW_BUILD)/eco2_spares.tsv
+EQUIV_SPARES := $(USED_SPARES)
 export EQUIV_REGISTERS EQUIV_SPARES
 
-# the used spares as a committed document and a picture, both from the table that the ECO stage writes
-USED_SPARES := $(FLOW_BUILD)/eco2_spares.tsv
 .PHONY: used-spares picture-used-spares
-
-$(USED_SPARES): $(FLOW_BUILD)/eco.odb
 
 used-spares: runs/eco2_spares.rst
 
