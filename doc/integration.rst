@@ -298,3 +298,23 @@ It is driven from a register of the AW channel, loaded with ``axi_awid`` and sta
 The Liberty views therefore carry clock-to-output arcs from ``clk`` on ``axi_awcache``, within the AXI output budget of 550 ps like the other AW outputs, where the release's views have none.
 
 ``make eco1-handoff`` builds the ECO's views into ``build/handoff_eco1`` with the same names, contents and checks as the table under Hand-off views, and ``make eco1-check-handoff-faults`` damages a copy of each.
+
+Release 1.3: spare cells and ECO 2
+----------------------------------
+
+Release 1.3 has two levels, both of which take the place of ``mrfc_eco1`` unchanged at the chip's floorplan: the outline, every signal pin on its layer and position, the supply shapes of the abstract, the bumps and the port budgets are the release's.
+``mrfc_spare`` is the database to tape out for the function of release 1.2.
+It adds spare clusters in free sites of ``mrfc_eco1`` and changes nothing else, so its function, registers and views for software are those of ECO 1.
+``mrfc_eco2`` is its metal-only revision, in which the spares carry ECO 2 and only wires and vias on M2 to M7 differ from ``mrfc_spare``.
+
+For software, ECO 2 adds ``PROT`` in bits 10 to 8 of ``AXI_ATTR``, the ``AWPROT`` of every burst of a frame.
+It resets to 0, so the register resets to 0x033 and a driver that never writes the field gets the secure, unprivileged data writes of release 1.2.
+Every value is legal, and like the other fields it is copied at each accepted ``CTRL.START`` and applies from the next frame when written during one.
+
+For the integrator, ``axi_awprot`` is no longer a constant in ``mrfc_eco2``.
+It is driven by registers on the ungated ``clk`` that follow the frame's copy, which changes only at an accepted start with no burst pending, so it is stable while ``axi_awvalid`` is high, and the security controller must take it from each request.
+The Liberty views of ``mrfc_eco2`` carry clock-to-output arcs on ``axi_awprot`` within the AXI output budget of 550 ps, where the other levels' views have none.
+
+``make spare-handoff`` and ``make eco2-handoff`` build each level's views into ``build/handoff_spare`` and ``build/handoff_eco2`` with the names, contents and checks of the table under Hand-off views.
+``mrfc_spare`` adds one view, the spare table (``spares.csv`` and ``spares_summary.txt`` in its hand-off folder, from ``make spare-table``), which lists each spare cell's name, cluster, kind, master and place, read from the final DEF, and counts each reserve of the specification against its aim.
+A later metal-only change starts from that table, and the ECO 2 record lists the spares that ECO 2 used.

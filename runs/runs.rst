@@ -41,6 +41,8 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 32  9c36b07  bars, mrfc     +29.9    0       +9.4 0        0   16,212   release.rst
 33  9c36b07  bars, grade    +22.2    0       +9.6 0        0   16,540   release.rst
 34  9c36b07  bars, ECO 1    +29.9    0       +9.4 0        0   16,232   release.rst
+35  cccf7a7  spare, whole   +29.9    0       +9.4 0        0   16,333   spare.rst
+36  33760d4  ECO 2, fail    +29.8    0       +9.4 0        0   16,333   eco2.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -63,3 +65,5 @@ Run 25 is the first clean-clone ``make signoff`` of Release 1.2, in which ``mrfc
 Runs 26 and 27 are ``make signoff`` of e1500e8 in a clean clone, ``mrfc`` and the grade side by side, whose ECO part then failed on the missing synthesis of the patched RTL.
 Run 28 is ``make -j 2 signoff-eco1`` of 5a1aaf1 in the same clone, the ECO's part of Release 1.2's ``make signoff``.
 Runs 29 to 31 are one clean-clone ``make signoff`` of 9c36b07, which builds the content of Release 1.2 and signs off all three levels, and runs 32 to 34 are ``signoff run --release`` of each level in the same clone.
+Run 35 is the whole sign-off run of the tape-out base ``mrfc_spare`` (layout of the working tree that cccf7a7 rebuilds), which gave SIGNOFF PASS and wrote the level's record.
+Run 36 is the whole sign-off run of ECO 2 in metal alone (layout of 33760d4), which failed only on ``equiv``, with 100 quantizer registers undecided against the patched RTL's synthesis, and on the missing record.
