@@ -76,4 +76,5 @@ The undecided registers lie in the quantizer, which ECO 2 does not touch.
 The layout keeps the quantizer's released logic, while the synthesis of the patched RTL maps it afresh (38,825 cells of ``u_quant``, against 39,153 in ECO 1's synthesis and 38,883 released).
 ``mrfc_eco1`` and ``mrfc_spare`` prove the same layout logic equal to ECO 1's synthesis in 250 to 320 s, and ECO 2's synthesis gives the same netlist on every run, because the synthesis is deterministic.
 A run with ``patience = 4`` left the same 100 registers undecided after 2,494 s, since the prover's conflict limit binds rather than its time-out.
+A synthesis of the patched RTL that keeps the port times of ECO 1's synthesis for the units that ECO 2 does not touch would map the quantizer as ECO 1's did, but the synthesis ignored those times, because the released settings build no unit apart, and gave the same cell count and timing estimate.
 The item stands in ``tb/pending`` as a ``tool:`` row, with the project's equivalence proof standing in for it.

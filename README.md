@@ -210,7 +210,7 @@ Open for `mrfc_eco1`:
 
 Open for `mrfc_spare` and `mrfc_eco2`:
 
-- `mrfc_eco2` is not signed off: the sign-off command's `equiv` leaves 100 registers of the quantizer's products undecided against the patched RTL's synthesis (`tool:` row in `tb/pending`), so its best verdict is SIGNOFF OPEN. Two attempts were made, the default run and patience 4; a third, a synthesis of the patched RTL that maps the quantizer as ECO 1's did, has no means under the released settings, since the synthesis is flat and deterministic.
+- `mrfc_eco2` is not signed off: the sign-off command's `equiv` leaves 100 registers of the quantizer's products undecided against the patched RTL's synthesis (`tool:` row in `tb/pending`), so its best verdict is SIGNOFF OPEN. Three attempts were made: the default run, a run at patience 4, and a synthesis of the patched RTL that keeps the port times of ECO 1's synthesis for the units that ECO 2 does not touch, which the synthesis ignored because the released settings build no unit apart. The synthesis is deterministic, so the reference cannot otherwise change under the released settings.
 - No clean-clone `make signoff` of all five levels has been run, so the sign-off runs' peak memory side by side and the gate-level times of the new levels are not recorded from it, and `signoff run --release` has not been run for either new level. Alone at 8 threads, `mrfc_spare`'s sign-off took 2,160 s and `mrfc_eco2`'s 1,908 s with a peak of 25.2 GiB.
 - The grade `mrfc_1g2` carries neither ECO 1, the spares nor ECO 2.
 - The router moved 92 released nets beside the new spare clusters, so the spare level's nets-rerouted target was raised after its first run from 120 to 220 (review row S6).
