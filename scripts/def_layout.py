@@ -85,6 +85,14 @@ def draw_macro(shapes, text_shapes, name, box):
         else:
             write(text_shapes, line, box.left + 1.5, box.top - 1.5 - (1 + 1.5 * row) * size, size)
 
+# a cell is about 1 um wide, a few pixels at die scale, so a ring marks it
+def ring(centre, radius=2.0, thickness=0.45, points=32):
+    outer = db.DPolygon.ellipse(db.DBox(centre.x - radius, centre.y - radius, centre.x + radius, centre.y + radius), points)
+    inner = radius - thickness
+    hole = db.DPolygon.ellipse(db.DBox(centre.x - inner, centre.y - inner, centre.x + inner, centre.y + inner), points)
+    outer.insert_hole(list(hole.each_point_hull()))
+    return outer
+
 def draw_die(shapes, die):
     shapes.insert(db.DPath([die.p1, db.DPoint(die.right, die.bottom), die.p2,
                             db.DPoint(die.left, die.top), die.p1], 0.4))

@@ -4,7 +4,7 @@ import sys
 
 import klayout.db as db
 
-from def_layout import draw_die, draw_macro, read_def, read_masters, save_picture, write
+from def_layout import draw_die, draw_macro, read_def, read_masters, ring, save_picture, write
 
 def_file, table_file, png_file = sys.argv[1:4]
 platform = os.environ["PLATFORM_DIR"]
@@ -35,12 +35,6 @@ text_layer = layout.layer(52, 0)
 text = top.shapes(text_layer)
 
 
-def ring(centre, radius, thickness=0.5):
-    outer = db.DPolygon.ellipse(db.DBox(centre.x - radius, centre.y - radius, centre.x + radius, centre.y + radius), 48)
-    inner = radius - thickness
-    hole = db.DPolygon.ellipse(db.DBox(centre.x - inner, centre.y - inner, centre.x + inner, centre.y + inner), 48)
-    outer.insert_hole(list(hole.each_point_hull()))
-    return outer
 
 
 # start cells in grey, macros as outlines, spares by the use of their cluster
@@ -67,7 +61,7 @@ centres = {}
 for (cluster, kind), boxes in sorted(clusters.items()):
     centre = db.DPoint(sum(box.center().x for box in boxes) / len(boxes), sum(box.center().y for box in boxes) / len(boxes))
     centres[cluster] = centre
-    top.shapes(ring_layers[kind]).insert(ring(centre, 4.0 if kind == "reserve" else 3.0))
+    top.shapes(ring_layers[kind]).insert(ring(centre, 4.0 if kind == "reserve" else 3.0, 0.5, 48))
     if kind == "reserve":
         x, y = centre.x + 4.5, centre.y - 1.0
         while any(abs(x - other_x) < 9.0 and abs(y - other_y) < 3.0 for other_x, other_y in labels):
@@ -120,10 +114,10 @@ for name, master, box in cells:
 for cluster, centre in centres.items():
     if window.contains(centre) and any(use == "reserve" for (number, use) in clusters if number == cluster):
         spot = shift * centre
-        top.shapes(ring_layers["reserve"]).insert(ring(spot, 8.0, 0.8))
+        top.shapes(ring_layers["reserve"]).insert(ring(spot, 8.0, 0.8, 48))
         write(text, cluster, spot.x + 8.5, spot.y - 1.0, 2.4)
     elif window.contains(centre):
-        top.shapes(ring_layers["grid"]).insert(ring(shift * centre, 6.0, 0.8))
+        top.shapes(ring_layers["grid"]).insert(ring(shift * centre, 6.0, 0.8, 48))
 draw_die(top.shapes(outline_layer), inset)
 extent = db.DBox(die.left - 8.0, die.bottom - 8.0, left + 84.0, die.top + 8.0)
 

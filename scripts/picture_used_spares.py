@@ -4,7 +4,7 @@ import sys
 
 import klayout.db as db
 
-from def_layout import draw_die, draw_macro, read_def, read_masters, save_picture, write
+from def_layout import draw_die, draw_macro, read_def, read_masters, ring, save_picture, write
 
 final_def, table_file, png_file = sys.argv[1:4]
 platform = os.environ["PLATFORM_DIR"]
@@ -51,13 +51,6 @@ text_layer = layout.layer(52, 0)
 text = top.shapes(text_layer)
 
 
-# a cell is about 1 um wide, a few pixels at die scale, so every used spare also gets a ring of 2 um radius
-def ring(centre, radius=2.0, thickness=0.45):
-    outer = db.DPolygon.ellipse(db.DBox(centre.x - radius, centre.y - radius, centre.x + radius, centre.y + radius), 32)
-    inner = radius - thickness
-    hole = db.DPolygon.ellipse(db.DBox(centre.x - inner, centre.y - inner, centre.x + inner, centre.y + inner), 32)
-    outer.insert_hole(list(hole.each_point_hull()))
-    return outer
 
 
 # start cells in grey, unused spares in green, used spares by kind, macros as outlines
