@@ -41,8 +41,10 @@ setup       func, SS       read leg to ``ahb_hrdata[10]``                       
 setup       func, SS       start copy to core copy                                           +866.7 ps
 setup       func, FF       to ``axi_awprot[2]``                                              +305.9 ps
 setup       shift, SS      to ``ahb_hrdata[10]``                                             +342.0 ps
+setup       shift, FF      to ``ahb_hrdata[10]``                                             +650.5 ps
 hold        both, FF       scan link into ``spare_c34_ff0/SI``, through its hold cell        +12.3 ps
 hold        both, FF       scan link into ``spare_c45_ff1/SI``                               +14.8 ps
+hold        both, SS       the same two scan links, at their worst                           +31.9 ps
 =========== ============== ================================================================= =========
 
 Masks
