@@ -218,7 +218,7 @@ Open for `mrfc_spare` and `mrfc_eco2`:
 - ECO 2's mapping looks at the six nearest free flops for each register and maps each gate onto a spare of the same kind only. The stage's failure on a missing spare and on a moved cell was seen in two probes, which are not kept as tests.
 - The spare table recognises a reserve cluster by its second hold delay cell, so a reserve cluster that lost that cell would be counted as a grid cluster.
 - The testbench sets a non-zero `PROT` only in the attribute checks of `test=errors`; the other eleven runs check `AWPROT` 0 on every burst.
-- CI now also builds both new levels, proves ECO 2 and runs its early sign-off: `.ci/run` with an empty HOME passed on a clean clone of 429ba26 in 3,491 s (58 minutes), beside a whole sign-off run of `mrfc_eco2` at 8 threads, against 1,882 s for Release 1.2 on an idle machine. ECO 2's equivalence took 16 minutes of it there, and 5 minutes alone. The later commits change no step that CI runs, except the documents and the picture helpers, which CI does not run.
+- CI now also builds both new levels, proves ECO 2 and runs its early sign-off: `.ci/run` with an empty HOME passed on a clean clone of 429ba26 in 3,491 s (58 minutes), beside a whole sign-off run of `mrfc_eco2` at 8 threads, against 1,882 s for Release 1.2 on an idle machine. ECO 2's equivalence took 16 minutes of it there, and 5 minutes alone. The later commits change documents, the picture helpers, and the way ECO 2's settings read the used spares' cell list for the path report; CI runs none of these, but it reads ECO 2's settings, and no CI run was made after that change.
 - Everything open for `mrfc_eco1` holds for both levels too.
 
 Open for `mrfc_1g2`:
