@@ -80,3 +80,9 @@ The layout keeps the quantizer's released logic, while the synthesis of the patc
 A run with ``patience = 4`` left the same 100 registers undecided after 2,494 s, since the prover's conflict limit binds rather than its time-out.
 A synthesis of the patched RTL that keeps the port times of ECO 1's synthesis for the units that ECO 2 does not touch would map the quantizer as ECO 1's did, but the synthesis ignored those times, because the released settings build no unit apart, and gave the same cell count and timing estimate.
 The item stands in ``tb/pending`` as a ``tool:`` row, with the project's equivalence proof standing in for it.
+
+The whole run again with ``--record`` and that row (run 37, 2,279 s at -j 8 with 29.1 GiB at its peak beside a CI run) ended::
+
+    SIGNOFF OPEN mrfc_eco2 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+and wrote the level's 17 figures to ``runs/signoff.csv``.

@@ -43,6 +43,7 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 34  9c36b07  bars, ECO 1    +29.9    0       +9.4 0        0   16,232   release.rst
 35  cccf7a7  spare, whole   +29.9    0       +9.4 0        0   16,333   spare.rst
 36  33760d4  ECO 2, fail    +29.8    0       +9.4 0        0   16,333   eco2.rst
+37  e8e6e25  ECO 2, open    +29.8    0       +9.4 0        0   16,333   eco2.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -67,3 +68,4 @@ Run 28 is ``make -j 2 signoff-eco1`` of 5a1aaf1 in the same clone, the ECO's par
 Runs 29 to 31 are one clean-clone ``make signoff`` of 9c36b07, which builds the content of Release 1.2 and signs off all three levels, and runs 32 to 34 are ``signoff run --release`` of each level in the same clone.
 Run 35 is the whole sign-off run of the tape-out base ``mrfc_spare`` (layout of the working tree that cccf7a7 rebuilds), which gave SIGNOFF PASS and wrote the level's record.
 Run 36 is the whole sign-off run of ECO 2 in metal alone (layout of 33760d4), which failed only on ``equiv``, with 100 quantizer registers undecided against the patched RTL's synthesis, and on the missing record.
+Run 37 is the whole sign-off run of the same layout with ``--record`` and the ``tool:`` row of ``equiv`` in ``tb/pending``, which gave SIGNOFF OPEN (28 passed, open: ``equiv``) and wrote the level's record.

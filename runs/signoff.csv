@@ -50,6 +50,23 @@ mrfc_eco1,setup_slack_ns,0.029868
 mrfc_eco1,synth_cells,83902
 mrfc_eco1,timed_endpoints,80990
 mrfc_eco1,wire_length_um,992158
+mrfc_eco2,bench_passthrough_cycles,2
+mrfc_eco2,bench_row_gap_cycles,5
+mrfc_eco2,bench_tile_cycles,4
+mrfc_eco2,bench_turnaround_cycles,8
+mrfc_eco2,cell_area_um2,16332.5
+mrfc_eco2,core_area_um2,57976.4
+mrfc_eco2,die_area_um2,59036.3
+mrfc_eco2,excepted_endpoints,5240
+mrfc_eco2,exceptions,20
+mrfc_eco2,hold_slack_ns,0.009433
+mrfc_eco2,max_delays_ns,1
+mrfc_eco2,period_ns,1
+mrfc_eco2,power_mw,115.867
+mrfc_eco2,setup_slack_ns,0.029772
+mrfc_eco2,synth_cells,83557
+mrfc_eco2,timed_endpoints,81044
+mrfc_eco2,wire_length_um,994126
 mrfc_spare,bench_passthrough_cycles,2
 mrfc_spare,bench_row_gap_cycles,5
 mrfc_spare,bench_tile_cycles,4

@@ -33,7 +33,7 @@ Release 1.3 adds two levels on the final database of `mrfc_eco1`, whose netlist 
 | static drop VDD, VSS | at most 3% | 2.39%, 2.47% | 2.39%, 2.47% | 2.39%, 2.47% |
 | power (SS) | | 115.86 mW (leakage 3.868 mW) | 115.9 mW | 115.85 mW (3.860 mW) |
 | chains 0 to 7 | clk chains within 2 | 2,531, 6 x 2,532, 936 | 2,531, 6 x 2,533, 942 | the same as `mrfc_spare` |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | FAIL on `equiv` and `record` (below) | PASS |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF OPEN**, 28 passed, open `equiv` (run 37, below) | PASS |
 
 `mrfc_spare`'s whole sign-off run (run 35, the layout that cccf7a7 rebuilds, final DEF b773c4eb...) gave **SIGNOFF PASS** (29 passed, 5 not applicable), with `frozen` keeping ports, pins, pin order, outline, placement, clock tree and logic against ECO 1's final DEF, and wrote the level's record.
 The project's checks on it all pass: scan shift through all eight chains, no unknown control output after reset, SLVT 8.33%, `clk` insertion 292.7 ps and port-register skew +18.0 ps, pins, the placed checks with the chain rule, the hand-off views and their damaged copies, the spare table and both new fault cases.
@@ -41,6 +41,7 @@ The project's checks on it all pass: scan shift through all eight chains, no unk
 `mrfc_eco2`'s whole sign-off run (run 36, the layout of 33760d4, final DEF 337d8e34...) passed every check but two: `record`, which needed a run with `--record`, and `equiv`, which leaves 100 of 18,675 registers of the quantizer's products undecided against the patched RTL's synthesis.
 ECO 2 does not touch the quantizer, whose logic in the layout is the release's, while the patched RTL's synthesis maps it afresh; a run at patience 4 left the same registers undecided after 2,494 s, because the prover's conflict limit binds.
 That item stands in `tb/pending` as a `tool:` row, and the project's equivalence check (`make eco2-equiv`), which proves the changed database equal to the patched RTL at every output, macro pin and register input, stands in for it.
+The run again with `--record` and that row (run 37, 2,279 s at 8 threads, peak 29.1 GiB beside a CI run) gave **SIGNOFF OPEN** for `mrfc_eco2` (28 passed; open: `equiv`) and wrote the level's record.
 `frozen` passed with base layers, clock tree and the held layers unchanged and the 12 used flops as the only added clock sinks, and every other check passed, timing, electrical rules, clocks, DRC and LVS among them.
 The project's checks on `mrfc_eco2` pass: equivalence with the patched RTL, scan shift through all eight chains, no unknown control output after reset, the clock report and its fault case, pins, the placed checks with the chain balance on its final layout, the paths through the change, the hand-off views and their damaged copies, and the used-spare table and picture.
 
@@ -176,7 +177,7 @@ The first plan drawn from these runs (a quantizer stage, a ninth rate-loop cycle
 
 Every figure of `mrfc` and `mrfc_1g2` in this README comes from the clean-clone `make signoff` of Release 1.1 (commit 1f89f93), for both levels, unless its row names another run; the grade's figures equal those of its whole sign-off run in runs/grade_signoff.rst.
 The figures of `mrfc_eco1` come from its whole sign-off run (run 24) and the project's checks on the same layout; the clean-clone `make signoff` and `--release` runs of 9c36b07 (runs 29 to 34) gave the same figures for all three levels.
-The figures of `mrfc_spare` and `mrfc_eco2` come from their whole sign-off runs in the working tree (runs 35 and 36, the layouts that cccf7a7 and 33760d4 rebuild) and the project's checks on the same layouts; neither level has had a clean-clone `make signoff` or a `--release` run yet.
+The figures of `mrfc_spare` and `mrfc_eco2` come from their whole sign-off runs in the working tree (runs 35 to 37, the layouts that cccf7a7 and 33760d4 rebuild) and the project's checks on the same layouts; neither level has had a clean-clone `make signoff` or a `--release` run yet.
 
 Signed off for both levels: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew and clock insertion, the hand-off views and their fault cases, every pin against the pin file); for `mrfc` also the fault cases of the formal proofs and the mutant proofs, and the netlist and final DEF against the released hashes.
 CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, the testbench lock, the pin and hash checks with their fault cases (the placed-DEF hash of `mrfc` among them), the grade's synthesis, placement, equivalence, floorplan and pin checks, and for Release 1.3 the spare stage with its table and chain rule and their fault cases, and ECO 2's patches, bench, metal-only stage, equivalence and early sign-off.
@@ -210,7 +211,7 @@ Open for `mrfc_eco1`:
 
 Open for `mrfc_spare` and `mrfc_eco2`:
 
-- `mrfc_eco2` is not signed off: the sign-off command's `equiv` leaves 100 registers of the quantizer's products undecided against the patched RTL's synthesis (`tool:` row in `tb/pending`), so its best verdict is SIGNOFF OPEN. Three attempts were made: the default run, a run at patience 4, and a synthesis of the patched RTL that keeps the port times of ECO 1's synthesis for the units that ECO 2 does not touch, which the synthesis ignored because the released settings build no unit apart. The synthesis is deterministic, so the reference cannot otherwise change under the released settings.
+- `mrfc_eco2` is not signed off: the sign-off command's `equiv` leaves 100 registers of the quantizer's products undecided against the patched RTL's synthesis (`tool:` row in `tb/pending`), and its whole run gives SIGNOFF OPEN (run 37). Three attempts were made: the default run, a run at patience 4, and a synthesis of the patched RTL that keeps the port times of ECO 1's synthesis for the units that ECO 2 does not touch, which the synthesis ignored because the released settings build no unit apart. The synthesis is deterministic, so the reference cannot otherwise change under the released settings.
 - No clean-clone `make signoff` of all five levels has been run, so the sign-off runs' peak memory side by side and the gate-level times of the new levels are not recorded from it, and `signoff run --release` has not been run for either new level. Alone at 8 threads, `mrfc_spare`'s sign-off took 2,160 s and `mrfc_eco2`'s 1,908 s with a peak of 25.2 GiB.
 - The grade `mrfc_1g2` carries neither ECO 1, the spares nor ECO 2.
 - The router moved 92 released nets beside the new spare clusters, so the spare level's nets-rerouted target was raised after its first run from 120 to 220 (review row S6).
