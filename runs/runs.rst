@@ -44,6 +44,7 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 35  cccf7a7  spare, whole   +29.9    0       +9.4 0        0   16,333   spare.rst
 36  33760d4  ECO 2, fail    +29.8    0       +9.4 0        0   16,333   eco2.rst
 37  e8e6e25  ECO 2, open    +29.8    0       +9.4 0        0   16,333   eco2.rst
+38  6f1ad3b  bars, spare    +29.9    0       +9.4 0        0   16,333   spare.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -69,3 +70,4 @@ Runs 29 to 31 are one clean-clone ``make signoff`` of 9c36b07, which builds the 
 Run 35 is the whole sign-off run of the tape-out base ``mrfc_spare`` (layout of the working tree that cccf7a7 rebuilds), which gave SIGNOFF PASS and wrote the level's record.
 Run 36 is the whole sign-off run of ECO 2 in metal alone (layout of 33760d4), which failed only on ``equiv``, with 100 quantizer registers undecided against the patched RTL's synthesis, and on the missing record.
 Run 37 is the whole sign-off run of the same layout with ``--record`` and the ``tool:`` row of ``equiv`` in ``tb/pending``, which gave SIGNOFF OPEN (28 passed, open: ``equiv``) and wrote the level's record.
+Run 38 is ``signoff run --release`` of the tape-out base in the working tree at 6f1ad3b, which gave SIGNOFF PASS as a release with nothing pending.

@@ -60,4 +60,8 @@ The table finds a reserve cluster by its second hold delay cell, so a reserve cl
 
 The project's checks on the level passed: scan shift through all eight chains, no unknown control output after reset, SLVT 8.33%, ``clk`` insertion 292.7 ps and the worst port register +18.0 ps, the pins, the placed checks on the final layout (``110 of them unused spares outside the chains``), the hand-off views with their damaged copies, the spare table and its fault case (a copy without the AW reserve and one without a reserve flop's hold cell), and the chain rule's fault case (a spare flop clocked from a register-block leaf but on no chain).
 The project's own equivalence check was not run on this level, whose netlist is ECO 1's with unconnected spares; the sign-off command's ``equiv`` and ``rtl`` passed.
-``signoff run --release`` was not run.
+``signoff run --release`` of the same layout (run 38, at 6f1ad3b, 3,110 s at -j 4 with 23.9 GiB at its peak, beside a CI run) ended::
+
+    SIGNOFF PASS mrfc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with nothing pending and every check run.

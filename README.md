@@ -36,6 +36,7 @@ Release 1.3 adds two levels on the final database of `mrfc_eco1`, whose netlist 
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | **SIGNOFF OPEN**, 28 passed, open `equiv` (run 37, below) | PASS |
 
 `mrfc_spare`'s whole sign-off run (run 35, the layout that cccf7a7 rebuilds, final DEF b773c4eb...) gave **SIGNOFF PASS** (29 passed, 5 not applicable), with `frozen` keeping ports, pins, pin order, outline, placement, clock tree and logic against ECO 1's final DEF, and wrote the level's record.
+`signoff run --release` of the same layout in the working tree (run 38, 3,110 s at 4 threads, peak 23.9 GiB, beside a CI run) then gave **SIGNOFF PASS** as a release, 30 passed and nothing pending.
 The project's checks on it all pass: scan shift through all eight chains, no unknown control output after reset, SLVT 8.33%, `clk` insertion 292.7 ps and port-register skew +18.0 ps, pins, the placed checks with the chain rule, the hand-off views and their damaged copies, the spare table and both new fault cases.
 
 `mrfc_eco2`'s whole sign-off run (run 36, the layout of 33760d4, final DEF 337d8e34...) passed every check but two: `record`, which needed a run with `--record`, and `equiv`, which leaves 100 of 18,675 registers of the quantizer's products undecided against the patched RTL's synthesis.
@@ -212,14 +213,14 @@ Open for `mrfc_eco1`:
 Open for `mrfc_spare` and `mrfc_eco2`:
 
 - `mrfc_eco2` is not signed off: the sign-off command's `equiv` leaves 100 registers of the quantizer's products undecided against the patched RTL's synthesis (`tool:` row in `tb/pending`), and its whole run gives SIGNOFF OPEN (run 37). Three attempts were made: the default run, a run at patience 4, and a synthesis of the patched RTL that keeps the port times of ECO 1's synthesis for the units that ECO 2 does not touch, which the synthesis ignored because the released settings build no unit apart. The synthesis is deterministic, so the reference cannot otherwise change under the released settings.
-- No clean-clone `make signoff` of all five levels has been run, so the sign-off runs' peak memory side by side and the gate-level times of the new levels are not recorded from it, and `signoff run --release` has not been run for either new level. Alone at 8 threads, `mrfc_spare`'s sign-off took 2,160 s and `mrfc_eco2`'s 1,908 s with a peak of 25.2 GiB.
+- No clean-clone `make signoff` of all five levels has been run, so the three-hour bound, the sign-off runs' peak memory side by side and the gate-level times of the new levels are not recorded from it. `signoff run --release` passed for `mrfc_spare` in the working tree (run 38) and cannot pass for `mrfc_eco2` while its `equiv` row is open. Alone at 8 threads, `mrfc_spare`'s sign-off took 2,160 s and `mrfc_eco2`'s 1,908 s with a peak of 25.2 GiB.
 - The grade `mrfc_1g2` carries neither ECO 1, the spares nor ECO 2.
 - The router moved 92 released nets beside the new spare clusters, so the spare level's nets-rerouted target was raised after its first run from 120 to 220 (review row S6).
 - The `axi_awprot[2]` register sits about 40 um from its pin, on the leaf that reaches chain 5, because every `clk` flop of ECO 2 needs a chain of its own from 1 to 6 and no chain-0 flop lies on ECO 2's leaves. The flops of the reserves at the `axi_awprot[1]` and `axi_awprot[2]` pins lie more than 30 um from any ungated leaf.
 - ECO 2's mapping looks at the six nearest free flops for each register and maps each gate onto a spare of the same kind only. The stage's failure on a missing spare and on a moved cell was seen in two probes, which are not kept as tests.
 - The spare table recognises a reserve cluster by its second hold delay cell, so a reserve cluster that lost that cell would be counted as a grid cluster.
 - The testbench sets a non-zero `PROT` only in the attribute checks of `test=errors`; the other eleven runs check `AWPROT` 0 on every burst.
-- CI now also builds both new levels, proves ECO 2 and runs its early sign-off: `.ci/run` with an empty HOME passed on a clean clone of 429ba26 in 3,491 s (58 minutes), beside a whole sign-off run of `mrfc_eco2` at 8 threads, against 1,882 s for Release 1.2 on an idle machine. ECO 2's equivalence took 16 minutes of it there, and 5 minutes alone. The later commits change documents, the picture helpers, and the way ECO 2's settings read the used spares' cell list for the path report; CI runs none of these, but it reads ECO 2's settings, and no CI run was made after that change.
+- CI now also builds both new levels, proves ECO 2 and runs its early sign-off: `.ci/run` with an empty HOME passed on clean clones of 429ba26 in 3,491 s (58 minutes, beside a whole sign-off run of `mrfc_eco2` at 8 threads) and of 6f1ad3b in 3,167 s (53 minutes, beside the release run of `mrfc_spare` at 4 threads), against 1,882 s for Release 1.2 on an idle machine. ECO 2's equivalence took 16 minutes of the first, and 5 minutes alone.
 - Everything open for `mrfc_eco1` holds for both levels too.
 
 Open for `mrfc_1g2`:
