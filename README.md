@@ -178,7 +178,7 @@ The first plan drawn from these runs (a quantizer stage, a ninth rate-loop cycle
 
 Every figure of `mrfc` and `mrfc_1g2` in this README comes from the clean-clone `make signoff` of Release 1.1 (commit 1f89f93), for both levels, unless its row names another run; the grade's figures equal those of its whole sign-off run in runs/grade_signoff.rst.
 The figures of `mrfc_eco1` come from its whole sign-off run (run 24) and the project's checks on the same layout; the clean-clone `make signoff` and `--release` runs of 9c36b07 (runs 29 to 34) gave the same figures for all three levels.
-The figures of `mrfc_spare` and `mrfc_eco2` come from their whole sign-off runs in the working tree (runs 35 to 37, the layouts that cccf7a7 and 33760d4 rebuild) and the project's checks on the same layouts; neither level has had a clean-clone `make signoff` or a `--release` run yet.
+The figures of `mrfc_spare` and `mrfc_eco2` come from their whole sign-off runs in the working tree (runs 35 to 37, the layouts that cccf7a7 and 33760d4 rebuild) and the project's checks on the same layouts; neither level has had a clean-clone `make signoff` yet, and `mrfc_spare` passed `--release` in the working tree (run 38).
 
 Signed off for both levels: function (bench, gate-level runs, coverage, mutants), equivalence, structure, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, placement, routing, grid, power, static drop, DRC and LVS, the throughput, turnaround and pass-through goals, the die-area goal, and the project's own checks (scan shift through all eight chains, no unknown control output after reset, SLVT share, port-register skew and clock insertion, the hand-off views and their fault cases, every pin against the pin file); for `mrfc` also the fault cases of the formal proofs and the mutant proofs, and the netlist and final DEF against the released hashes.
 CI runs the formal proofs of the rate arithmetic, the thirteen geometry faults of the testbench, the turnaround faults, every testbench run at the grade's period, the testbench lock, the pin and hash checks with their fault cases (the placed-DEF hash of `mrfc` among them), the grade's synthesis, placement, equivalence, floorplan and pin checks, and for Release 1.3 the spare stage with its table and chain rule and their fault cases, and ECO 2's patches, bench, metal-only stage, equivalence and early sign-off.
