@@ -93,11 +93,14 @@ signoff-level: gds signoff-full checks clock-report check-clock-report-fault bus
   check-pins-final
 
 # The released block with its hashes and the proofs' fault cases beside the grade, then the three levels that each
-# start from the final database of the one before: their layouts in turn, ECO 1 beside ECO 2, and the tape-out base.
+# start from the final database of the one before: their layouts in turn, with ECO 1's hashes checked before the
+# spares are built on it, then ECO 1 beside ECO 2, and the tape-out base.
 # Each sign-off run takes half the threads beside another and all of them alone, so that at most two run at once.
 signoff:
 	$(MAKE) -j 2 signoff-mrfc signoff-grade
-	$(MAKE) eco1-gds spare-gds eco2-gds
+	$(MAKE) eco1-gds
+	$(MAKE) eco1-check-release-netlist eco1-check-release-layout RELEASE_HASHES=runs/release_eco1.sha256
+	$(MAKE) spare-gds eco2-gds
 	$(MAKE) -j 2 THREADS=$(SIGNOFF_THREADS) signoff-eco1 signoff-eco2
 	$(MAKE) THREADS=$(THREADS) signoff-spare
 
@@ -112,7 +115,6 @@ signoff-grade:
 signoff-eco1: final
 	$(MAKE) LEVEL_SETTINGS=$(ECO1_SETTINGS) signoff-level equiv check-floorplan-final check-floorplan-final-fault eco-paths picture-eco
 	$(MAKE) check-eco1-patch-fault check-eco1-bench-faults
-	$(MAKE) eco1-check-release-netlist eco1-check-release-layout RELEASE_HASHES=runs/release_eco1.sha256
 
 # ECO 2's own checks on the tape-out base's final database: equivalence of the changed database with the patched RTL,
 # the placed checks with the chain balance on its final layout, with a fault case, the paths through the used spares,

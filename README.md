@@ -300,7 +300,7 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 | `make eco2-TARGET`, `make eco2-source`, `make check-eco2-patch-fault`, `make check-eco2-bench-faults` | any target on the settings and build folders of ECO 2 (`flow/mrfc_eco2/level.mk`): `eco2-eco` reconnects the spares of the tape-out base's final database, `eco2-equiv` proves the change, `eco2-eco-paths` times the paths through it, `eco2-used-spares` and `eco2-picture-used-spares` write runs/eco2_spares.rst and runs/eco2.png; the patches applied after ECO 1's, a changed line stopping them, and nine faults of ECO 2's logic that must each fail a run of the patched testbench |
 | `make grade-TARGET` | any target above on the grade's settings and build folders (`flow/mrfc_1g2/level.mk`), for example `make grade-gds`, `make grade-signoff-full`, `make grade-handoff` |
 | `make grade-timing-place`, `make grade-timing-cts`, `make grade-gate-latency` | the grade's layout timed by class at placement and after the tree, and the clock latency behind each clock gate against the ungated registers |
-| `make signoff` | every level from a clean checkout: `mrfc` and the grade side by side (`signoff-mrfc` and `signoff-grade`), the whole flow, the sign-off command at 4 threads each and the project's own checks and hand-off views, and for `mrfc` the proofs' fault cases and the released hashes; then the layouts of ECO 1, the tape-out base and ECO 2 in turn, ECO 1 and ECO 2 side by side (`signoff-eco1`, with ECO 1's hashes, and `signoff-eco2`) at 4 threads each, and the tape-out base (`signoff-spare`) at 8; each sign-off run's peak memory goes to `build/signoff/NAME.memory` |
+| `make signoff` | every level from a clean checkout: `mrfc` and the grade side by side (`signoff-mrfc` and `signoff-grade`), the whole flow, the sign-off command at 4 threads each and the project's own checks and hand-off views, and for `mrfc` the proofs' fault cases and the released hashes; then the layouts of ECO 1, the tape-out base and ECO 2 in turn, with ECO 1's netlist and final DEF checked against their hashes before the spares are built on them, ECO 1 and ECO 2 side by side (`signoff-eco1` and `signoff-eco2`) at 4 threads each, and the tape-out base (`signoff-spare`) at 8; each sign-off run's peak memory goes to `build/signoff/NAME.memory` |
 
 `build/` holds every result and is not committed.
 `scripts/drop_map.py`, which draws `runs/grade_drop.png` and `runs/grade_grid.png` from a drop run's reports, needs matplotlib (`python3 -m pip install matplotlib`); no target of `make ci` or `make signoff` uses it.
