@@ -89,9 +89,9 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram7_64x256 = 4.0, fakeram_256x64 = 4.0, fakeram7_256x32 = 2.0 }
 
-# sustained throughput inside rows, in core cycles per tile
+# sustained throughput inside rows, in core cycles per tile, the largest over the runs that measure it
 [[goal]]
-figure = "bench_tile_cycles"
+figure = "bench_max_tile_cycles"
 max = 4.0
 
 # rate-loop turnaround
