@@ -116,7 +116,7 @@ The last column names the testbench run or the sign-off check that covers it.
    * - R21
      - ``frst_n`` alone at its minimum length in mid-frame. The cleared ``BUSY`` synchronizer reads 0 for two ``fclk`` cycles after the slave leaves reset, and a ``CTRL.START`` written then is accepted while the frame runs.
      - high
-     - The fclk side of each crossing is cleared only by the core reset.
+     - The ``BUSY`` and ``CORE_RESET`` synchronizers of the fclk domain take no reset.
      - fabric_reset (``STATUS`` read and a start written in the first access after ``frst_n``)
    * - R22
      - ``CTRL.START`` written while ``rst_n`` alone holds the core. ``BUSY`` is low and the checks pass, the start is dropped at the crossing, and software waits for a ``FRAME_DONE`` that never comes.
@@ -126,7 +126,7 @@ The last column names the testbench run or the sign-off check that covers it.
    * - R23
      - ``CTRL.START`` accepted, ``frst_n`` falls one ``fclk`` cycle later. The register file clears at the second ``fclk`` edge while the start is still in the core's synchronizer, so the core can copy a zero geometry and budget.
      - high
-     - Start and ``REFSTEP`` copies launched before ``frst_n`` complete, and the register file clears only after the copy is acknowledged (one round trip, about 11 ns).
+     - Start and ``REFSTEP`` copies launched before ``frst_n`` complete: the request stays high until the register file clears at the second ``fclk`` edge, longer than the core needs to take it, and the shadow registers that hold the checked values take no reset.
      - resets (``frst_n`` in each ``fclk`` cycle of a start's transfer)
    * - R24
      - 480-tile rows at 99 bytes a tile need about 105 row bursts and 30 one-beat map bursts every 1,920 cycles. With 8 outstanding, a burst that takes more than about 114 cycles from address to response fills the FIFO and slows the input.

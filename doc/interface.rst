@@ -25,13 +25,16 @@ A reset of one domain leaves the other running.
 - ``rst_n`` alone clears the core: the frame in progress is abandoned, the FIFOs and maps are emptied and the settings copied at frame start are lost.
   ``rst_n`` must be asserted together with the reset of the system-cache port that the AXI master drives, because an AXI4 master cannot abandon a burst half written.
   The register block sees ``STATUS.CORE_RESET`` while the core is in reset, and a frame start or reference-step write that was on its way to the core is dropped.
+  Core events (``FRAME_DONE`` with the counters, ``SIDEBAND``, ``AXI_ERR`` and ``DISCARD``) that occur less than 40 ns before ``rst_n`` falls can be lost.
+  A frame whose ``FRAME_DONE`` is lost counts as abandoned, and the counters keep the values of the frame before.
   After the reset the sample port discards blocks until the next accepted ``CTRL.START``.
 - ``frst_n`` alone clears the registers and the interrupt.
   A running frame continues from its own copies of the settings and ends normally, but its ``FRAME_DONE`` and counters are lost if they arrive during the reset.
-  ``STATUS.BUSY`` of such a frame falls when the core's run state falls, and its ``FRAME_DONE`` can follow a few ``fclk`` cycles later or be lost.
+  ``STATUS.BUSY`` of such a frame falls when the core's run state falls, and its ``FRAME_DONE`` and counters can follow up to 40 ns later or be lost.
+  Core events that occur in the first 8 ``fclk`` cycles after ``frst_n`` rises can also be lost.
 - The pass-through has no reset, so neither reset drops a read-return beat.
 
-No port accepts a transfer while the logic behind it is in reset: ``smp_ready`` is low, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the AHB slave holds every transfer that it has captured in wait states until its reset has released.
+No port accepts a transfer while the logic behind it is in reset: ``smp_ready`` is low, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the AHB slave holds every word access that it has captured in wait states until its reset has released.
 An access in the first cycle after a reset ends completes correctly.
 
 
@@ -94,7 +97,8 @@ Writes to read-only registers are ignored.
 ``ahb_hburst`` and ``ahb_hprot`` are not used.
 
 The slave captures every address phase, also in the first cycle after ``frst_n`` rises.
-It keeps ``ahb_hreadyout`` high except in the data phase of an access that it must delay: a read directly after a write waits one cycle, and an access captured while the fabric reset releases waits until 3 ``fclk`` cycles after ``frst_n`` rises.
+It keeps ``ahb_hreadyout`` high except in the data phase of an access that it must delay: a read directly after a word write waits one cycle, and an access captured while the fabric reset releases waits until 3 ``fclk`` cycles after ``frst_n`` rises.
+An ERROR response is never delayed and starts in the first cycle of the data phase, and a read after a write that got ERROR does not wait.
 An access captured while its own reset is still releasing is held in wait states until it can complete.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
@@ -107,7 +111,7 @@ address name               access fields
 ======= ================== ====== =================================================================================
 0x000   ``ID``             RO     0x4D524643
 0x004   ``CTRL``           WO     bit 0 ``START``: write 1 to start a frame; reads 0
-0x008   ``STATUS``         RO     bit 0 ``BUSY``, bit 1 ``CORE_RESET``, bits 7 to 4 ``N_STEPS``
+0x008   ``STATUS``         RO     bit 0 ``BUSY`` (a start in its check or copy, or a frame running), bit 1 ``CORE_RESET``, bits 7 to 4 ``N_STEPS``
 0x00C   ``IRQ_STATUS``     W1C    bit 0 ``FRAME_DONE``, 1 ``SIDEBAND``, 2 ``AXI_ERR``, 3 ``CFG_ERR``, 4 ``DISCARD``
 0x010   ``IRQ_ENABLE``     RW     bits 4 to 0, as ``IRQ_STATUS``
 0x014   ``GEOM0``          RW     bits 8 to 0 ``W_0``, bits 26 to 16 ``H_0``
@@ -115,24 +119,25 @@ address name               access fields
 0x01C   ``RATIO``          RW     bits 1 to 0
 0x020   ``BUDGET``         RW     bits 31 to 0, bytes
 0x024   ``REFSTEP``        RW     bits 2 to 0
-0x028   ``BASE0_LO``       RW     bits 31 to 5 of ``BASE_0``; bits 4 to 0 read 0
+0x028   ``BASE0_LO``       RW     bits 31 to 5 of ``BASE_0``
 0x02C   ``BASE0_HI``       RW     bits 7 to 0: address bits 39 to 32
 0x030   ``BASE1_LO``       RW     as ``BASE0_LO``
 0x034   ``BASE1_HI``       RW     as ``BASE0_HI``
-0x038   ``STRIDE0``        RW     bits 23 to 5; bits 4 to 0 read 0
+0x038   ``STRIDE0``        RW     bits 23 to 5
 0x03C   ``STRIDE1``        RW     as ``STRIDE0``
-0x040   ``MAPBASE0_LO``    RW     bits 31 to 10 of ``MAPBASE_0``; bits 9 to 0 read 0
+0x040   ``MAPBASE0_LO``    RW     bits 31 to 10 of ``MAPBASE_0``
 0x044   ``MAPBASE0_HI``    RW     bits 7 to 0: address bits 39 to 32
 0x048   ``MAPBASE1_LO``    RW     as ``MAPBASE0_LO``
 0x04C   ``MAPBASE1_HI``    RW     as ``MAPBASE0_HI``
 0x050   ``QRECIP0``        RW     bits 16 to 0, ``R_0``; ``QRECIPk`` at ``0x050 + 4k`` for k from 0 to 7
 0x070   ``BYTES_USED``     RO     row-stream bytes, padding included, of the last frame that ended
-0x074   ``TURN_MAX``       RO     bits 7 to 0, longest rate-loop turnaround of the last frame that ended, in cycles
+0x074   ``TURN_MAX``       RO     bits 7 to 0, longest rate-loop turnaround of the last frame that ended, in cycles, 0 for a frame of one row
 0x078   ``SIDEBAND_COUNT`` RO     bits 15 to 0, sideband mismatches of the last frame that ended, saturating
 0x07C   ``AXI_ATTR``       RW     ``mrfc_eco1`` and ``mrfc_spare``: bits 3 to 0 ``ROW_CACHE``, bits 7 to 4 ``MAP_CACHE``; reset 0x33.
                                   ``mrfc_eco2`` also: bits 10 to 8 ``PROT``; reset 0x033
 ======= ================== ====== =================================================================================
 
+Bits outside the listed fields read 0 and ignore writes.
 Every register resets to 0, except ``AXI_ATTR``, which resets to 0x33 (0x033 with ``PROT`` in ``mrfc_eco2``).
 In ``mrfc`` and ``mrfc_1g2`` the address 0x07C is unmapped.
 ``AXI_ATTR`` is a frame setting: an accepted start copies it, and a start is refused with ``CFG_ERR`` when either field holds a value that AXI4 reserves for ``AWCACHE`` (4, 5, 8, 9, 12 or 13).

@@ -122,7 +122,10 @@ At that write the register block checks the settings, and the frame is refused, 
 - ``BUDGET >= 2 * T_frame + 31 * R_frame``, the minimum budget, where ``T_frame = W_0 * H_0 + W_1 * H_1`` and ``R_frame = H_0 + H_1``,
 - ``1 <= RATIO <= 3``, and ``QRECIPk`` between 1 and 65536 for every ``k`` below ``N_STEPS``.
 
-A ``CTRL.START`` while the core is busy is also refused with ``CFG_ERR``.
+A ``CTRL.START`` written while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is high is refused at once with ``CFG_ERR``.
+Any other ``CTRL.START`` raises ``BUSY`` from the next access on.
+``BUSY`` stays high through the five ``fclk`` cycles of the check, and falls in the cycle in which the check sets ``CFG_ERR`` or else when the frame ends.
+A second ``CTRL.START`` written during the check is therefore refused, and its ``CFG_ERR`` merges with that of the first.
 ``CFG_ERR`` of a refused start is set within 12 ``fclk`` cycles of the write's data phase.
 After an accepted start, every block offered 32 core cycles or more after the write's data phase is frame data.
 The first row's targets are ready about 80 core cycles after the start reaches the core, and blocks offered earlier wait at the chooser.
@@ -138,7 +141,8 @@ Software writes ``CTRL.START`` only between loop-filter frames.
 The frame's input ends with the last block of its last row.
 Later blocks are discarded as above.
 The frame ends when every write of the frame has received its response.
-``IRQ_STATUS.FRAME_DONE`` is then set and ``STATUS.BUSY`` falls.
+``IRQ_STATUS.FRAME_DONE`` is then set, and ``BYTES_USED``, ``TURN_MAX`` and ``SIDEBAND_COUNT`` are loaded in the same ``fclk`` cycle, no later than ``STATUS.BUSY`` falls.
+Only in a frame that runs over a fabric reset can ``BUSY`` fall first (interface description, Clocks and resets).
 
 Sideband check
 ~~~~~~~~~~~~~~
@@ -146,6 +150,7 @@ Sideband check
 The gatherer counts blocks, tiles and rows itself, from the geometry and the row order, and uses only its own counts.
 It compares each block's ``smp_plane``, ``smp_tile_x``, ``smp_tile_y`` (the row within its plane) and ``smp_row_end`` (high on the last block of a row only) with its counts.
 A difference sets ``IRQ_STATUS.SIDEBAND`` and increments ``SIDEBAND_COUNT`` once for the block, however many fields differ, and the block is still taken at the counted position.
+Blocks discarded outside a frame are not checked.
 
 
 Rate control
@@ -323,12 +328,13 @@ The following rules complete it:
 
 - A clock gate is enabled whenever its unit reset register is high.
   A register that has a reset value must see a clock edge during the reset, even when its gate would otherwise open only on an accepted block or while ``hold`` is low.
-- The fclk side of each crossing (the ``BUSY`` and ``CORE_RESET`` synchronizers, and the request and acknowledge registers of the start and ``REFSTEP`` copies) is cleared only by the core reset, as seen in the fclk domain.
+- The ``BUSY`` and ``CORE_RESET`` synchronizers of the fclk domain take no reset.
   ``STATUS`` is then correct in the first access after ``frst_n``, and no start can be accepted while a frame runs.
+- The fabric reset clears the register file, the start check, and the requests and acknowledge synchronizers of the start and ``REFSTEP`` copies, at the second ``fclk`` edge after ``frst_n`` falls.
+  The core reset, as seen in the fclk domain, clears the start check and drops both requests.
 - A start or ``REFSTEP`` copy that the register block launched before ``frst_n`` fell completes with the values that were checked.
-  The register file is cleared only after such a copy has been acknowledged.
-  This takes one round trip (about 11 ns), which ends well inside the minimum reset length.
-- A ``CTRL.START`` written while ``STATUS.CORE_RESET`` is high is refused with ``IRQ_STATUS.CFG_ERR``, in the same way as one written while the core is busy.
+  Its request stays high until that second edge, at least two ``fclk`` cycles (5 ns), which is longer than the three ``clk`` cycles in which the core takes a request (3 ns at 1.0 GHz, 2.5 ns at 1.2 GHz).
+  The shadow registers that hold the checked values and the ``REFSTEP`` value in flight take no reset.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +357,7 @@ time (ns)  step
 15.0       total
 ========== ===================================================================================
 
-A fabric reset alone is shorter, since its copy handshake takes one round trip of three ``clk`` and three ``fclk`` cycles (10.5 ns).
+A fabric reset alone is shorter, since it reaches the core side of the crossings after three ``fclk`` and three ``clk`` cycles (10.5 ns).
 The 40 ns minimum covers the longest chain more than twice.
 After the pin rises, the core leaves reset at the third ``clk`` edge and the register block at the third ``fclk`` edge.
 
@@ -390,14 +396,16 @@ The packer cannot stop in the cycle the FIFO fills.
 ``hold`` is registered and stops only the chooser and the units before it, so the words still on their way must fit above the high-water mark.
 These are up to two tiles past the chooser (198 bytes, 7 words), the packer's partial word and the four words of the skid buffer, 12 words in all.
 The mark must therefore lie at least 12 words below full.
-With a mark 16 words below full and one burst already waiting, 224 words are left for a stall, which is absorbed for these times before ``smp_ready`` falls:
+It is set at 224 words, skid included, 32 words below full.
+With one burst already waiting, 208 words are left for a stall.
+A stop of the address channel, the data channel or both is absorbed for at least these times before ``smp_ready`` falls:
 
 =================== ================ ====================
 tile cost (bytes)   words a cycle    stall absorbed
 =================== ================ ====================
-99                  0.77             290 cycles
-50                  0.39             573 cycles
-25                  0.20             1,147 cycles
+99                  0.77             269 cycles
+50                  0.39             532 cycles
+25                  0.20             1,065 cycles
 =================== ================ ====================
 
 Write bandwidth
