@@ -28,7 +28,7 @@
  Their wall times on the synthesized and the final netlist are in the release record, and every run must finish there within a quarter of the sign-off's gate-level time-out.
  ``test=refstep`` still runs alone, and ``test=budget`` runs its frame after its own.
  
-@@ -184,6 +190,9 @@
+@@ -187,6 +193,9 @@
     * - ``test=tall_plane1``
       - The first 48 rows of a frame of two 16 x 2047 planes at the largest budget, as above. Then a whole frame of a 16 x 3 plane 0 and a 16 x 2047 plane 1 (``RATIO`` 1) at a fitted budget, in which rows 3 to 2,046 of plane 1 follow one after another once plane 0 has run out.
       - 1.8
@@ -124,7 +124,7 @@
      .axi_awid(axi_awid),
      .axi_awaddr(axi_awaddr),
      .axi_awlen(axi_awlen),
-@@ -865,6 +875,7 @@
+@@ -890,6 +900,7 @@
        ahb_result_t result;
        ahb_collect(ahb_issue(0, 1, address, value, 3'd2, 0), result);
        if (result.error) fail($sformatf("write of %h got ERROR", address));
@@ -132,7 +132,7 @@
      endtask
  
      static task reg_read(logic [11:0] address, output logic [31:0] value);
-@@ -901,6 +912,9 @@
+@@ -926,6 +937,9 @@
        reg_write(MAPBASE1_LO, cfg.mapbase[1][31:0]);
        reg_write(MAPBASE1_HI, 32'(cfg.mapbase[1][39:32]));
        for (int k = 0; k < 8; k++) reg_write(QRECIP0 + 12'(4 * k), 32'(cfg.recip[k]));
@@ -142,7 +142,7 @@
      endtask
  
      static task clear_status();
-@@ -915,6 +929,7 @@
+@@ -940,6 +954,7 @@
        row_blocks.delete();
        row_gap.delete();
        reg_write(CTRL, 32'd1);
@@ -150,7 +150,7 @@
        if (next_settings != null) program_frame(next_settings, 0);
  
        // the start crosses into the core before the first block is offered
-@@ -1666,8 +1681,8 @@
+@@ -1691,8 +1706,8 @@
        reg_expect(CTRL, 32'd0, '1, "CTRL reads zero");
        reg_write(IRQ_STATUS, '1);
        reg_expect(IRQ_STATUS, 32'd0, '1, "IRQ_STATUS after writing ones");
@@ -161,7 +161,7 @@
          reg_write(unmapped, '1);
          reg_expect(unmapped, 32'd0, '1, "unmapped address");
        end
-@@ -1911,6 +1926,146 @@
+@@ -2001,6 +2016,146 @@
        tall_plane_frame(default_settings(16, 3, 16, 2047, 1), 1, "plane 1 of 2047 rows, fitted budget");
      endtask
  
@@ -308,7 +308,7 @@
      static task finish_run();
        clocks(20);
        if (axi_errors > 0) fail($sformatf("%0d AXI protocol errors", axi_errors));
-@@ -1977,11 +2132,15 @@
+@@ -2067,7 +2222,10 @@
        "core_reset": bench::run_core_reset();
        "fabric_reset": bench::run_fabric_reset();
        "resets": bench::run_resets();
@@ -318,9 +318,12 @@
 +        bench::run_attr();
 +      end
        "random": bench::run_random();
-       "wide": bench::run_wide();
+       "wide": begin
+         bench::run_wide();
+@@ -2076,6 +2234,7 @@
        "tall": bench::run_tall();
        "tall_plane1": bench::run_tall_plane1();
+       "rows": bench::run_rows();
 +      "attr": bench::run_attr();
        default: fail({"unknown test ", test_name});
      endcase

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the testbench with the one locked at Release 1.0.2, which judges every level of the block.
+"""Compare the testbench with the locked one, which judges every level of the block.
 
 The lock file lists a sha256 for every file under tb/ but its notes (.rst) and the list of open items (tb/pending, whose
 rows change as items close), and for the bench section of each design file,

@@ -389,6 +389,15 @@ module mrfc_tb;
   int core_reset_cycles = 0;
   random_source source_rng;
 
+  // sample port inside rows, from the handshakes
+  bit port_row_open = 1'b0;
+  int port_after_row_end = 0;
+  int port_blocks = 0;
+  int port_row_cycles = 0;
+  int port_refused = 0;
+  int port_refused_after_gap = 0;
+  int port_idle = 0;
+
   initial begin
     smp_valid = 0;
     smp_data = 0;
@@ -465,6 +474,22 @@ module mrfc_tb;
         end
       end
       source_taking = smp_valid && smp_ready === 1'b1;
+
+      // A row runs from its first block taken to its last. After a row end only the cycles refused
+      // past ROW_GAP_CYCLES count, because the gap belongs to the turnaround.
+      if (port_row_open || source_taking) port_row_cycles++;
+      if (port_row_open && !smp_valid) port_idle++;
+      if (smp_valid && !source_taking) begin
+        if (port_row_open) port_refused++;
+        else if (port_after_row_end >= ROW_GAP_CYCLES) port_refused_after_gap++;
+      end
+      if (source_taking) begin
+        port_blocks++;
+        port_row_open = !smp_row_end;
+        port_after_row_end = 0;
+      end else if (!port_row_open) begin
+        port_after_row_end++;
+      end
     end
   end
 
@@ -1863,6 +1888,73 @@ module mrfc_tb;
       run_blocks(high_cfg, blocks, "widest rows, budget above 2^31", 100000, model);
     endtask
 
+    // A frame at the minimum strides against a system cache that never stalls, in which no block may be
+    // refused inside a row. Long streams are noisy tiles at the largest budget, so that the row streams
+    // share the W channel with the map beats.
+    static task unequal_rows_frame(int width0, int height0, int width1, int height1, int ratio, bit long_streams = 0);
+      frame_settings cfg = default_settings(width0, height0, width1, height1, ratio);
+      frame_model model;
+      string what = $sformatf("rows of %0d and %0d tiles, RATIO %0d, %s budget", width0, width1, ratio,
+                              long_streams ? "largest" : "minimum");
+      longint start = cycle;
+      int blocks = port_blocks;
+      int row_cycles = port_row_cycles;
+      int refused = port_refused;
+      int after_gap = port_refused_after_gap;
+      int idle = port_idle;
+      int held;
+      real per_tile;
+
+      for (int p = 0; p < 2; p++) cfg.stride[p] = cfg.minimum_stride(p);
+      cfg.budget = long_streams ? 64'hffff_ffff : cfg.minimum_budget();
+      port_row_open = 0;
+      run_frame(cfg, long_streams ? NOISY : MIXED, what, model, null, 200);
+
+      blocks = port_blocks - blocks;
+      row_cycles = port_row_cycles - row_cycles;
+      refused = port_refused - refused;
+      after_gap = port_refused_after_gap - after_gap;
+      idle = port_idle - idle;
+      held = refused + after_gap;
+      per_tile = real'(row_cycles + after_gap) / real'(cfg.tiles());
+
+      // held rows
+      foreach (model.row_plane[r]) begin
+        if (row_first_cycle.exists(r) && row_last_cycle.exists(r)) begin
+          int width = cfg.width[model.row_plane[r]];
+          int span = int'(row_last_cycle[r] - row_first_cycle[r]) + 1;
+          if (span > 4 * width) begin
+            $display("row %0d (plane %0d, %0d tiles): %0d cycles, %0d refused", r, model.row_plane[r], width, span, span - 4 * width);
+          end
+        end
+      end
+      $display("%s: smp_ready low for %0d cycles inside rows (%0d past a row gap), %0.3f cycles a tile",
+               what, held, after_gap, per_tile);
+
+      if (write_stall_cycle >= start) fail({what, ": the system cache stalled"});
+      if (idle > 0) fail($sformatf("%s: no block offered in %0d cycles inside rows", what, idle));
+      if (blocks != 4 * cfg.tiles()) fail($sformatf("%s: %0d blocks taken, expected %0d", what, blocks, 4 * cfg.tiles()));
+      if (held > 0 || per_tile > 4.0) begin
+        fail($sformatf("%s: smp_ready low for %0d cycles inside rows, %0.3f cycles a tile", what, held, per_tile));
+      end
+      if (!tile_cycles_measured || per_tile > tile_cycles) tile_cycles = per_tile;
+      tile_cycles_measured = 1;
+    endtask
+
+    // wide rows followed by narrow ones
+    static task run_rows();
+      power_on_reset();
+      axi_ready_mode = 0;
+      axi_response_delay = 0;
+      unequal_rows_frame(480, 3, 16, 3, 1);
+      unequal_rows_frame(51, 6, 17, 3, 2);
+      unequal_rows_frame(51, 6, 17, 3, 2, 1);
+      unequal_rows_frame(64, 3, 16, 3, 1);
+      unequal_rows_frame(480, 3, 120, 3, 1);
+      unequal_rows_frame(16, 6, 480, 3, 3);
+      unequal_rows_frame(480, 6, 16, 3, 3);
+    endtask
+
     // The first rows of a frame of two 16 x 2047 planes, ended by a core reset. The frame holds
     // R = 4,094 rows and T = 65,504 tiles, which a whole frame could not run in the time of a run.
     static task tallest_planes_start(longint budget, string what);
@@ -1979,9 +2071,13 @@ module mrfc_tb;
       "resets": bench::run_resets();
       "errors": bench::run_errors();
       "random": bench::run_random();
-      "wide": bench::run_wide();
+      "wide": begin
+        bench::run_wide();
+        bench::run_rows();
+      end
       "tall": bench::run_tall();
       "tall_plane1": bench::run_tall_plane1();
+      "rows": bench::run_rows();
       default: fail({"unknown test ", test_name});
     endcase
     bench::finish_run();
