@@ -208,6 +208,7 @@ Cycle 0 is the cycle in which the row's last tile is chosen, and the next row's 
 
 After a row's last block the sample port takes no block for ``ROW_GAP_CYCLES`` (4) core cycles, which places the rate-loop turnaround between rows.
 The next row's first tile then reaches the chooser when its target is ready, so ``smp_ready`` falls inside a row only while the packer or a size-map buffer holds the pipeline.
+Neither does while the system cache takes every address and beat at once and answers at once, whatever the widths of the two planes and ``RATIO``.
 
 ===== ===========================================================================================
 cycle rate controller
@@ -248,7 +249,10 @@ size maps                 ``fakeram7_256x32``   2     one row each, used in turn
 ========================= ===================== ===== ==============================================================
 
 A cost SRAM column is read before it is written within a tile's four cycles, so the row above is used before this row replaces it.
-A size-map buffer is refilled only after it has been written out: the first tile of a row waits at the chooser until its buffer (the row's number in the frame, modulo 2) is free.
+Each beat of a size map is written out as soon as its eight words are written, or the row's last entry is, so a row's map leaves during the row, one beat every 16 tiles.
+The eight reads of a beat give way to a write of the same SRAM, which the packer signals one cycle ahead.
+A size-map buffer is refilled only after the last beat of its row has left: the first tile of a row waits at the chooser until its buffer (the row's number in the frame, modulo 2) is free.
+Without a stall of the system cache a buffer is free at most 32 cycles after its row's last entry is written (two beats), and the row after next starts at least 76 cycles after that row's last tile is chosen, so a row never waits for its buffer then.
 
 
 Units
@@ -279,7 +283,7 @@ quantizers to chooser each tile's ``N_STEPS`` costs; then, on the chooser's requ
 chooser to packer     four cycles a tile: header, group width, 16 fields of 12 bits (only ``w`` bits used), tile cost, tag
 chooser to rate       every tile's candidate costs and chosen cost; the next tile's target back
 packer to FIFOs       256-bit words per plane; high-water back to the chooser
-packer to AXI         a descriptor per row: plane, row, word count, map buffer, last row of the frame
+packer to AXI         a descriptor per row (plane, row, word count, last row of the frame), and each size-map write with its plane, row and row end, flagged a cycle ahead
 FIFOs and maps to AXI fill counts and read ports
 registers and core    frame settings and start, the reference step, status events and counters, through ``u_regs``'s crossings
 ===================== ========================================================================================================
@@ -412,7 +416,7 @@ Write bandwidth
 ~~~~~~~~~~~~~~~
 
 At most 8 bursts are outstanding, so the sustained write rate depends on the time from a burst's address to its response.
-A 480-tile row at 99 bytes a tile is 47,520 bytes, which are written in about 105 bursts (93 of 16 beats, plus the splits at 4 KB boundaries) and followed by 30 one-beat map bursts.
+A 480-tile row at 99 bytes a tile is 47,520 bytes, which are written in about 105 bursts (93 of 16 beats, plus the splits at 4 KB boundaries) with 30 one-beat map bursts among them.
 That is 135 bursts in the 1,920 cycles of the row, so each burst may hold its slot for at most 8 x 1,920 / 135 = 114 cycles on average.
 At 25 bytes a tile the row takes 57 bursts and the limit is about 270 cycles.
 A longer average response time at the highest cost fills the FIFO and lowers the input rate below one tile per 4 cycles.

@@ -25,34 +25,38 @@ module pack_miter
   logic [DATA_W-1:0] gold_fifo0_push_data;
   logic gold_fifo1_push;
   logic [DATA_W-1:0] gold_fifo1_push_data;
+  logic gold_map_write_next;
+  logic gold_map_write_next_buf;
   logic gold_map_write;
   logic gold_map_write_buf;
   logic [7:0] gold_map_write_addr;
   logic [31:0] gold_map_write_data;
+  logic gold_map_write_last;
+  logic gold_map_write_plane;
+  logic [10:0] gold_map_write_row;
   logic gold_rowd_valid;
   logic gold_rowd_plane;
   logic [10:0] gold_rowd_row;
   logic [10:0] gold_rowd_words;
-  logic gold_rowd_map_buf;
-  logic [4:0] gold_rowd_map_beats;
-  logic [8:0] gold_rowd_tiles;
   logic gold_rowd_frame_last;
   logic mutant_pack_full;
   logic mutant_fifo0_push;
   logic [DATA_W-1:0] mutant_fifo0_push_data;
   logic mutant_fifo1_push;
   logic [DATA_W-1:0] mutant_fifo1_push_data;
+  logic mutant_map_write_next;
+  logic mutant_map_write_next_buf;
   logic mutant_map_write;
   logic mutant_map_write_buf;
   logic [7:0] mutant_map_write_addr;
   logic [31:0] mutant_map_write_data;
+  logic mutant_map_write_last;
+  logic mutant_map_write_plane;
+  logic [10:0] mutant_map_write_row;
   logic mutant_rowd_valid;
   logic mutant_rowd_plane;
   logic [10:0] mutant_rowd_row;
   logic [10:0] mutant_rowd_words;
-  logic mutant_rowd_map_buf;
-  logic [4:0] mutant_rowd_map_beats;
-  logic [8:0] mutant_rowd_tiles;
   logic mutant_rowd_frame_last;
 
   mrfc_pack u_gold (
@@ -79,17 +83,19 @@ module pack_miter
     .fifo0_push_data(gold_fifo0_push_data),
     .fifo1_push(gold_fifo1_push),
     .fifo1_push_data(gold_fifo1_push_data),
+    .map_write_next(gold_map_write_next),
+    .map_write_next_buf(gold_map_write_next_buf),
     .map_write(gold_map_write),
     .map_write_buf(gold_map_write_buf),
     .map_write_addr(gold_map_write_addr),
     .map_write_data(gold_map_write_data),
+    .map_write_last(gold_map_write_last),
+    .map_write_plane(gold_map_write_plane),
+    .map_write_row(gold_map_write_row),
     .rowd_valid(gold_rowd_valid),
     .rowd_plane(gold_rowd_plane),
     .rowd_row(gold_rowd_row),
     .rowd_words(gold_rowd_words),
-    .rowd_map_buf(gold_rowd_map_buf),
-    .rowd_map_beats(gold_rowd_map_beats),
-    .rowd_tiles(gold_rowd_tiles),
     .rowd_frame_last(gold_rowd_frame_last)
   );
 
@@ -117,17 +123,19 @@ module pack_miter
     .fifo0_push_data(mutant_fifo0_push_data),
     .fifo1_push(mutant_fifo1_push),
     .fifo1_push_data(mutant_fifo1_push_data),
+    .map_write_next(mutant_map_write_next),
+    .map_write_next_buf(mutant_map_write_next_buf),
     .map_write(mutant_map_write),
     .map_write_buf(mutant_map_write_buf),
     .map_write_addr(mutant_map_write_addr),
     .map_write_data(mutant_map_write_data),
+    .map_write_last(mutant_map_write_last),
+    .map_write_plane(mutant_map_write_plane),
+    .map_write_row(mutant_map_write_row),
     .rowd_valid(mutant_rowd_valid),
     .rowd_plane(mutant_rowd_plane),
     .rowd_row(mutant_rowd_row),
     .rowd_words(mutant_rowd_words),
-    .rowd_map_buf(mutant_rowd_map_buf),
-    .rowd_map_beats(mutant_rowd_map_beats),
-    .rowd_tiles(mutant_rowd_tiles),
     .rowd_frame_last(mutant_rowd_frame_last)
   );
 
@@ -150,17 +158,19 @@ module pack_miter
       assert (gold_fifo0_push_data == mutant_fifo0_push_data);
       assert (gold_fifo1_push == mutant_fifo1_push);
       assert (gold_fifo1_push_data == mutant_fifo1_push_data);
+      assert (gold_map_write_next == mutant_map_write_next);
+      assert (gold_map_write_next_buf == mutant_map_write_next_buf);
       assert (gold_map_write == mutant_map_write);
       assert (gold_map_write_buf == mutant_map_write_buf);
       assert (gold_map_write_addr == mutant_map_write_addr);
       assert (gold_map_write_data == mutant_map_write_data);
+      assert (gold_map_write_last == mutant_map_write_last);
+      assert (gold_map_write_plane == mutant_map_write_plane);
+      assert (gold_map_write_row == mutant_map_write_row);
       assert (gold_rowd_valid == mutant_rowd_valid);
       assert (gold_rowd_plane == mutant_rowd_plane);
       assert (gold_rowd_row == mutant_rowd_row);
       assert (gold_rowd_words == mutant_rowd_words);
-      assert (gold_rowd_map_buf == mutant_rowd_map_buf);
-      assert (gold_rowd_map_beats == mutant_rowd_map_beats);
-      assert (gold_rowd_tiles == mutant_rowd_tiles);
       assert (gold_rowd_frame_last == mutant_rowd_frame_last);
     end
   end

@@ -206,10 +206,15 @@ module mrfc
   logic [8:0] fifo1_count;
   logic fifo1_pop;
   logic [DATA_W-1:0] fifo1_pop_data;
+  logic map_write_next;
+  logic map_write_next_buf;
   logic map_write;
   logic map_write_buf;
   logic [7:0] map_write_addr;
   logic [31:0] map_write_data;
+  logic map_write_last;
+  logic map_write_plane;
+  logic [10:0] map_write_row;
   logic map_read;
   logic map_read_buf;
   logic [7:0] map_read_addr;
@@ -218,9 +223,6 @@ module mrfc
   logic rowd_plane;
   logic [10:0] rowd_row;
   logic [10:0] rowd_words;
-  logic rowd_map_buf;
-  logic [4:0] rowd_map_beats;
-  logic [8:0] rowd_tiles;
   logic rowd_frame_last;
 
   mrfc_regs u_regs (
@@ -458,17 +460,19 @@ module mrfc
     .fifo1_push(fifo1_push),
     .fifo1_push_data(fifo1_push_data),
     .fifo1_high(fifo1_high),
+    .map_write_next(map_write_next),
+    .map_write_next_buf(map_write_next_buf),
     .map_write(map_write),
     .map_write_buf(map_write_buf),
     .map_write_addr(map_write_addr),
     .map_write_data(map_write_data),
+    .map_write_last(map_write_last),
+    .map_write_plane(map_write_plane),
+    .map_write_row(map_write_row),
     .rowd_valid(rowd_valid),
     .rowd_plane(rowd_plane),
     .rowd_row(rowd_row),
     .rowd_words(rowd_words),
-    .rowd_map_buf(rowd_map_buf),
-    .rowd_map_beats(rowd_map_beats),
-    .rowd_tiles(rowd_tiles),
     .rowd_frame_last(rowd_frame_last)
   );
 
@@ -523,10 +527,15 @@ module mrfc
     .rowd_plane(rowd_plane),
     .rowd_row(rowd_row),
     .rowd_words(rowd_words),
-    .rowd_map_buf(rowd_map_buf),
-    .rowd_map_beats(rowd_map_beats),
-    .rowd_tiles(rowd_tiles),
     .rowd_frame_last(rowd_frame_last),
+    .map_write_next(map_write_next),
+    .map_write_next_buf(map_write_next_buf),
+    .map_write(map_write),
+    .map_write_buf(map_write_buf),
+    .map_write_addr(map_write_addr),
+    .map_write_last(map_write_last),
+    .map_write_plane(map_write_plane),
+    .map_write_row(map_write_row),
     .map_free(map_free),
     .fifo0_count(fifo0_count),
     .fifo0_pop(fifo0_pop),

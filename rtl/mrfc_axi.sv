@@ -17,10 +17,16 @@ module mrfc_axi
   input  logic rowd_plane,
   input  logic [10:0] rowd_row,
   input  logic [10:0] rowd_words,
-  input  logic rowd_map_buf,
-  input  logic [4:0] rowd_map_beats,
-  input  logic [8:0] rowd_tiles,
   input  logic rowd_frame_last,
+
+  input  logic map_write_next,
+  input  logic map_write_next_buf,
+  input  logic map_write,
+  input  logic map_write_buf,
+  input  logic [7:0] map_write_addr,
+  input  logic map_write_last,
+  input  logic map_write_plane,
+  input  logic [10:0] map_write_row,
   output logic [1:0] map_free,
 
   input  logic [8:0] fifo0_count,
@@ -106,7 +112,7 @@ module mrfc_axi
   assign fifo0_pop = fifo_pop[0];
   assign fifo1_pop = fifo_pop[1];
 
-  // row descriptors per plane, maps in row order
+  // row descriptors per plane
   logic [1:0] stream_empty;
   logic [10:0] stream_words [2];
   logic [2:0] stream_level [2];
@@ -128,49 +134,77 @@ module mrfc_axi
     );
   end
 
-  logic map_queue_empty;
-  logic map_queue_pop;
-  logic [1:0] map_queue_level;
-  logic map_head_plane;
-  logic [10:0] map_head_row;
-  logic map_head_buf;
-  logic [4:0] map_head_beats;
-  logic [8:0] map_head_tiles;
-
-  mrfc_queue #(
-    .WIDTH(27),
-    .DEPTH(2)
-  ) u_map_queue (
-    .clk(clk),
-    .reset(reset),
-    .push(rowd_valid),
-    .push_data({rowd_plane, rowd_row, rowd_map_buf, rowd_map_beats, rowd_tiles}),
-    .pop(map_queue_pop),
-    .head({map_head_plane, map_head_row, map_head_buf, map_head_beats, map_head_tiles}),
-    .empty(map_queue_empty),
-    .level(map_queue_level)
-  );
-
-  // a buffer is free once its map has gone out, and new rows also wait while two row streams are queued
-  logic [1:0] map_pending;
-  logic [1:0] map_done;
+  // size-map buffers, each beat written out once its eight words are written
+  logic [1:0] buf_row_done;
+  logic [4:0] buf_written [2];
+  logic [4:0] buf_sent [2];
+  logic [2:0] buf_last_word [2];
+  logic buf_plane [2];
+  logic [10:0] buf_row [2];
+  logic [1:0] buf_waiting;
+  logic [1:0] buf_free;
+  logic writing_buf;
+  logic map_sent;
+  logic map_buf;
   logic stream_room;
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_waiting[b] = buf_written[b] != buf_sent[b];
+      buf_free[b] = buf_row_done[b] && !buf_waiting[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buf_row_done <= 2'b11;
+      writing_buf <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        buf_written[b] <= '0;
+        buf_sent[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (map_write && map_write_buf == 1'(b)) begin
+          if (map_write_addr[2:0] == 3'd7 || map_write_last) begin
+            buf_written[b] <= map_write_addr[7:3] + 5'd1;
+          end else if (map_write_addr == 8'd0) begin
+            buf_written[b] <= '0;
+          end
+          buf_row_done[b] <= map_write_last;
+        end
+
+        // a row starts in a buffer only after every beat of the buffer's last row has gone
+        if (map_write && map_write_buf == 1'(b) && map_write_addr == 8'd0) begin
+          buf_sent[b] <= '0;
+        end else if (map_sent && map_buf == 1'(b)) begin
+          buf_sent[b] <= buf_sent[b] + 5'd1;
+        end
+      end
+      if (map_write && map_write_addr == 8'd0) begin
+        writing_buf <= map_write_buf;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (map_write && map_write_buf == 1'(b)) begin
+        buf_last_word[b] <= map_write_addr[2:0];
+        buf_plane[b] <= map_write_plane;
+        buf_row[b] <= map_write_row;
+      end
+    end
+  end
+
+  // a row's first tile waits for its buffer and while two row streams are queued
   assign stream_room = 3'(stream_level[0] + stream_level[1]) <= 3'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      map_pending <= 2'b00;
       map_free <= 2'b00;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (rowd_valid && rowd_map_buf == 1'(b)) begin
-          map_pending[b] <= 1'b1;
-        end else if (map_done[b]) begin
-          map_pending[b] <= 1'b0;
-        end
-      end
-      map_free <= ~map_pending & {2{stream_room}};
+      map_free <= buf_free & {2{stream_room}};
     end
   end
 
@@ -475,22 +509,23 @@ module mrfc_axi
   // map beats, assembled from eight reads before the burst is requested
   logic map_active;
   logic map_reading;
+  logic read_issue;
   logic [2:0] read_index;
-  logic [7:0] map_valid_words;
-  logic [WORD_ADDR_W-1:0] map_base_word;
-  logic map_sent;
-  logic map_last_beat;
+  logic next_buf;
+  logic beat_last;
+  logic [2:0] beat_last_word;
   logic [2:0] capture_index [2];
   logic [1:0] capture_keep;
   logic capture_valid;
   logic [7:0] capture_clk;
 
-  assign map_base_word = map_head_plane ? {cfg_mapbase1[ADDR_W-1:10], 5'd0} : {cfg_mapbase0[ADDR_W-1:10], 5'd0};
   assign map_sent = arrive && fetch_src[2] == SRC_MAP;
-  assign map_last_beat = map_beat == map_head_beats - 5'd1;
-  assign map_queue_pop = map_sent && map_last_beat;
-  assign map_done[0] = map_queue_pop && !map_head_buf;
-  assign map_done[1] = map_queue_pop && map_head_buf;
+
+  // the row written before the current one goes first
+  assign next_buf = buf_waiting[!writing_buf] ? !writing_buf : writing_buf;
+
+  // a read gives way to a write of the same SRAM in the same cycle
+  assign read_issue = map_reading && !(map_write_next && map_write_next_buf == map_buf);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -501,24 +536,19 @@ module mrfc_axi
       map_read <= 1'b0;
       capture_valid <= 1'b0;
       read_index <= '0;
-      map_beat <= '0;
     end else begin
-      if (!map_active && !map_queue_empty) begin
-        map_active <= 1'b1;
-        map_reading <= 1'b1;
-        map_beat <= '0;
-        read_index <= '0;
+      if (!map_active) begin
+        if (buf_waiting != 2'b00) begin
+          map_active <= 1'b1;
+          map_reading <= 1'b1;
+          read_index <= '0;
+        end
       end else if (map_sent) begin
+        map_active <= 1'b0;
         map_ready <= 1'b0;
         map_issued <= 1'b0;
-        if (map_last_beat) begin
-          map_active <= 1'b0;
-        end else begin
-          map_beat <= map_beat + 5'd1;
-          map_reading <= 1'b1;
-        end
       end else begin
-        if (map_reading) begin
+        if (read_issue) begin
           read_index <= read_index + 3'd1;
           if (read_index == 3'd7) begin
             map_reading <= 1'b0;
@@ -531,21 +561,26 @@ module mrfc_axi
           map_issued <= 1'b1;
         end
       end
-      map_read <= map_reading;
+      map_read <= read_issue;
       capture_valid <= map_read;
     end
   end
 
+  // beat address and the zero words after a row's last entry
   always_ff @(posedge clk) begin
     if (!map_active) begin
-      map_row_addr <= map_base_word + WORD_ADDR_W'({map_head_row, 5'd0});
-      map_valid_words <= 8'((10'(map_head_tiles) + 10'd1) >> 1);
+      map_buf <= next_buf;
+      map_beat <= buf_sent[next_buf];
+      map_row_addr <= (buf_plane[next_buf] ? {cfg_mapbase1[ADDR_W-1:10], 5'd0} : {cfg_mapbase0[ADDR_W-1:10], 5'd0})
+        + WORD_ADDR_W'({buf_row[next_buf], 5'd0});
+      beat_last <= buf_row_done[next_buf] && buf_written[next_buf] == buf_sent[next_buf] + 5'd1;
+      beat_last_word <= buf_last_word[next_buf];
     end
-    map_read_buf <= map_head_buf;
+    map_read_buf <= map_buf;
     map_read_addr <= {map_beat, read_index};
     capture_index[0] <= read_index;
     capture_index[1] <= capture_index[0];
-    capture_keep[0] <= {map_beat, read_index} < map_valid_words;
+    capture_keep[0] <= !beat_last || read_index <= beat_last_word;
     capture_keep[1] <= capture_keep[0];
   end
 
@@ -587,7 +622,7 @@ module mrfc_axi
   logic last_row_seen;
   logic drained;
 
-  assign drained = stream_empty == 2'b11 && map_queue_empty && !map_active && schedule_empty && credit == 3'd0 && outstanding == 4'd0;
+  assign drained = stream_empty == 2'b11 && buf_waiting == 2'b00 && !map_active && schedule_empty && credit == 3'd0 && outstanding == 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -607,7 +642,8 @@ module mrfc_axi
     if (reset_seen && !reset) begin
       assert (!(axi_bvalid && axi_bready) || axi_bid <= ID_MAP);
       assert (!(grant[0] && row_complete[0]) && !(grant[1] && row_complete[1]));
-      assert (schedule_level <= 4'd8 && map_queue_level <= 2'd2);
+      assert (schedule_level <= 4'd8);
+      assert (!(map_write && map_read && map_write_buf == map_read_buf));
     end
   end
 

@@ -27,18 +27,20 @@ module mrfc_pack
   output logic [DATA_W-1:0] fifo1_push_data,
   input  logic fifo1_high,
 
+  output logic map_write_next,
+  output logic map_write_next_buf,
   output logic map_write,
   output logic map_write_buf,
   output logic [7:0] map_write_addr,
   output logic [31:0] map_write_data,
+  output logic map_write_last,
+  output logic map_write_plane,
+  output logic [10:0] map_write_row,
 
   output logic rowd_valid,
   output logic rowd_plane,
   output logic [10:0] rowd_row,
   output logic [10:0] rowd_words,
-  output logic rowd_map_buf,
-  output logic [4:0] rowd_map_beats,
-  output logic [8:0] rowd_tiles,
   output logic rowd_frame_last
 );
 
@@ -177,10 +179,8 @@ module mrfc_pack
   logic merge_row_start;
   logic merge_row_end;
   logic merge_plane;
-  logic [8:0] merge_col;
   logic [10:0] merge_row;
   logic merge_frame_last;
-  logic merge_map_buf;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -209,10 +209,8 @@ module mrfc_pack
     merge_row_start <= in_row_start;
     merge_row_end <= in_row_end;
     merge_plane <= in_plane;
-    merge_col <= in_col;
     merge_row <= in_row;
     merge_frame_last <= in_frame_last;
-    merge_map_buf <= in_map_buf;
   end
 
   // size map, two entries a word, written at each odd column and at the row end
@@ -221,11 +219,15 @@ module mrfc_pack
 
   assign in_entry = {4'd0, in_code, in_bytes};
 
+  // the write-out reads the map SRAMs and yields the cycle that a write takes, so it sees each write a cycle early
+  assign map_write_next = in_valid && in_index == 2'd0 && (in_col[0] || in_row_last);
+  assign map_write_next_buf = in_map_buf;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       map_write <= 1'b0;
     end else begin
-      map_write <= in_valid && in_index == 2'd0 && (in_col[0] || in_row_last);
+      map_write <= map_write_next;
     end
   end
 
@@ -235,6 +237,9 @@ module mrfc_pack
       map_write_buf <= in_map_buf;
       map_write_addr <= in_col[8:1];
       map_write_data <= in_col[0] ? {in_entry, even_entry} : {16'd0, in_entry};
+      map_write_last <= in_row_last;
+      map_write_plane <= in_plane;
+      map_write_row <= in_row;
     end
   end
 
@@ -264,10 +269,8 @@ module mrfc_pack
   logic [8:0] code_total;
   logic code_row_end;
   logic code_plane;
-  logic [8:0] code_col;
   logic [10:0] code_row;
   logic code_frame_last;
-  logic code_map_buf;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -290,10 +293,8 @@ module mrfc_pack
     code_total <= merge_total;
     code_row_end <= merge_row_end;
     code_plane <= merge_plane;
-    code_col <= merge_col;
     code_row <= merge_row;
     code_frame_last <= merge_frame_last;
-    code_map_buf <= merge_map_buf;
   end
 
   // shift to the bit offset and merge into the open word
@@ -419,9 +420,6 @@ module mrfc_pack
       rowd_plane <= code_plane;
       rowd_row <= code_row;
       rowd_words <= row_words + 11'(word_done) + 11'(partial);
-      rowd_map_buf <= code_map_buf;
-      rowd_map_beats <= 5'(code_col[8:4]) + 5'd1;
-      rowd_tiles <= code_col + 9'd1;
       rowd_frame_last <= code_frame_last;
     end
   end
