@@ -825,6 +825,7 @@ start check                           the pass register of the frame check also 
 ============================== ====== ================================================================================
 
 The grant that loads ``axi_awcache`` is found from the released registers' next states: ``axi_awvalid`` rises only at a grant, because a grant needs ``axi_awvalid`` low, and bit 1 of the next ``axi_awid`` is set only for a size-map burst.
+The next state of ``axi_awvalid`` arrives late in the cycle, so the reset is applied to the new and the held value first and the grant selects between them in the last gate before each ``axi_awcache`` flop.
 The four tie cells that drove ``axi_awcache`` drive nothing afterwards and are removed.
 
 Layout change

@@ -161,21 +161,26 @@ foreach bit {0 1 2 3 4 5 6 7} {
 # axi_awcache, loaded with axi_awid at each grant
 # A grant needs axi_awvalid low, so axi_awvalid rises exactly at a grant, and bit 1 of the next axi_awid is set
 # only for a size-map burst.
+# The next state of axi_awvalid comes late, so the reset is applied to both choices and the grant selects
+# between them in the last gate.
 set axi_reset [gate INVx1 axi_reset [list A $axi_reset_n]]
 set grant [gate AND2x2 grant [list A [next_state u_axi.axi_awvalid] B [output u_axi.axi_awvalid]]]
-set grant_n [gate INVx1 grant_n [list A $grant]]
+set grant_n [gate NAND2x1 grant_n [list A [next_state u_axi.axi_awvalid] B [output u_axi.axi_awvalid]]]
 set map_burst [next_state "u_axi.axi_awid\[1\]"]
 set map_burst_n [gate INVx1 map_burst_n [list A $map_burst]]
 foreach bit {0 1 2 3} {
   set map_n [output "u_regs.u_core.axi_attr\[[expr {$bit + 4}]\]"]
   set row_n [output "u_regs.u_core.axi_attr\[$bit\]"]
   set kind_n [gate AO22x1 "awcache_kind_n_$bit" [list A1 $map_burst A2 $map_n B1 $map_burst_n B2 $row_n]]
-  set loaded [gate AOI22x1 "awcache_loaded_$bit" [list A1 $grant A2 $kind_n B1 $grant_n B2 [output "u_axi.axi_awcache\[$bit\]"]]]
+  set held_n [output "u_axi.axi_awcache\[$bit\]"]
   if {[reset_bit 3 $bit]} {
-    set next [gate OR2x2 "awcache_next_$bit" [list A $axi_reset B $loaded]]
+    set load [gate NAND2x1 "awcache_load_$bit" [list A $axi_reset_n B $kind_n]]
+    set hold [gate NAND2x1 "awcache_hold_$bit" [list A $axi_reset_n B $held_n]]
   } else {
-    set next [gate AND2x2 "awcache_next_$bit" [list A $axi_reset_n B $loaded]]
+    set load [gate NOR2x1 "awcache_load_$bit" [list A $axi_reset B $kind_n]]
+    set hold [gate NOR2x1 "awcache_hold_$bit" [list A $axi_reset B $held_n]]
   }
+  set next [gate AO22x1 "awcache_next_$bit" [list A1 $grant A2 $load B1 $grant_n B2 $hold]]
   set_next_state "u_axi.axi_awcache\[$bit\]" $next
 
   # the port leaves its tie cell for an inverter from the new register
