@@ -40,6 +40,8 @@ equiv_command = cd $(equiv_dir) && printf '%s\n' "$$equiv_job" > job.yaml && eqc
 netlist_sim = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
 scan_sim_command = $(netlist_sim) -f $(1) --top mrfc_scan_tb
 xprop_command = $(netlist_sim) -f $(1) --top mrfc_xprop_tb
+# capture-mode resets, on the RTL or a netlist
+reset_bypass_command = $(netlist_sim) -f $(1) --top mrfc_reset_bypass_tb
 
 # bus plan and hand-off views, one corner loaded in each session
 HANDOFF_THREADS ?= 4
