@@ -60,7 +60,7 @@ grade-%:
 ci: lint formal signoff-ci place check-flow-faults equiv early check-floorplan check-floorplan-faults \
   check-pins check-pins-faults check-release-netlist check-release-placed check-release-placed-fault check-release-faults check-bench-faults \
   check-bench-faults-escape bench-grade-period check-bench-grade-period-fault check-turnaround-fault check-grade-config \
-  check-bench-lock check-bench-lock-faults grade-ci eco1-ci spare-ci eco2-ci
+  check-bench-lock check-bench-lock-faults check-reset-bypass check-reset-bypass-fault grade-ci eco1-ci spare-ci eco2-ci
 
 # ECO 1: its patches, with their fault case, the ECO level's lock, design and testbench on the patched copies, the
 # ECO stage on the released final database, the changed netlist's equivalence with the patched RTL and the early

@@ -14,9 +14,10 @@ BENCH_FAULTS_JOBS ?= 4
 BENCH_GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/mrfc_1g2.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: checks check-scan check-scan-faults check-xprop check-xprop-faults check-vt check-vt-faults
+.PHONY: check-reset-bypass check-reset-bypass-fault check-reset-bypass-netlist check-reset-bypass-netlist-fault
 .PHONY: check-bench-faults check-bench-faults-escape check-turnaround-fault bench-grade-period check-bench-grade-period-fault
 
-checks: check-scan check-xprop check-vt
+checks: check-scan check-xprop check-reset-bypass-netlist check-reset-bypass-netlist-fault check-vt
 
 # the kit's cell models cover RVT only, so the L and SL cells, which have the same functions, are renamed
 cell_models = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
@@ -30,7 +31,7 @@ printf '%s\n' +incdir+$(2) $(cell_models) $(macro_models) $(2)/mrfc.v $(3) > $(2
 endef
 define netlist_run
 ( timeout $(CHECK_SECONDS) $(call $(2),$(1)/files.f) > $(1)/sim.log 2>&1; status=$$?; \
-  grep -E "^(chain [0-9]|[0-9.]+ ns:|[0-9]+ samples|SCAN|XPROP)" $(1)/sim.log || tail -20 $(1)/sim.log; \
+  grep -E "^(chain [0-9]|[0-9.]+ ns:|[0-9]+ samples|test_mode [01],|SCAN|XPROP|RESET BYPASS)" $(1)/sim.log || tail -20 $(1)/sim.log; \
   echo "simulation exit status $$status"; exit $$status )
 endef
 
@@ -68,6 +69,62 @@ check-xprop-faults: $(XPROP_NETLIST)
 	grep -q "XPROP FAIL" $(CHECKS_BUILD)/xprop_faults/sim.log
 	grep -q "axi_awvalid is x" $(CHECKS_BUILD)/xprop_faults/sim.log
 	grep -q "irq is x" $(CHECKS_BUILD)/xprop_faults/sim.log
+
+# RTL set-up for the capture-mode reset bench (folder, RTL folder)
+reset_bench = tests/reset_bypass/mrfc_reset_bypass_tb.sv
+define rtl_setup
+mkdir -p $(1) && python3 scripts/unit_resets.py --rtl $(2) $(1)/unit_resets.svh && \
+printf '%s\n' +incdir+$(1) $(2)/mrfc_pkg.sv -y $(2) -y sim +libext+.sv $(reset_bench) > $(1)/files.f
+endef
+
+# every unit reset register follows its pin at the first edge in capture mode, and is released at the third edge
+# with test_mode low
+check-reset-bypass:
+	$(call rtl_setup,$(CHECKS_BUILD)/reset_bypass,rtl)
+	$(call netlist_run,$(CHECKS_BUILD)/reset_bypass,reset_bypass_command)
+	grep -q "^RESET BYPASS PASS" $(CHECKS_BUILD)/reset_bypass/sim.log
+
+# without the bypass every release in test mode comes two edges late
+define reset_bypass_missing
+grep -q "RESET BYPASS FAIL: [0-9]* of [0-9]* checks wrong" $(1)/sim.log
+for pulse in "rst_n alone" "frst_n alone" "both pins"; do \
+  grep -q "^test_mode 1, $$pulse, release: [0-9]* registers* changed after 3 edges, expected 1$$" $(1)/sim.log || \
+  { echo "test_mode 1, $$pulse: no late release"; exit 1; }; \
+done
+endef
+
+# the same run on a copy of the RTL without the bypass
+reset_bypass_fault = $(CHECKS_BUILD)/reset_bypass_fault
+check-reset-bypass-fault:
+	rm -rf $(reset_bypass_fault) && mkdir -p $(reset_bypass_fault)
+	cp -r rtl $(reset_bypass_fault)/rtl
+	sed -f tests/cases/reset_bypass_removed.sed rtl/mrfc_reset_sync.sv > $(reset_bypass_fault)/rtl/mrfc_reset_sync.sv
+	grep -q "^ *assign rst_sync_n = stage2;$$" $(reset_bypass_fault)/rtl/mrfc_reset_sync.sv
+	$(call rtl_setup,$(reset_bypass_fault),$(reset_bypass_fault)/rtl)
+	! $(call netlist_run,$(reset_bypass_fault),reset_bypass_command)
+	$(call reset_bypass_missing,$(reset_bypass_fault))
+
+# the same bench on the final netlist, with the unit reset registers found by name
+reset_bypass_rtl = $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+check-reset-bypass-netlist: $(FINAL_DEF)
+	$(call netlist_setup,$(FINAL_NETLIST),$(CHECKS_BUILD)/reset_bypass_netlist,$(reset_bench))
+	python3 scripts/unit_resets.py --rtl $(reset_bypass_rtl) --netlist $(FINAL_NETLIST) \
+	  $(CHECKS_BUILD)/reset_bypass_netlist/unit_resets.svh
+	$(call netlist_run,$(CHECKS_BUILD)/reset_bypass_netlist,reset_bypass_command)
+	grep -q "^RESET BYPASS PASS" $(CHECKS_BUILD)/reset_bypass_netlist/sim.log
+
+# and on a copy of it in which no cell sees test_mode
+reset_bypass_netlist_fault = $(CHECKS_BUILD)/reset_bypass_netlist_fault
+check-reset-bypass-netlist-fault: $(FINAL_DEF)
+	mkdir -p $(reset_bypass_netlist_fault)
+	grep -q "(test_mode)" $(FINAL_NETLIST)
+	sed -f tests/cases/reset_bypass_netlist.sed $(FINAL_NETLIST) > $(reset_bypass_netlist_fault)/faulty.v
+	! grep -q "(test_mode)" $(reset_bypass_netlist_fault)/faulty.v
+	$(call netlist_setup,$(reset_bypass_netlist_fault)/faulty.v,$(reset_bypass_netlist_fault),$(reset_bench))
+	python3 scripts/unit_resets.py --rtl $(reset_bypass_rtl) --netlist $(reset_bypass_netlist_fault)/faulty.v \
+	  $(reset_bypass_netlist_fault)/unit_resets.svh
+	! $(call netlist_run,$(reset_bypass_netlist_fault),reset_bypass_command)
+	$(call reset_bypass_missing,$(reset_bypass_netlist_fault))
 
 # SLVT share of the final standard cells, and placed utilization for the record
 vt_check = CHECK_NETLIST=$(1) CHECK_DB=$(2) CHECK_SLVT_LIMIT=$(SLVT_LIMIT) $(layout_command) scripts/check_vt.tcl > $(3) 2>&1

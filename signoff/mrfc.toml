@@ -140,7 +140,7 @@ reason = "the spare bytes cannot fall below zero once the start check has accept
 [[coverage.exclude]]
 module = "mrfc_reset_sync"
 text = ["assign rst_sync_n = test_mode ? rst_async_n : stage2;"]
-reason = "test_mode is high only in the test session, which the scan shift simulation of the final netlist covers"
+reason = "test_mode is high only in the test session, which the sign-off bench does not enter. The capture-mode reset simulation drives it outside that bench, on rtl/ in CI (make check-reset-bypass) and on the level's final netlist in make signoff (make checks)."
 
 [[allow]]
 what = "constant_output"

@@ -280,11 +280,12 @@ The project needs the installed tools of the ASAP7 flow on this machine, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's and placed DEF's hashes, the geometry and turnaround faults, the testbench at the grade's period and its lock, the grade's configuration and the grade's synthesis, placement, equivalence, floorplan and pin checks (`make grade-ci`), ECO 1's patches, testbench, changed layout, equivalence and early sign-off (`make eco1-ci`), the spare stage with its table and chain rule (`make spare-ci`), and ECO 2's patches, testbench, metal-only stage, equivalence and early sign-off (`make eco2-ci`), each check with its fault case |
+| `make ci` | the test command that `.ci/run` calls: lint, the formal proofs of the rate arithmetic, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its fault checks, equivalence of the placed netlist, early sign-off, the floorplan and pin checks, the released netlist's and placed DEF's hashes, the geometry and turnaround faults, the testbench at the grade's period and its lock, the capture-mode reset simulation on the RTL, the grade's configuration and the grade's synthesis, placement, equivalence, floorplan and pin checks (`make grade-ci`), ECO 1's patches, testbench, changed layout, equivalence and early sign-off (`make eco1-ci`), the spare stage with its table and chain rule (`make spare-ci`), and ECO 2's patches, testbench, metal-only stage, equivalence and early sign-off (`make eco2-ci`), each check with its fault case |
 | `make test` | the testbench's runs in Verilator |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the layout flow stage by stage, each stage rerun only when the content of its inputs changes; `eco` repairs the routed design on extracted parasitics |
 | `make formal`, `make formal-faults`, `make formal-mutants` | the proofs of the rate arithmetic, the runs that must fail, and the equivalence of three surviving mutants |
-| `make checks`, `make clock-report`, `make check-clock-report-fault` | the project's own checks: scan shift through all chains, no unknown control output after reset, SLVT share, port-register skew and the routed clock insertion against its aim, and that aim check failing 100 ps lower |
+| `make checks`, `make clock-report`, `make check-clock-report-fault` | the project's own checks: scan shift through all chains, no unknown control output after reset, the capture-mode resets on the final netlist with their fault case, SLVT share, port-register skew and the routed clock insertion against its aim, and that aim check failing 100 ps lower |
+| `make check-reset-bypass`, `make check-reset-bypass-fault` | the capture-mode reset simulation on the RTL (`test_mode` 1, `scan_en` 0, both clocks at 10 ns), in which every unit reset register follows `rst_n` or `frst_n` at the first edge, for each pin alone and both together, and is released only at the third edge with `test_mode` 0, and the same run failing on a copy of the RTL without the bypass |
 | `make bus-plan`, `make handoff`, `make check-handoff-faults` | the bus plan table, and GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in build/handoff, each with its check, and each check against a damaged copy |
 | `make check-bench-faults`, `make check-bench-faults-escape` | the thirteen geometry faults of the design review, each of which must fail a testbench run, and the check failing on a fault that no run can see |
 | `make bench-grade-period`, `make check-bench-grade-period-fault` | every testbench run at the 1.2 GHz grade's period on the released RTL, and a copy of the bench with the old sweep lead that must fail there |
