@@ -230,4 +230,4 @@ LEVEL_SYNTH ?= $(FLOW_BUILD)/synth/mrfc.v
 signoff-full: $(FINAL_GDS) $(LEVEL_SYNTH)
 	@mkdir -p build/signoff
 	python3 scripts/peak_memory.py --out build/signoff/$(LEVEL_NAME).memory -- \
-	  signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS)
+	  signoff run signoff/$(LEVEL_NAME).toml --out build/signoff/$(LEVEL_NAME) -j $(THREADS) $(SIGNOFF_FLAGS)
