@@ -207,8 +207,8 @@ proc legalize_new {} {
 legalize_new
 
 # clock, scan enable and chain
-# The fclk registers join chain 7. The clk registers go two each to chains 1 to 6, in front of the nearest
-# register of that chain, which gives chains 0 to 6 lengths within one flop.
+# The fclk registers join chain 7. Each clk register joins the shortest of chains 0 to 6 (the lowest on a tie), in
+# front of the nearest register of that chain, which keeps those chains within one flop of each other.
 set chains {}
 set chain_order {}
 set chain_file [open $::env(RELEASE_BUILD)/scan_chains.tsv]
@@ -237,8 +237,6 @@ proc nearest_in_chain {chain place} {
 }
 
 set chain_used {}
-set core_chain 1
-set core_count 0
 dict for {name inst} $new_registers {
   set box [$inst getBBox]
   set place [list [$box xMin] [$box yMin]]
@@ -248,9 +246,11 @@ dict for {name inst} $new_registers {
   if {[string match {u_regs.axi_attr*} $name] || [string match {u_regs.shadow_axi_attr*} $name]} {
     set chain 7
   } else {
-    set chain $core_chain
-    if {[incr core_count] % 2 == 0} {
-      incr core_chain
+    set chain 0
+    foreach candidate {1 2 3 4 5 6} {
+      if {[llength [dict get $chain_order $candidate]] < [llength [dict get $chain_order $chain]]} {
+        set chain $candidate
+      }
     }
   }
   set next [nearest_in_chain $chain $place]
