@@ -17,7 +17,7 @@ $(HANDOFF_BUILD)/spares.csv: $(FINAL_DEF) scripts/spare_table.py
 $(SPARE_FAULTS)/clocked_spare.def: $(FINAL_DEF) tests/cases/spare_faults.py
 	python3 tests/cases/spare_faults.py $(FINAL_DEF) $(SPARE_FAULTS)
 
-# the table must fail without the reserve at the AW pins, and on a reserve flop without its hold delay cell
+# the table must fail without the spare clusters at the AW pins, and on a reserve flop without its hold delay cell
 check-spare-table-fault: $(SPARE_FAULTS)/clocked_spare.def
 	! python3 scripts/spare_table.py $(SPARE_FAULTS)/no_aw_reserve.def $(SPARE_FAULTS)/no_aw_reserve \
 	  > $(SPARE_FAULTS)/no_aw_reserve.log

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write damaged copies of a final DEF with spare cells: the reserve at the AW pins removed, a reserve flop without its
+"""Write damaged copies of a final DEF with spare cells: every spare cluster at the AW pins removed, a reserve flop without its
 hold delay cell, and a spare flop clocked from a leaf of the register block but left off the chains."""
 import re
 import sys
@@ -54,9 +54,10 @@ if not reserves:
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", "".join(lines[:components_start]))
 north = int(die.group(4)) - 15000
 
-# every reserve cluster whose flops lie within 15 um of the north edge, with its tie nets
-aw = [cluster for cluster in reserves if clusters[cluster]["ff0"][1] > north]
-if not aw:
+# every cluster whose flops lie within 15 um of the north edge, with its tie nets, since a grid cluster there also
+# counts toward the reserve's aim
+aw = [cluster for cluster, cells in clusters.items() if "ff0" in cells and cells["ff0"][1] > north]
+if not any(cluster in reserves for cluster in aw):
     sys.exit("no reserve cluster lies at the north edge")
 gone = {f"{cluster}_{kind}" for cluster in aw for kind in clusters[cluster]}
 ties = {f"{cluster}_{rail}" for cluster in aw for rail in ("lo", "hi")}
