@@ -6,6 +6,8 @@ SYNTH_SDC := constraints/mrfc_1g2_func.sdc
 SYNTH_DEFINES := MRFC_1G2
 FLOW_SETTINGS := flow/mrfc_1g2/settings.tcl
 LEVEL_TCL := $(sort $(wildcard flow/mrfc_1g2/*.tcl))
+# the tree stage with the port buffers that its repair took out put back
+STAGE_SCRIPT_cts := flow/mrfc_1g2/cts.tcl
 # floorplan utilization from the grade's own synthesized netlist with every flop as its scan twin, in the fixed
 # outline (the specification's grade section gives the reason)
 CHECK_UTILIZATION := 52.7
