@@ -160,14 +160,15 @@ check-bench-faults-escape:
 	grep -q "^rate_reserve_top .* ESCAPED$$" build/bench_faults/escape.log
 
 # rate loops 3 and 5 cycles longer with TURN_MAX counting from the loop start read no longer turnaround,
-# so only the row gap of test=workload may catch them; 2 cycles longer is a turnaround of 10, which every run passes
+# so only the runs that watch the sample port may catch them: the row gap of test=workload, and the refusals past the
+# gap that test=rows counts at the end of test=wide; 2 cycles longer is a turnaround of 10, which every run passes
 check-turnaround-fault:
 	mkdir -p build/bench_faults
 	set -o pipefail; python3 scripts/bench_faults.py -j $(BENCH_FAULTS_JOBS) --out build/bench_faults/turnaround \
 	  tests/cases/turnaround_faults/*.sed tests/cases/turnaround_harmless/*.sed | tee build/bench_faults/turnaround.log || true
 	grep -q "^unfaulted .* every run passes$$" build/bench_faults/turnaround.log
 	for case in rate_loop_late3 rate_loop_late; do \
-	  grep -q "^$$case .* caught by workload (BENCH FAIL)$$" build/bench_faults/turnaround.log && \
+	  grep -Eq "^$$case .* caught by workload \(BENCH FAIL\)(, wide \(BENCH FAIL\))?$$" build/bench_faults/turnaround.log && \
 	  grep -q "gap of [0-9]* cycles after the row above" "build/bench_faults/turnaround/$$case/obj/test=workload.log" && \
 	  grep -Eq "^FIGURE turnaround_cycles ([0-9]|10)$$" "build/bench_faults/turnaround/$$case/obj/test=workload.log" || \
 	  { echo "$$case: not caught by the row gap alone"; exit 1; }; \
