@@ -13,7 +13,7 @@ gds = "build/flow_eco1/final/mrfc.gds"
 [frozen]
 start = "build/flow/final/mrfc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_2386_", "_2387_", "_2407_", "_2408_", "u_regs.axi_attr*", "u_regs.shadow_axi_attr*", "u_regs.u_core.axi_attr*", "u_axi.axi_awcache*"]
+except = ["_2393_", "_2394_", "_2414_", "_2415_", "u_regs.axi_attr*", "u_regs.shadow_axi_attr*", "u_regs.u_core.axi_attr*", "u_axi.axi_awcache*"]
 reason = "the tie cells of axi_awcache drive nothing once the AW register drives the port, and the new registers are clock sinks that the ECO adds to the released tree"
 
 # the ECO's own targets, as the specification states them (ECO 1, targets)

@@ -17,7 +17,7 @@ gds = "build/flow_eco2/final/mrfc.gds"
 start = "build/flow_spare/final/mrfc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_c45_ff0", "spare_c44_ff0", "spare_c47_ff0", "spare_c45_ff1", "spare_c44_ff1", "spare_c47_ff1", "spare_c49_ff1", "spare_c49_ff0", "spare_c21_ff1", "spare_c50_ff0", "spare_c53_ff0", "spare_c34_ff0"]
+except = ["spare_c48_ff1", "spare_c46_ff1", "spare_c46_ff0", "spare_c48_ff0", "spare_c45_ff1", "spare_c44_ff0", "spare_c47_ff0", "spare_c45_ff0", "spare_c44_ff1", "spare_c41_ff0", "spare_c41_ff1", "spare_c34_ff0"]
 reason = "the spare flops that the change uses are clock sinks that it adds to the tree of the tape-out base, on leaves that were already there"
 
 # the change's own targets, as the specification states them (ECO 2 layout change)
@@ -155,8 +155,8 @@ reason = "reset states, the core run state, and the request and acknowledge of t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.shadow_*", "u_regs.refstep_value", "spare_c45_ff1", "spare_c44_ff1", "spare_c47_ff1"]
-reason = "frame settings and reference step held in fclk until the core takes them after the synchronized request; the start copy of AXI_ATTR.PROT is held in the spare flops spare_c45_ff1, spare_c44_ff1 and spare_c47_ff1"
+from = ["u_regs.shadow_*", "u_regs.refstep_value", "spare_c48_ff0", "spare_c45_ff1", "spare_c44_ff0"]
+reason = "frame settings and reference step held in fclk until the core takes them after the synchronized request; the start copy of AXI_ATTR.PROT is held in the spare flops spare_c48_ff0, spare_c45_ff1 and spare_c44_ff0"
 
 [[crossing]]
 scheme = "qualified"
