@@ -1005,6 +1005,7 @@ Each gate is mapped onto a free spare of the same or an equivalent function (an 
 A flop is never chosen by its loads alone, because metal can add no clock buffer, and a bare clock wire of 200 um would miss the clock-pin slew and launch late.
 So every used spare flop lies within 30 um of a leaf of its own clock branch: ``AXI_ATTR`` behind the settings gate, the start copy behind the start copy gate, the core copy behind the core settings gate and the ``axi_awprot`` copies on the ungated branch of ``axi_awid`` at the north pins.
 The core copy's value crosses the 200 to 250 um from the register block to the north pins through spare buffers.
+The AXI master's reset reaches the three NOR2 gates at the north pins through one spare buffer halfway from ECO 1's reset inverter, which cannot drive that wire within the slew limit by itself.
 
 ECO 2 layout change
 ~~~~~~~~~~~~~~~~~~~

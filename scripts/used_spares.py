@@ -28,6 +28,7 @@ def function(row):
         (r"read_attr_(\d+)", lambda bit: f"read leg into ``ahb_hrdata[{bit}]``"),
         (r"core_next_(\d+)", lambda bit: f"core reset into the core copy of {prot(bit)}"),
         (r"core_(\d+)_north_(\d+)", lambda bit, step: f"repeater {step} of the core copy of {prot(bit)}"),
+        (r"awprot_reset", lambda: "repeater of the AXI reset to the ``axi_awprot`` registers"),
         (r"awprot_next_(\d+)", lambda bit: f"AXI reset into ``axi_awprot[{int(bit) - 8}]``"),
         (r"port_(\d+)", lambda bit: f"port driver of ``axi_awprot[{int(bit) - 8}]``"),
         (r"hold_(\d+)", lambda step: f"hold delay in front of ``{row['drives']}``"),
@@ -41,7 +42,7 @@ def function(row):
 
 # registers by copy, gates along each bit's path from the write to the pin, then the hold cells
 sequence = ["attr", "start", "core", "awprot", "attr_true", "attr_written_n", "attr_next", "read_attr", "core_next", "core_north",
-            "awprot_next", "port", "hold"]
+            "awprot_reset", "awprot_next", "port", "hold"]
 
 
 def order(row):

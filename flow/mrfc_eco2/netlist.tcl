@@ -414,11 +414,18 @@ foreach bit {8 9 10} {
 # axi_awprot registers: D = NOR2(AXI reset, core copy QN), the core copy's QN carried north by spare buffers about
 # every 75 um; the port takes an inverter beside its pin, and the tie cell that drove it is left driving nothing
 set repeater_span 75000
+
+# The AXI reset reaches the three gates through one spare buffer halfway from ECO 1's reset inverter, because that
+# inverter alone drove the long wire to the AW pins past the slew limit.
+set pin_places [lmap bit {8 9 10} { origin [dict get $pin_flop $bit] }]
+set reset_place [mean_place [list [origin [[driver_of $axi_reset] getInst]] [mean_place $pin_places]]]
+set awprot_reset [pin_net [spare_gate buf $reset_place awprot_reset [list A $axi_reset]] Y]
+
 foreach bit {8 9 10} {
   set port "axi_awprot\[[expr {$bit - 8}]\]"
   set flop [dict get $pin_flop $bit]
   set core [dict get $core_flop $bit]
-  set next [spare_gate nor [origin $flop] awprot_next_$bit [list A $axi_reset]]
+  set next [spare_gate nor [origin $flop] awprot_next_$bit [list A $awprot_reset]]
   [$flop findITerm D] connect [pin_net $next Y]
 
   set from [origin $core]
