@@ -7,8 +7,7 @@ The block takes reconstructed blocks from the loop filter on its west edge, writ
 The decoder's motion-compensation read-return bus enters on the north edge and leaves on the south edge two ``clk`` cycles later.
 The port lists, register map and port rules are in the interface description, and the floorplan is in the specification (Floorplan).
 
-Positions, chain lengths and timing figures in these notes were measured on the release layout, the layout of commit c694e0e, which Releases 1.0 and 1.0.1 share (1.0.1 only marks every pin as fixed).
-The power and drop figures come from the whole sign-off run of that layout.
+Chain lengths, clock arrivals, power and drop in these notes were measured on the layouts of Release 1.4, in which every level was laid out again, and the power and drop figures come from the whole sign-off run of ``mrfc``'s layout (run 39 of the run list).
 The tables are kept by hand.
 ``make handoff`` prints one line for each figure that they hold (the lines that start with ``abstract pins``, ``netlist chain``, ``liberty`` and ``spef``), so the tables can be compared with a new layout and updated from those lines.
 
@@ -85,7 +84,7 @@ In the functional mode ``rst_n``, ``frst_n``, ``scan_in`` and ``scan_out`` are s
 
 ``scan_en`` has no port budget.
 It changes only between shift and capture, which no mode times, so it is held at 1 by case analysis in the shift mode and at 0 in the functional mode.
-The layout's own constraints time its buffer tree against ``clk`` with no input delay, and the layout of c694e0e meets that at SS with 270.9 ps of setup slack.
+The layout's own constraints time its buffer tree against ``clk`` with no input delay, and every layout meets that at SS.
 A change of ``scan_en`` must therefore reach the pin at least one ``clk`` period (1 ns) before the next clock edge, counted like the port delays from the mean clock arrival at the registers.
 
 The mean arrival at the registers and the clock arrival at the port registers are these:
@@ -93,10 +92,10 @@ The mean arrival at the registers and the clock arrival at the port registers ar
 ======== ======= ================== ========================
 clock    corner  mean arrival       port registers
 ======== ======= ================== ========================
-``clk``  SS      292.7 ps           280.6 to 307.1 ps
-``clk``  FF      180.9 ps           171.2 to 194.1 ps
-``fclk`` SS      116.0 ps           114.2 to 116.8 ps
-``fclk`` FF      68.8 ps            67.0 to 69.8 ps
+``clk``  SS      292.3 ps           282.6 to 299.4 ps
+``clk``  FF      175.5 ps           167.7 to 183.9 ps
+``fclk`` SS      113.1 ps           111.8 to 115.0 ps
+``fclk`` FF      67.2 ps            65.3 to 68.8 ps
 ======== ======= ================== ========================
 
 Clocks and resets
@@ -133,13 +132,13 @@ Only the functional and shift modes are timed.
 ===== ================ ================= ========= ======= ==============
 chain input            output            clock     flops   at the output
 ===== ================ ================= ========= ======= ==============
-0     ``scan_in[0]``   ``scan_out[0]``   ``clk``   2531    inverted
-1     ``scan_in[1]``   ``scan_out[1]``   ``clk``   2530    not inverted
-2     ``scan_in[2]``   ``scan_out[2]``   ``clk``   2530    not inverted
-3     ``scan_in[3]``   ``scan_out[3]``   ``clk``   2530    not inverted
-4     ``scan_in[4]``   ``scan_out[4]``   ``clk``   2530    not inverted
-5     ``scan_in[5]``   ``scan_out[5]``   ``clk``   2530    not inverted
-6     ``scan_in[6]``   ``scan_out[6]``   ``clk``   2530    not inverted
+0     ``scan_in[0]``   ``scan_out[0]``   ``clk``   2521    inverted
+1     ``scan_in[1]``   ``scan_out[1]``   ``clk``   2521    inverted
+2     ``scan_in[2]``   ``scan_out[2]``   ``clk``   2521    inverted
+3     ``scan_in[3]``   ``scan_out[3]``   ``clk``   2521    inverted
+4     ``scan_in[4]``   ``scan_out[4]``   ``clk``   2521    inverted
+5     ``scan_in[5]``   ``scan_out[5]``   ``clk``   2521    inverted
+6     ``scan_in[6]``   ``scan_out[6]``   ``clk``   2520    not inverted
 7     ``scan_in[7]``   ``scan_out[7]``   ``fclk``  920     not inverted
 ===== ================ ================= ========= ======= ==============
 
@@ -201,17 +200,17 @@ The drop in the package and in the chip grid above the bumps adds to it and belo
 Two figures are given for the SRAM macros.
 The requirements estimate 4 mW for each 256x64 or 64x256 macro and 2 mW for each 256x32 macro, 52 mW for the 14 macros, and the static drop is to be judged with them.
 The sign-off limits add these estimates to each macro instance (``macro_mw`` under ``[power]``), on top of what the macros' Liberty views give at the workload's activity.
-The sign-off run of the layout of c694e0e therefore reports 91.5 mW in the macros, and its static drop was judged with that sum, which is 39.5 mW above the requirements' basis.
+The sign-off run of ``mrfc``'s layout therefore reports 91.5 mW in the macros, and its static drop was judged with that sum, which is 39.5 mW above the requirements' basis.
 
 ================================================== ========== ==============================================
-figure (layout of c694e0e, SS, workload)           value      source
+figure (``mrfc``, run 39, SS, workload)            value      source
 ================================================== ========== ==============================================
 macros, the requirements' estimates                52.0 mW    8 x 4 mW, 4 x 4 mW and 2 x 2 mW
 macros, their Liberty views at the workload        39.5 mW    power report, sum of the 14 instances
 macros, as the drop analysis counts them           91.5 mW    sum of both
 block in all                                       115.8 mW   power report
-static drop on ``VDD``                             2.39 %     15.0 mV, limit 3 % (18.9 mV)
-static drop on ``VSS``                             2.47 %     15.6 mV, limit 3 % (18.9 mV)
+static drop on ``VDD``                             2.36 %     14.9 mV, limit 3 % (18.9 mV)
+static drop on ``VSS``                             2.43 %     15.3 mV, limit 3 % (18.9 mV)
 ================================================== ========== ==============================================
 
 Every power figure rests on the typical-only views of the macros and is an estimate.
@@ -276,8 +275,8 @@ What changes for the integrator:
 
 - ``clk`` runs at 0.8333 ns. Every static input and every crossing is bounded to one core period, 833.3 ps, in place of 1 ns, so ``rst_n``, ``frst_n``, ``scan_in`` and ``scan_out`` are bounded to 833.3 ps in the functional mode, and a change of ``scan_en`` must reach the pin at least 833.3 ps before the next ``clk`` edge.
 - The supply shapes of the abstract differ: each rail has 23 M8 straps instead of 12, two more on every bump row 6.5 um either side of the release's pair, under the pad. The M9 straps and the bump positions are the release's, so the chip's bumps over the block stay where the table under Power puts them.
-- The grade's sign-off run reads 139.3 mW at SS on the workload at 0.8333 ns (the macros with the grade's estimates of 4.8 mW for each 256x64 and 64x256 macro and 2.4 mW for each 256x32 macro, on top of their Liberty power), and a static drop of 2.04% on ``VDD`` (12.9 mV) and 2.02% on ``VSS`` (12.8 mV).
-- The register mean of ``clk`` is 294.2 ps at SS and 179.5 ps at FF on the grade's final layout (292.7 and 180.9 ps for ``mrfc``), and every port register lies within 12.5 ps of it.
+- The grade's sign-off run reads 139.1 mW at SS on the workload at 0.8333 ns (the macros with the grade's estimates of 4.8 mW for each 256x64 and 64x256 macro and 2.4 mW for each 256x32 macro, on top of their Liberty power), and a static drop of 2.04% on ``VDD`` (12.8 mV) and 2.03% on ``VSS`` (12.8 mV).
+- The register mean of ``clk`` is 288.2 ps at SS and 180.8 ps at FF on the grade's final layout (292.3 and 175.5 ps for ``mrfc``), and every port register lies within 19.2 ps of it.
 
 ``make grade-handoff`` builds the grade's views into ``build/handoff_1g2`` with the same names, contents and checks as the table under Hand-off views, and ``make grade-check-handoff-faults`` damages a copy of each.
 The grade's figures come from its whole sign-off run recorded in the run record *Sign-off of the 1.2 GHz grade*.
@@ -318,3 +317,17 @@ The Liberty views of ``mrfc_eco2`` carry clock-to-output arcs on ``axi_awprot`` 
 ``make spare-handoff`` and ``make eco2-handoff`` build each level's views into ``build/handoff_spare`` and ``build/handoff_eco2`` with the names, contents and checks of the table under Hand-off views.
 ``mrfc_spare`` adds one view, the spare table (``spares.csv`` and ``spares_summary.txt`` in its hand-off folder, from ``make spare-table``), which lists each spare cell's name, cluster, kind, master and place, read from the final DEF, and counts each reserve of the specification against its aim.
 A later metal-only change starts from that table, and the ECO 2 record lists the spares that ECO 2 used.
+
+Release 1.4: size-map write-out
+-------------------------------
+
+Release 1.4 lays every level out again, with the same outline, signal pins, supply shapes of the abstract, bumps and port budgets, so each level takes the place of its Release 1.3 counterpart unchanged at the chip's floorplan.
+For software nothing changes.
+
+For the integrator, the size-map bursts (ID 2) now leave during the row that they describe, one beat as soon as 16 tiles are packed, between the row streams' bursts, instead of in a run after the row's end.
+Each is still a one-beat burst at ``MAPBASE_p + 1024 * y + 32 * j``, so only their order on the AW and W channels moves.
+With a system cache that takes every address and beat at once, the sample port then takes a block in every cycle inside every row, whatever the widths of the two planes and ``RATIO``.
+The bound on the response time under Write bandwidth (specification) is unchanged, because a row still writes the same bursts.
+
+The grade's fabric reset ``frst_n`` meets a port buffer as every other input does; its tree stage puts back the buffer that its repair took out.
+The used spares of ``mrfc_eco2`` differ from those of Release 1.3 (run record *Spare cells used by ECO 2*), and the spare table of ``mrfc_spare`` lists the spares of this layout.

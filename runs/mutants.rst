@@ -61,6 +61,12 @@ bit 19 of ``sum & carry``, sequential multiplier                caught          
 In the sign-off run of the release (runs/release.rst) the mutant check caught 29 of the 30 mutants of the general draw and 17 of the 20 of the control draw.
 The survivors were ``u_pack.open_load``, ``u_haar.tag_mid`` and ``u_axi.out_load``, which are proved equivalent, and ``u_regs.core_running_last``, which no simulation can reach.
 
+The whole sign-off run of ``mrfc`` in Release 1.4 (run 39) caught 29 of 30 in the general draw and 16 of 20 in the control draw.
+Its survivors were the four above and one in the new size-map write-out: ``map_active`` inverted in the condition ``if (!map_active)``, applied to the logic of ``u_axi.beat_last_word`` alone.
+The register then loads while a beat is active instead of before it starts.
+By reasoning it changes no output: a beat's first read has index 0, which every value of ``beat_last_word`` keeps, and by its second read the mutant has loaded the buffer's last word index, which no write changes during the last beat of a row, because the row that next writes that buffer starts only after the beat has gone.
+No proof was run, and the AXI miter of ``make formal-mutants`` could not show it as it stands, since it leaves the packer's map writes free and the argument rests on the chooser's rule for a row's first tile.
+
 Lone wide coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
 
