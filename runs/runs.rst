@@ -45,6 +45,14 @@ run commit   stage          WNS      TNS     hold overflow DRC area um2 record
 36  33760d4  ECO 2, fail    +29.8    0       +9.4 0        0   16,333   eco2.rst
 37  e8e6e25  ECO 2, open    +29.8    0       +9.4 0        0   16,333   eco2.rst
 38  6f1ad3b  bars, spare    +29.9    0       +9.4 0        0   16,333   spare.rst
+39  c026dbc  sign-off       +30.3    0       10.7 0        0   16,125   write_out.rst
+40  c026dbc  grade, fail    +17.8    0       +9.2 0        0   16,591   write_out.rst
+41  78a0fed  ECO 1, fail    +29.0    0       10.7 0        0   16,147   write_out.rst
+42  78a0fed  spare          +28.7    0       10.7 0        0   16,248   write_out.rst
+43  d78b24f  ECO 2, fail    +27.4    0       10.7 0        0   16,248   write_out.rst
+44  edc6fac  grade          +16.6    0       +9.2 0        0   16,627   write_out.rst
+45  d78b24f  ECO 1          +29.0    0       10.7 0        0   16,147   write_out.rst
+46  de8b142  ECO 2          +30.2    0       10.7 0        0   16,248   write_out.rst
 === ======== ============== ======== ======= ==== ======== === ======== =====================
 
 Run 1 is synthesis at 6 trial steps with the tool's own estimate of the layout; runs 2 and 3 are at 6 and 4 steps.
@@ -71,3 +79,11 @@ Run 35 is the whole sign-off run of the tape-out base ``mrfc_spare`` (layout of 
 Run 36 is the whole sign-off run of ECO 2 in metal alone (layout of 33760d4), which failed only on ``equiv``, with 100 quantizer registers undecided against the patched RTL's synthesis, and on the missing record.
 Run 37 is the whole sign-off run of the same layout with ``--record`` and the ``tool:`` row of ``equiv`` in ``tb/pending``, which gave SIGNOFF OPEN (28 passed, open: ``equiv``) and wrote the level's record.
 Run 38 is ``signoff run --release`` of the tape-out base in the working tree at 6f1ad3b, which gave SIGNOFF PASS as a release with nothing pending.
+Runs 39 to 46 are the whole sign-off runs of Release 1.4, one at a time in the working tree, each with ``--record``, on the layouts of the mended size-map write-out; the commit is the one whose content each layout and configuration equal.
+Run 39 of ``mrfc`` gave SIGNOFF PASS with the throughput goal ``bench_max_tile_cycles`` at 4.000.
+Run 40 of the grade failed electrical alone, on ``frst_n`` meeting logic without a port buffer, which the grade's own tree stage then put back.
+Run 41 of ECO 1 failed ``frozen`` alone, whose exceptions still named the tie cells of Release 1.0's synthesis.
+Run 42 of the tape-out base gave SIGNOFF PASS.
+Run 43 of ECO 2 failed electrical alone, on the slew of ECO 1's reset inverter driving the wire to the AW pins; its ``equiv`` passed, so the ``tool:`` row of Release 1.3 left the pending list.
+Runs 44 to 46 are the grade with its port buffer put back, ECO 1 with the new names of its removed tie cells, and ECO 2 with the spare buffer on the AXI reset, each of which gave SIGNOFF PASS.
+
