@@ -36,6 +36,8 @@ In a probe with the block's own map signals, a buffer was free at most 32 cycles
 Layouts
 -------
 
+.. image:: routed.png
+
 The RTL change reaches every level, so all five layouts were built again: ``mrfc`` and the grade from synthesis, ECO 1 on the new ``mrfc``, the spares on the new ECO 1 and ECO 2 on the new tape-out base.
 The ECO scripts needed two changes on the new base, and the grade's layout and ECO 2 one each after their first sign-off runs (below).
 
@@ -84,6 +86,19 @@ The verdict lines of the passing runs::
    SIGNOFF PASS mrfc_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mrfc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mrfc_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The failing runs ended so (report excerpts)::
+
+   run 40  fail port_buffers: 1 ports meet logic with no buffer or pad between: frst_n
+           SIGNOFF FAIL mrfc_1g2 (not signed off): 27 passed; failed: electrical
+   run 41  fail placement: 4 changes: _2393_ (removed), _2394_ (removed), _2414_ (removed), _2415_ (removed)
+           fail listed: 4 frozen.except names that match no change: _2386_, _2387_, _2407_, _2408_
+           SIGNOFF FAIL mrfc_eco1 (not signed off): 28 passed; failed: frozen
+   run 43  fail slew/func/SS: 7 pins over; worst spare_c41_nor1/A 0.3572 ns (at most 0.32)
+           SIGNOFF FAIL mrfc_eco2 (not signed off): 28 passed; failed: electrical
+
+Before run 46, ``signoff run --only electrical,frozen`` of ECO 2's mended layout passed both (13 of 13, 11 of 11), and before run 45 ``--only frozen`` of ECO 1 passed 7 of 7.
+Run 43's ``equiv`` passed 6 of 6 with the note that nothing fails under the ``tool:`` row of Release 1.3, which then left ``tb/pending``.
 
 Every level's goals read ``bench_max_tile_cycles`` 4 (at most 4).
 Sign-off figures of the passing runs:

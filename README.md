@@ -109,12 +109,14 @@ Open for every level:
 Open for the ECO levels and the grade:
 
 - The grade `mrfc_1g2` carries neither ECO 1, the spares nor ECO 2, and its RTL is the release's, so every item above holds for it.
+- Hold at FF is +9.2 ps for the grade (run 44), under the 10 ps that the route stage aims for, on the scan link from `u_quant.g_entry[10]` into `u_quant.g_entry[8]`; the other levels read +10.7 ps.
+- The grade's tree stage puts back a port buffer that the shared tree stage's repair removed; the shared stage itself still may remove one, so another level could meet the same electrical failure after a change.
 - The core copy of `AXI_ATTR` cannot be told from the start copy at the ports, so its swap escapes every run (`tests/cases/eco1_harmless`); the equivalence checks hold it to the RTL. None of the sign-off command's mutant draws lands in the ECO logic; the seven faults of `make check-eco1-bench-faults` and the nine of `make check-eco2-bench-faults` stand in for them.
 - ECO 2's mapping looks at the six nearest free flops for each register and maps each gate onto a spare of the same kind only. The stage's failure on a missing spare and on a moved cell was seen in two probes of Release 1.3, which are not kept as tests.
 - The spare table recognises a reserve cluster by its second hold delay cell. On this layout two grid clusters also stand within 15 um of the AW pins, so the table's fault case removes every cluster there, grid ones included, and no longer tests the AW reserves alone.
 - The testbench sets a non-zero `PROT` only in the attribute checks of `test=errors`.
 - The router moved released nets beside the new spare clusters, so the spare level's nets-rerouted target was raised in Release 1.3 from 120 to 220 (review row S6).
-- The configurations of the ECO levels name cells that each layout decides: ECO 1's `frozen` exceptions name the four tie cells that synthesis gave `axi_awcache`, and ECO 2's name the twelve used spare flops and, in a crossing, the three that hold the start copy of `PROT`. A new base needs them brought to the new names, as this release did after runs 41 and 43.
+- The configurations of the ECO levels name cells that each layout decides: ECO 1's `frozen` exceptions name the four tie cells that synthesis gave `axi_awcache`, and ECO 2's name the twelve used spare flops and, in a crossing, the three that hold the start copy of `PROT`. A new base needs them brought to the new names, as this release did after run 41 for ECO 1 and before run 43 for ECO 2.
 - ECO 2 takes two `axi_awprot` registers from grid cluster 41 and one from grid cluster 34, the nearest free flops that meet its leaf and chain rules, so the reserve clusters at the AW pins stay unused.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the routed database, and `make check-handoff-faults` shows that each view's check fails on a damaged copy.
