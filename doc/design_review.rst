@@ -201,7 +201,7 @@ The last column names the testbench run or the sign-off check that covers it.
    * - R38
      - Rows of 480 tiles and 16 tiles in turn (``RATIO`` 1) against a system cache that never stalls. A map beat left only after the row's end, one every 16 cycles, so the 30 beats of a wide row took about 480 cycles while the narrow row after it took 69, and the next wide row waited about 420 cycles for its buffer (4.567 cycles a tile). A narrow plane 0 at ``RATIO`` 3 also held, because a narrow row's map waited behind the wide row's in the same buffer.
      - high
-     - Each map beat is written out as soon as its eight words are written, so a buffer is free at most 32 cycles after its row's last entry.
+     - Each map beat is written out as soon as its eight words are written, the older row's buffer first, so a buffer is free before the row after next needs it (specification, Memories, Size-map buffers).
      - rows (also run at the end of wide)
    * - G1
      - The 1.2 GHz grade takes 166.7 ps from every setup slack of the release. The ``axi_wdata`` port flops drive their pins with a 550 ps output delay and no logic to pipeline away, and the release's worst-path record lists only the quantizer, so other failing classes stay unknown until the layout is timed at the grade's period.

@@ -326,7 +326,7 @@ For software nothing changes.
 
 For the integrator, the size-map bursts (ID 2) now leave during the row that they describe, one beat as soon as 16 tiles are packed, between the row streams' bursts, instead of in a run after the row's end.
 Each is still a one-beat burst at ``MAPBASE_p + 1024 * y + 32 * j``, so only their order on the AW and W channels moves.
-With a system cache that takes every address and beat at once, the sample port then takes a block in every cycle inside every row, whatever the widths of the two planes and ``RATIO``.
+With a system cache that takes every address and beat at once, the sample port then takes a block in every cycle inside every row, whatever the widths of the two planes and ``RATIO`` (specification, Memories, Size-map buffers).
 The bound on the response time under Write bandwidth (specification) is unchanged, because a row still writes the same bursts.
 
 The grade's fabric reset ``frst_n`` meets a port buffer as every other input does; its tree stage puts back the buffer that its repair took out.

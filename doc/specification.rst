@@ -208,7 +208,7 @@ Cycle 0 is the cycle in which the row's last tile is chosen, and the next row's 
 
 After a row's last block the sample port takes no block for ``ROW_GAP_CYCLES`` (4) core cycles, which places the rate-loop turnaround between rows.
 The next row's first tile then reaches the chooser when its target is ready, so ``smp_ready`` falls inside a row only while the packer or a size-map buffer holds the pipeline.
-Neither does while the system cache takes every address and beat at once and answers at once, whatever the widths of the two planes and ``RATIO``.
+Neither does while the system cache takes every address and beat at once and answers at once, whatever the widths of the two planes and ``RATIO`` (Memories, Size-map buffers).
 
 ===== ===========================================================================================
 cycle rate controller
@@ -252,7 +252,69 @@ A cost SRAM column is read before it is written within a tile's four cycles, so 
 Each beat of a size map is written out as soon as its eight words are written, or the row's last entry is, so a row's map leaves during the row, one beat every 16 tiles.
 The eight reads of a beat give way to a write of the same SRAM, which the packer signals one cycle ahead.
 A size-map buffer is refilled only after the last beat of its row has left: the first tile of a row waits at the chooser until its buffer (the row's number in the frame, modulo 2) is free.
-Without a stall of the system cache a buffer is free at most 32 cycles after its row's last entry is written (two beats), and the row after next starts at least 76 cycles after that row's last tile is chosen, so a row never waits for its buffer then.
+Without a stall of the system cache a buffer is free before the row after next needs it, whatever the widths of the two planes and ``RATIO`` (Size-map buffers, below).
+
+Size-map buffers
+~~~~~~~~~~~~~~~~
+
+This bound is derived from the RTL for a system cache that takes every address and beat at once and raises ``axi_bvalid`` one cycle after each burst's last beat; no run measures it.
+Cycles are core cycles, counted from the cycle in which a row's last tile is chosen (cycle 0, as under Turnaround), so the bound holds at 1.0 GHz and at the grade's 1.2 GHz alike.
+
+The row after next needs the buffer at cycle 76 at the earliest.
+The next row is at least 16 tiles wide, its first tile is chosen in cycle 8 at the earliest and, while no tile has been held, its tiles are chosen at least four cycles apart, so its last tile is chosen in cycle 68 or later and the first tile of the row after next can be chosen in cycle 76 or later.
+The chooser sees a buffer free two cycles after its last beat is sent (the beat count, then the registered ``map_free``), so the last beat must be sent by cycle 74.
+
+Steps of a map beat:
+
+- A tile chosen in cycle ``c`` reaches the packer in cycle ``c + 7``, and the map word that holds its entry is written in cycle ``c + 8`` when the tile is in an odd column or the row's last. The master sees a beat complete in the next cycle and starts its eight reads in the cycle after, or two cycles after the beat that it holds is sent.
+- The reads go one a cycle, and each read that meets a write of the same SRAM gives way for one cycle. The beat is requested 11 cycles after its first read, plus one cycle for each read that gave way (read, capture, then the ready and request registers).
+- The round robin grants the beat after at most one row-stream burst of each plane, and two grants are at least two cycles apart, since ``axi_awvalid`` stays high in the cycle after a grant.
+- The W port fetches one word a cycle in grant order, and a beat is sent three cycles after it is fetched.
+
+Steps of the row streams:
+
+- A tile chosen in cycle ``c`` pushes its words into its plane's FIFO in cycles ``c + 10`` to ``c + 13``, at most one a cycle. The row's last partial word is pushed in cycle 14, and the row's descriptor reaches the master in cycle 14.
+- A word is counted two cycles after its push while the W port does not read that FIFO. A burst is requested in the cycle after its words are counted and granted in that cycle when the address channel is free.
+- Each burst is retired within seven cycles of the fetch of its last beat. Around a row's end at most the row's last two bursts, a part split at a 4 KB boundary, a map beat and the next row's first burst are in flight, fewer than the 8 that stop the grants.
+
+The latest case is a row of ``16k + 1`` tiles: the entry of column ``16k - 1`` completes beat ``k - 1`` in cycle 4 and the last entry, in cycle 8, opens beat ``k``, so two beats are left at the row's end and the first is complete only four cycles before the last entry is written.
+Any other width leaves one beat at the row's end or completes beat ``k - 1`` earlier, and gives the same bound or a lower one.
+The beats of the other buffer have all been sent by cycle -2, by the same bound for the row before, whose last tile was chosen 72 cycles or more before cycle 0.
+
+===== ==========================================================================================================
+cycle event, row of ``16k + 1`` tiles (from cycle 18 on, the latest cycle)
+===== ==========================================================================================================
+4     entry of column ``16k - 1`` written: beat ``k - 1`` complete
+6     first read of beat ``k - 1``; its read in cycle 7 gives way to the write of the row's last entry in cycle 8
+18    beat ``k - 1`` requested, and granted by cycle 20 after at most one burst of this row
+33    last word of this row's stream that is ahead of beat ``k - 1`` fetched
+34    beat ``k - 1`` fetched
+37    beat ``k - 1`` sent
+39    first read of beat ``k``; none gives way, since the row has no more entries
+50    beat ``k`` requested
+52    beat ``k`` granted, behind at most one burst of the next row that was granted two or more cycles earlier
+67    beat ``k`` fetched, after at most 14 beats of that burst
+70    beat ``k`` sent
+71    buffer free
+72    ``map_free`` seen by the chooser
+76    earliest choice of the first tile of the row after next
+===== ==========================================================================================================
+
+Cycles 33 and 34 hold whatever the widths, tile costs and strides.
+Let the run of fetches that holds beat ``k - 1`` start with a grant in cycle ``g``, after a cycle in which the W port is idle; ``g`` is 17 at the latest if the run holds any word of the row, since every word of the row is counted by cycle 16 and the row's descriptor is known by then.
+At most 16 of the row's words are counted in cycle ``g - 1``, since a burst is granted in the cycle after its words are counted, and at most ``17 - g`` more are pushed from cycle ``g - 2`` to cycle 14.
+The port fetches one a cycle from cycle ``g + 1``, so it has fetched every word of the row and beat ``k - 1`` by cycle ``g + 16 + (17 - g) + 1 = 34``.
+The next row's first word is pushed in cycle 18 at the earliest, so no burst of it is granted before cycle 21, after beat ``k - 1``.
+
+Cycle 67 holds since only one burst can be ahead of beat ``k``.
+The row's words have all been fetched by cycle 34, and the plane that the next row does not use holds no word that is not granted.
+Each burst of the next row after its first needs 16 more words, pushed one a cycle, so it is granted at least 16 cycles after the burst before, which has been fetched by then.
+At beat ``k``'s grant at most one of them is ahead, granted two or more cycles before, with at most 14 of its 16 beats left; the round robin grants beat ``k`` at most two cycles after its request.
+Other widths can request beat ``k`` before cycle 35, while the row's last words are still ahead; it is then fetched by cycle 51.
+
+The last beat is therefore sent by cycle 70, and the chooser sees the buffer free in cycle 72, four cycles before cycle 76.
+From the write of the row's last entry (cycle 8) the buffer is free at most 63 cycles later, and the first tile of the row after next reaches the chooser at least 68 cycles later.
+The master also holds a row's first tile while more than two row descriptors wait in its queues; at cycle 76 none waits, since this row's last burst has been granted and the next row's descriptor is pushed only at that row's end.
 
 
 Units
