@@ -14,15 +14,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Release 1.4: the size-map write-out
 
-Release 1.4 mends the throughput of every level.
-A row's size map was written out only after the row had ended, one beat every 16 cycles, so a wide row followed by a much narrower one left the next row that needed the buffer waiting at the chooser, even with a system cache that never stalls (480 then 16 tiles: 4.567 cycles a tile).
-Each map beat now leaves as soon as its eight words are written, and a buffer is free at most 32 cycles after its row's last entry (specification, Memories; review row R38).
-The testbench run `test=rows`, also run at the end of `test=wide`, holds seven frames of unequal widths to exactly 4 cycles a tile with no block refused inside a row, and prints the figure that the locked goal `bench_max_tile_cycles` reads ([runs/write_out.rst](runs/write_out.rst)).
+Release 1.4 writes each beat of a row's size map out as soon as its eight words are written, while the row is still being packed, the older row's buffer first.
+With a system cache that never stalls, a buffer is then free before the row after next needs it, so the sample port takes a block in every cycle inside every row whatever the widths of the two planes and `RATIO` (specification, Memories, Size-map buffers, which derives the bound from the RTL).
+The testbench run `test=rows`, also run at the end of `test=wide`, holds seven frames of unequal widths to exactly 4 cycles a tile with no block refused inside a row, and prints the figure that the locked goal `bench_max_tile_cycles` reads.
 
-The RTL change reaches all five levels, so each layout is new: `mrfc` and the grade from synthesis, ECO 1 on the new `mrfc`, the spares on the new ECO 1 and ECO 2 on the new tape-out base, each by its own script.
-ECO 1's netlist script now lets the grant select between the reset-applied new and held values of `axi_awcache` in the last gate, and its layout script joins each new `clk` register to the shortest chain, both because the scripts failed on the new base (the first at -13.1 ps, the second by leaving ECO 2 no balanced choice of chains).
+All five levels are built from this RTL: `mrfc` and the grade from synthesis, ECO 1 on `mrfc`, the spares on ECO 1 and ECO 2 on the tape-out base, each by its own script.
 `runs/release.sha256` and `runs/release_eco1.sha256` hold the hashes of this release's `mrfc` and ECO 1 databases.
-The same release also adds the capture-mode reset simulation of every level (below) and corrects ten statements of the specification and interface description.
+The release also adds the capture-mode reset simulation of every level (below).
+The change, its cause and its runs are recorded in [runs/write_out.rst](runs/write_out.rst).
 
 | figure | `mrfc` | `mrfc_1g2` | `mrfc_eco1` | `mrfc_spare` | `mrfc_eco2` |
 |---|---|---|---|---|---|
@@ -38,8 +37,6 @@ The same release also adds the capture-mode reset simulation of every level (bel
 | wall time, peak memory | 2,419 s at 8 threads, 21.1 GiB | 2,174 s at 14 threads, 25.3 GiB | 2,230 s at 14 threads, 28.2 GiB | 2,169 s at 10 threads, 25.6 GiB | 2,254 s at 14 threads, 29.9 GiB |
 
 Each level's whole sign-off run went alone in the working tree with `--record` and wrote the level's record in `runs/signoff.csv`.
-The first runs of three levels failed: the grade on a port without a buffer (run 40), which the grade's own tree stage now puts back, ECO 1 on the names of its removed tie cells in its configuration (run 41), and ECO 2 on the slew of ECO 1's reset inverter (run 43), which ECO 2 now relieves with one more spare buffer, its configuration taking the names of the spares that it now uses.
-ECO 2's `equiv`, which stood as a `tool:` row in Release 1.3, passed in run 43 with the sign-off command 1.6d, and the row left `tb/pending`, which now holds nothing but the lock's own line.
 The project's checks pass on all five layouts: equivalence of each ECO database with its patched RTL, scan shift through all eight chains, no unknown control output after reset, the capture-mode resets and their fault case, SLVT share, the clock report and its fault case, pins, the hand-off views and their damaged copies, the placed checks with the chain rule on the ECO levels, the spare table and its fault cases, the patches' fault cases and the faults of each ECO's logic.
 
 ## Levels
@@ -96,7 +93,7 @@ Open for every level:
 - No clean-clone `make signoff` of all five levels has been run, and none of Release 1.4, so the three-hour bound, the peak memory of two sign-off runs side by side and the gate-level times of the new levels are not recorded from one; `runs/run_times.rst` still holds the tables of Release 1.2. The whole runs of Release 1.4 ran one at a time, and `signoff run --release` was not run for any level of this release.
 - The sign-off command's `rtl` check rests some compare points on 20,000 random cycles rather than a proof (the quantizers' products among them). The project's own equivalence check (`make equiv`, `make grade-equiv`, `make eco1-equiv`, `make eco2-equiv`) proves each level's netlist equal to its RTL at every output, macro pin and some register inputs from reset, with the other registers free rather than paired, assuming `scan_en` at 0 and not looking for glitches on clocks and resets.
 - A new mutant of the write-out survives in the control draw (`map_active` inverted for `u_axi.beat_last_word`); by reasoning it changes no output, but no proof was run ([runs/mutants.rst](runs/mutants.rst)). One older survivor, `u_regs.core_running_last` with the fabric reset stuck at 1, needs a late-resolving synchronizer to show, and three more are proved equivalent by `make formal-mutants`.
-- The rows of unequal widths are run at seven geometries; the claim that a buffer is free before the row after next for every legal pair of widths and `RATIO` rests on the specification's bound (32 cycles against at least 76), which a probe measured but no check holds.
+- The rows of unequal widths are run at seven geometries. That a buffer is free before the row after next for every legal pair of widths and `RATIO` rests on the specification's derivation from the RTL (free at most 63 cycles after the row's last entry, needed 68 cycles after it at the earliest, a margin of 4 cycles at the chooser); no check holds that bound and no run of the project has measured its latest case, a row of 16k + 1 tiles whose last two map beats each wait behind a row-stream burst.
 - No run simulates a whole frame of two 2,047-row planes. Such a frame runs for its first 48 rows in `test=tall` and `test=tall_plane1`, and each plane reaches row 2,046 in a whole frame whose other plane is 3 rows high (review item R36).
 - The carry-save adder of the rate controller is proved at a width of 4 bits only, and the multiplier against the sum of its partial products (formal/README.rst).
 - `scan_en` is held by case analysis in both sign-off modes, with the written reason in its constraints, and its tree is timed only by the layout's own constraints (review item R34). The capture-mode reset simulation runs outside the sign-off bench, so the bypass line stays excluded from sign-off coverage with that run named as its reason.
@@ -116,7 +113,7 @@ Open for the ECO levels and the grade:
 - The spare table recognises a reserve cluster by its second hold delay cell. On this layout two grid clusters also stand within 15 um of the AW pins, so the table's fault case removes every cluster there, grid ones included, and no longer tests the AW reserves alone.
 - The testbench sets a non-zero `PROT` only in the attribute checks of `test=errors`.
 - The router moved released nets beside the new spare clusters, so the spare level's nets-rerouted target was raised in Release 1.3 from 120 to 220 (review row S6).
-- The configurations of the ECO levels name cells that each layout decides: ECO 1's `frozen` exceptions name the four tie cells that synthesis gave `axi_awcache`, and ECO 2's name the twelve used spare flops and, in a crossing, the three that hold the start copy of `PROT`. A new base needs them brought to the new names, as this release did after run 41 for ECO 1 and before run 43 for ECO 2.
+- The configurations of the ECO levels name cells that each layout decides: ECO 1's `frozen` exceptions name the four tie cells that synthesis gave `axi_awcache`, and ECO 2's name the twelve used spare flops and, in a crossing, the three that hold the start copy of `PROT`. A new base needs them brought to the new names by hand.
 - ECO 2 takes two `axi_awprot` registers from grid cluster 41 and one from grid cluster 34, the nearest free flops that meet its leaf and chain rules, so the reserve clusters at the AW pins stay unused.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the routed database, and `make check-handoff-faults` shows that each view's check fails on a damaged copy.
