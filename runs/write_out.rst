@@ -32,7 +32,7 @@ frame (plane 0, plane 1, ``RATIO``)     Release 1.3                af703ea
 
 Every other run passes on the new RTL, and both ECO patches still apply to it and pass ``test=rows``.
 A probe with the block's own map signals saw a buffer free at most 32 cycles after its row's last entry was written.
-That figure counts a beat's own steps alone and is not a bound: the beats of the row streams that the W port sends ahead of a row's last two map beats are left out. The specification (Memories, Size-map buffers) derives the bound.
+That figure is a beat's own steps without the row-stream beats that the W port can send ahead of a row's last two map beats, and is not a bound; the specification (Memories, Size-map buffers) derives the bound.
 
 Layouts
 -------
