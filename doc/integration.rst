@@ -329,5 +329,5 @@ Each is still a one-beat burst at ``MAPBASE_p + 1024 * y + 32 * j``, so only the
 With a system cache that takes every address and beat at once, the sample port then takes a block in every cycle inside every row, whatever the widths of the two planes and ``RATIO`` (specification, Memories, Size-map buffers).
 The bound on the response time under Write bandwidth (specification) is unchanged, because a row still writes the same bursts.
 
-The grade's fabric reset ``frst_n`` meets a port buffer as every other input does; its tree stage puts back the buffer that its repair took out.
+The grade's fabric reset ``frst_n`` meets a port buffer as every other input does.
 The used spares of ``mrfc_eco2`` differ from those of Release 1.3 (run record *Spare cells used by ECO 2*), and the spare table of ``mrfc_spare`` lists the spares of this layout.

@@ -260,7 +260,6 @@ Size-map buffers
 This bound is derived from the RTL for a system cache that takes every address and beat at once and raises ``axi_bvalid`` one cycle after each burst's last beat; no run measures it.
 Cycles are core cycles, counted from the cycle in which a row's last tile is chosen (cycle 0, as under Turnaround), so the bound holds at 1.0 GHz and at the grade's 1.2 GHz alike.
 
-The row after next needs the buffer at cycle 76 at the earliest.
 The next row is at least 16 tiles wide, its first tile is chosen in cycle 8 at the earliest and, while no tile has been held, its tiles are chosen at least four cycles apart, so its last tile is chosen in cycle 68 or later and the first tile of the row after next can be chosen in cycle 76 or later.
 The chooser sees a buffer free two cycles after its last beat is sent (the beat count, then the registered ``map_free``), so the last beat must be sent by cycle 74.
 
@@ -306,10 +305,10 @@ At most 16 of the row's words are counted in cycle ``g - 1``, since a burst is g
 The port fetches one a cycle from cycle ``g + 1``, so it has fetched every word of the row and beat ``k - 1`` by cycle ``g + 16 + (17 - g) + 1 = 34``.
 The next row's first word is pushed in cycle 18 at the earliest, so no burst of it is granted before cycle 21, after beat ``k - 1``.
 
-Cycle 67 holds since only one burst can be ahead of beat ``k``.
+Cycle 67 holds because at most one burst can be ahead of beat ``k``.
 The row's words have all been fetched by cycle 34, and the plane that the next row does not use holds no word that is not granted.
 Each burst of the next row after its first needs 16 more words, pushed one a cycle, so it is granted at least 16 cycles after the burst before, which has been fetched by then.
-At beat ``k``'s grant at most one of them is ahead, granted two or more cycles before, with at most 14 of its 16 beats left; the round robin grants beat ``k`` at most two cycles after its request.
+The one burst ahead at beat ``k``'s grant was granted two or more cycles before it, so at most 14 of its 16 beats are left; the round robin grants beat ``k`` at most two cycles after its request.
 Other widths can request beat ``k`` before cycle 35, while the row's last words are still ahead; it is then fetched by cycle 51.
 
 The last beat is therefore sent by cycle 70, and the chooser sees the buffer free in cycle 72, four cycles before cycle 76.

@@ -86,4 +86,3 @@ Run 41 of ECO 1 failed ``frozen`` alone, whose exceptions still named the tie ce
 Run 42 of the tape-out base gave SIGNOFF PASS.
 Run 43 of ECO 2 failed electrical alone, on the slew of ECO 1's reset inverter driving the wire to the AW pins; its ``equiv`` passed, so the ``tool:`` row of Release 1.3 left the pending list.
 Runs 44 to 46 are the grade with its port buffer put back, ECO 1 with the new names of its removed tie cells, and ECO 2 with the spare buffer on the AXI reset, each of which gave SIGNOFF PASS.
-
